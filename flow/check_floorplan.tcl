@@ -260,6 +260,21 @@ if {$level eq "svd_top"} {
     }
   }
   set share [expr {$reserved / [microns [$die dx]]}]
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ne "M7"} continue
+        foreach obstruction [$block getObstructions] {
+          set held [$obstruction getBBox]
+          if {[[$held getTechLayer] getName] eq "M7" &&
+              [$box xMin] < [$held xMax] && [$held xMin] < [$box xMax]} {
+            fail "port [$bterm getName] has an M7 pin in the reserved tracks"
+            break
+          }
+        }
+      }
+    }
+  }
   set text [format "M7 obstructions hold %.1f%% of the tracks" [expr {100 * $share}]]
   if {$share < $::plan(top,m7_reserved) - 0.005} {
     fail $text

@@ -36,5 +36,6 @@ export FAST_LIB_FILES           = $(BC_NLDM_LIB_FILES) \
 export PDN_TCL                  = $(FLOW_DIR)/scripts/pdn_top.tcl
 export MAX_ROUTING_LAYER        = M7
 export IO_PLACER_H              = M4 M6
-export IO_PLACER_V              = M5 M7
+export IO_PLACER_V              = M5
 export PLACE_DENSITY            = 0.50
+export PRE_FINAL_REPORT_TCL     = $(FLOW_DIR)/scripts/final_rc.tcl
