@@ -125,10 +125,10 @@ the drop of each rail at each level are recorded in runs/.
 6 Scan
 ======
 
-Scan uses twelve chains between ``scan_in[11:0]`` and ``scan_out[11:0]``.
+Scan uses fifteen chains between ``scan_in[14:0]`` and ``scan_out[14:0]``.
 Shift runs with ``scan_en`` and ``scan_mode`` at 1 and both clocks at 100 MHz
 from the tester. In functional mode ``scan_en`` and ``scan_mode`` must be 0.
-Each chain stays within one clock domain (chain 1 is the ``apb_clk`` chain),
+Each chain stays within one clock domain (chain 2 is the ``apb_clk`` chain),
 and each chain inverts as its description gives. In ``scan_mode`` both reset
 synchronizers are bypassed, so ``rst_n`` and ``apb_rst_n`` act directly.
 

@@ -59,8 +59,8 @@ apb_pready         out    1        APB ready
 apb_pslverr        out    1        APB error
 scan_en            in     1        Scan shift enable, 0 in functional mode
 scan_mode          in     1        Scan test mode, 0 in functional mode
-scan_in            in     12       Scan chain inputs
-scan_out           out    12       Scan chain outputs
+scan_in            in     15       Scan chain inputs
+scan_out           out    15       Scan chain outputs
 =================  =====  =======  ===============================================
 
 All four streams follow AXI4-Stream. A beat transfers on a rising edge of
@@ -371,10 +371,10 @@ to take one that was not sent.
 ======
 
 In ``shift`` mode ``scan_mode`` and ``scan_en`` are 1 and every flip-flop
-lies on one of twelve chains from ``scan_in[c]`` to ``scan_out[c]``. Chains
-0 and 1 hold the top level's own flip-flops, chains 2 to 9 the gather banks'
-(two each, bank *b* on chains 2\ *b*\ +2 and 2\ *b*\ +3) and chains 10 and 11
-those of the decode-and-pack partition. Every chain stays within one clock
+lies on one of fifteen chains from ``scan_in[c]`` to ``scan_out[c]``. Chains
+0 to 2 hold the top level's own flip-flops, chains 3 to 6 the gather banks'
+(bank *b* on chain *b*\ +3) and chains 7 to 14 those of the decode-and-pack
+partition. Every chain stays within one clock
 domain. The chains invert: the flip-flops have an inverting output, so
 ``scan_out`` presents each loaded bit inverted after an odd number of
 inversions along its chain, as the chain's description in the implementation

@@ -83,8 +83,8 @@ clk                 in     1      Core clock
 rst_n               in     1      Synchronized core reset from the top, active low
 scan_en             in     1      Scan shift enable
 scan_mode           in     1      Scan test mode
-scan_in             in     2      Scan chain inputs
-scan_out            out    2      Scan chain outputs
+scan_in             in     1      Scan chain input
+scan_out            out    1      Scan chain output
 dma_valid           in     1      DMA beat for this bank
 dma_half            in     1      Half that the beat writes
 dma_row             in     8      Row, bits 7:0 of the beat number
@@ -145,8 +145,8 @@ clk                 in     1      Core clock
 rst_n               in     1      Synchronized core reset from the top, active low
 scan_en             in     1      Scan shift enable
 scan_mode           in     1      Scan test mode
-scan_in             in     2      Scan chain inputs
-scan_out            out    2      Scan chain outputs
+scan_in             in     8      Scan chain inputs
+scan_out            out    8      Scan chain outputs
 view_valid          in     1      View beat from the view ingress
 view_data           in     256    The two views as received (revision B: malformed lengths replaced by 0)
 view_two            in     1      1: both views valid, 0: view A only

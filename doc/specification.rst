@@ -359,16 +359,19 @@ alone.
 Every flip-flop is a scan flip-flop of the kit's ``SDFH`` family, which has no
 reset pin and an inverting output. Scan is inserted in the back end. The RTL
 declares ``scan_en``, ``scan_mode``, ``scan_in`` and ``scan_out`` at each level
-and ties ``scan_out`` to 0. The twelve chains are allotted as follows.
+and ties ``scan_out`` to 0. The fifteen chains are allotted as follows, so
+that no chain is much longer than the mean of about 1,800 flip-flops. The
+back end cuts each level's flip-flops of one clock into chains of equal length
+in a serpentine order over 20 um strips.
 
-========  ================  ==============================================
-Chains    Level             Flip-flops
-========  ================  ==============================================
-0         top               ``clk`` domain
-1         top               ``apb_clk`` domain
-2 to 9    ``gather_bank``   bank *b* on chains 2\ *b*\ +2 and 2\ *b*\ +3
-10, 11    ``decode_pack``   all
-========  ================  ==============================================
+========  ================  ======================  ===========
+Chains    Level             Flip-flops              Length
+========  ================  ======================  ===========
+0, 1      top               ``clk`` domain          about 1,600
+2         top               ``apb_clk`` domain      68
+3 to 6    ``gather_bank``   bank *b* on chain *b*+3 about 1,800
+7 to 14   ``decode_pack``   all                     about 2,000
+========  ================  ======================  ===========
 
 Each chain stays within one clock domain, and no chain ends on the first
 stage of a synchronizer. In ``scan_mode`` the reset synchronizers are bypassed

@@ -83,8 +83,8 @@ module svd_tb;
 
   logic         scan_en     = 0;
   logic         scan_mode   = 0;
-  logic [11:0]  scan_in     = '0;
-  logic [11:0]  scan_out;
+  logic [14:0]  scan_in     = '0;
+  logic [14:0]  scan_out;
 
   svd_top dut (
     .clk         (clk),

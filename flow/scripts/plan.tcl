@@ -67,6 +67,6 @@ set ::plan(top,aspect)              1.5
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
-set ::plan(gather_bank,chains)      2
-set ::plan(decode_pack,chains)      2
-set ::plan(svd_top,chains)          12
+set ::plan(gather_bank,chains)      1
+set ::plan(decode_pack,chains)      8
+set ::plan(svd_top,chains)          15

@@ -25,9 +25,10 @@ package svd_pkg;
   localparam int BASE_BITS         = 15;
 
   // Scan chains per level
-  localparam int BANK_CHAINS       = 2;
-  localparam int PACK_CHAINS       = 2;
-  localparam int TOP_CHAINS        = 12;
+  localparam int BANK_CHAINS       = 1;
+  localparam int PACK_CHAINS       = 8;
+  localparam int OWN_CHAINS        = 3;
+  localparam int TOP_CHAINS        = OWN_CHAINS + 4 * BANK_CHAINS + PACK_CHAINS;
 
   // Order queue entry, parser to packer, one per view
   typedef struct packed {

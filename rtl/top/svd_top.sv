@@ -101,6 +101,8 @@ module svd_top
   logic                                req_end_valid;
   logic                                req_end_half;
   logic [BANKS-1:0]                    bank_credit;
+  logic [7:0]                          pack_offs_tkeep;
+  logic                                unused_pack_keep;
   logic [BANKS-1:0]                    ret_valid;
   logic [BANKS*SLOT_BITS-1:0]          ret_slot;
   logic [BANKS*128-1:0]                ret_data;
@@ -151,7 +153,7 @@ module svd_top
   );
 
   // Own scan chains are stitched in the back end
-  assign scan_out[1:0] = 2'b00;
+  assign scan_out[OWN_CHAINS-1:0] = '0;
 
   // ---------------------------------------------------------------------------
   // View ingress and base tables
@@ -299,8 +301,8 @@ module svd_top
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
     .scan_mode       (scan_mode),
-    .scan_in         (scan_in[3:2]),
-    .scan_out        (scan_out[3:2]),
+    .scan_in         (scan_in[3]),
+    .scan_out        (scan_out[3]),
     .dma_valid       (dma_valid[0]),
     .dma_half        (dma_half),
     .dma_row         (dma_row),
@@ -326,8 +328,8 @@ module svd_top
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
     .scan_mode       (scan_mode),
-    .scan_in         (scan_in[5:4]),
-    .scan_out        (scan_out[5:4]),
+    .scan_in         (scan_in[4]),
+    .scan_out        (scan_out[4]),
     .dma_valid       (dma_valid[1]),
     .dma_half        (dma_half),
     .dma_row         (dma_row),
@@ -353,8 +355,8 @@ module svd_top
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
     .scan_mode       (scan_mode),
-    .scan_in         (scan_in[7:6]),
-    .scan_out        (scan_out[7:6]),
+    .scan_in         (scan_in[5]),
+    .scan_out        (scan_out[5]),
     .dma_valid       (dma_valid[2]),
     .dma_half        (dma_half),
     .dma_row         (dma_row),
@@ -380,8 +382,8 @@ module svd_top
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
     .scan_mode       (scan_mode),
-    .scan_in         (scan_in[9:8]),
-    .scan_out        (scan_out[9:8]),
+    .scan_in         (scan_in[6]),
+    .scan_out        (scan_out[6]),
     .dma_valid       (dma_valid[3]),
     .dma_half        (dma_half),
     .dma_row         (dma_row),
@@ -411,8 +413,8 @@ module svd_top
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
     .scan_mode       (scan_mode),
-    .scan_in         (scan_in[11:10]),
-    .scan_out        (scan_out[11:10]),
+    .scan_in         (scan_in[14:7]),
+    .scan_out        (scan_out[14:7]),
     .view_valid      (view_valid),
     .view_data       (view_data),
     .view_two        (view_two),
@@ -441,9 +443,14 @@ module svd_top
     .offs_tvalid     (offs_tvalid),
     .offs_tready     (offs_tready),
     .offs_tdata      (offs_tdata),
-    .offs_tkeep      (offs_tkeep),
+    .offs_tkeep      (pack_offs_tkeep),
     .offs_tlast      (offs_tlast)
   );
+
+  // The low half of every offset beat is present. It is driven here, since
+  // the partition's timing view has no arc for a constant output.
+  assign offs_tkeep       = {pack_offs_tkeep[7:4], 4'hF};
+  assign unused_pack_keep = ^pack_offs_tkeep[3:0];
 
   // ---------------------------------------------------------------------------
   // Registers and counters
