@@ -12,9 +12,11 @@ ci: ci-bench ci-mutants ci-early ci-place ci-floorplan
 # ----------------------------------------------------------------------------
 # Function
 # ----------------------------------------------------------------------------
+# Coverage runs in the bench's invocation, which adds about 45 s a level
+# where a separate pass would take 70 s
 ci-bench:
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) \
 	    --out $(CI_OUT)/bench-$$level || exit 1; \
 	done
 
