@@ -53,8 +53,11 @@ floorplan_inputs_decode_pack = flow/scripts/macros_decode_pack.tcl flow/scripts/
 floorplan_inputs_svd_top     = flow/scripts/macros_svd_top.tcl flow/scripts/pdn_top.tcl
 place_inputs             = flow/scripts/pins.tcl flow/scripts/place_repair.tcl \
                            flow/scripts/supply_connect.tcl
+cts_inputs               = flow/clock_route.mk $(addprefix flow/scripts/, scan_stitch.tcl \
+                             cts_prepare.tcl cts_finish.tcl)
+final_inputs             = flow/scripts/final_rc.tcl
 
-STAGES := synth floorplan globalplace place
+STAGES := synth floorplan globalplace place cts grt route final
 
 define level_keys
 synth_key_$(1)       := $$(call content_key,$$(synth_views_$(1)),$$(synth_inputs_$(1)))
@@ -63,7 +66,11 @@ floorplan_key_$(1)   := $$(call content_key,$$(synth_key_$(1)),$$(floorplan_inpu
 globalplace_key_$(1) := $$(call content_key,$$(floorplan_key_$(1)),$$(place_inputs) \
                           flow/scripts/pins_$(1).tcl)
 place_key_$(1)       := $$(globalplace_key_$(1))
-views_key_$(1)       := $$(call content_key,$$(place_key_$(1)),flow/scripts/views.tcl)
+cts_key_$(1)         := $$(call content_key,$$(place_key_$(1)),$$(cts_inputs))
+grt_key_$(1)         := $$(cts_key_$(1))
+route_key_$(1)       := $$(cts_key_$(1))
+final_key_$(1)       := $$(call content_key,$$(route_key_$(1)),$$(final_inputs))
+views_key_$(1)       := $$(call content_key,$$(final_key_$(1)),flow/scripts/views.tcl)
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call level_keys,$(level))))
 
@@ -83,8 +90,8 @@ endef
 # Stages of every level
 # ----------------------------------------------------------------------------
 define level_rules
-.PHONY: synth-$(1) floorplan-$(1) globalplace-$(1) place-$(1) views-$(1) early-$(1) \
-        early-synth-$(1) report-$(1)
+.PHONY: synth-$(1) floorplan-$(1) globalplace-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) \
+        final-$(1) views-$(1) early-$(1) early-synth-$(1) report-$(1)
 
 synth-$(1): $(call stamp,$(1),synth)
 $(call stamp,$(1),synth): $(synth_needs_$(1))
@@ -114,6 +121,30 @@ $(call stamp,$(1),place): $(call stamp,$(1),globalplace)
 	$(call orfs,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	touch $$@
 
+cts-$(1): $(call stamp,$(1),cts)
+$(call stamp,$(1),cts): $(call stamp,$(1),place)
+	$(call clear_stamps,$(1),5)
+	$(call orfs,$(1)) clean_cts do-cts
+	touch $$@
+
+grt-$(1): $(call stamp,$(1),grt)
+$(call stamp,$(1),grt): $(call stamp,$(1),cts)
+	$(call clear_stamps,$(1),6)
+	$(call orfs,$(1)) clean_route do-5_1_grt
+	touch $$@
+
+route-$(1): $(call stamp,$(1),route)
+$(call stamp,$(1),route): $(call stamp,$(1),grt)
+	$(call clear_stamps,$(1),7)
+	$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $$@
+
+final-$(1): $(call stamp,$(1),final)
+$(call stamp,$(1),final): $(call stamp,$(1),route)
+	$(call clear_stamps,$(1),8)
+	$(call orfs,$(1)) do-finish do-gds
+	touch $$@
+
 early-$(1): $(call stamp,$(1),place)
 	$(PIN) signoff run signoff/$(1).toml --early $(call results,$(1))/3_place.odb
 
@@ -121,11 +152,12 @@ early-synth-$(1): $(call stamp,$(1),synth)
 	$(PIN) signoff run signoff/$(1).toml --early $(call results,$(1))/1_2_yosys.v
 
 views-$(1): $(call stamp,$(1),views)
-$(call stamp,$(1),views): $(call stamp,$(1),place) flow/scripts/views.tcl
+$(call stamp,$(1),views): $(call stamp,$(1),final) flow/scripts/views.tcl
 	rm -f $(BUILD)/$(1)/stamps/views.*
 	mkdir -p $(BUILD)/$(1)/views
 	for corner in slow typical fast; do \
-	  VIEW_CORNER=$$$$corner ODB=$(CURDIR)/$(call results,$(1))/3_place.odb \
+	  VIEW_CORNER=$$$$corner ODB=$(CURDIR)/$(call results,$(1))/6_final.odb \
+	    SPEF=$(CURDIR)/$(call results,$(1))/6_final.spef \
 	    SDC=$(CURDIR)/flow/sdc/$(1).func.sdc OUT=$(CURDIR)/$(BUILD)/$(1)/views \
 	    $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl \
 	    RUN_LOG_NAME_STEM=views_$$$$corner || exit 1; \
@@ -180,11 +212,57 @@ check-floorplan-fails: $(call stamp,gather_bank,place)
 	  echo "check-floorplan-fails: the check refused the wrong floorplan, as it must"; \
 	fi
 
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# GDS, netlist, SPEF and SDC of every level, with each partition's abstract
+# and its Liberty view of each corner
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: $(foreach level,$(PARTITIONS),$(call stamp,$(level),views)) $(call stamp,svd_top,final)
+	for level in $(LEVELS); do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  for kind in gds v spef sdc; do \
+	    cp $(BUILD)/$$level/results/asap7/$$level/base/6_final.$$kind $(HANDOFF)/$$level/$$level.$$kind || exit 1; \
+	  done; \
+	done
+	for level in $(PARTITIONS); do \
+	  cp $(BUILD)/$$level/views/*.lef $(BUILD)/$$level/views/*.lib $(HANDOFF)/$$level/ || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Every level from a clean checkout to GDS, then the command at every level
+# and the project's own checks. A failure of one is reported at the end, so
+# that every check runs.
+SIGNOFF_OUT := build/signoff
+
+.PHONY: signoff signoff-run
+signoff: handoff
+	$(MAKE) --no-print-directory -k signoff-run
+
+signoff-run: $(foreach level,$(LEVELS),signoff-$(level)) check-scan check-four-state \
+             check-flat-timing check-final
+
+define signoff_rule
+.PHONY: signoff-$(1)
+signoff-$(1): $(call stamp,$(1),final)
+	mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/$(1) \
+	  2>&1 | tee $(SIGNOFF_OUT)/$(1).log | tail -n 40
+endef
+$(foreach level,$(LEVELS),$(eval $(call signoff_rule,$(level))))
+
 .PHONY: help
 help:
 	@echo "targets: synth-LEVEL floorplan-LEVEL globalplace-LEVEL place-LEVEL early-LEVEL"
 	@echo "         report-LEVEL ci-place check-floorplan check-floorplan-fails"
-	@echo "         early-synth-LEVEL views-PARTITION"
+	@echo "         early-synth-LEVEL views-PARTITION cts-LEVEL grt-LEVEL route-LEVEL final-LEVEL"
+	@echo "         handoff signoff signoff-LEVEL"
 	@echo "levels:  $(LEVELS)"
 include flow/ci.mk
+-include flow/checks_sim.mk
+-include flow/checks_layout.mk
 include model/murphi/model.mk

@@ -21,3 +21,5 @@ export POST_GLOBAL_PLACE_TCL    = $(FLOW_DIR)/scripts/supply_connect.tcl
 export POST_DETAIL_PLACE_TCL    = $(FLOW_DIR)/scripts/place_repair.tcl
 export HOLD_SLACK_MARGIN        = 10
 export TNS_END_PERCENT          = 100
+
+include $(PROJECT_ROOT)/flow/clock_route.mk

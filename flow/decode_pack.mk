@@ -22,3 +22,4 @@ export MAX_ROUTING_LAYER        = M6
 export IO_PLACER_H              = M6
 export IO_PLACER_V              = M3 M5
 export PLACE_DENSITY            = 0.56
+export SCAN_CHAINS              = clk clk clk clk clk clk clk clk

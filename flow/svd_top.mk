@@ -39,3 +39,4 @@ export IO_PLACER_H              = M4 M6
 export IO_PLACER_V              = M5
 export PLACE_DENSITY            = 0.50
 export PRE_FINAL_REPORT_TCL     = $(FLOW_DIR)/scripts/final_rc.tcl
+export SCAN_CHAINS              = clk clk apb_clk

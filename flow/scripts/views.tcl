@@ -17,8 +17,9 @@ foreach library [concat $libraries($corner) $::env(ADDITIONAL_LIBS)] {
 read_db $::env(ODB)
 
 # Views carry no port drivers, since write_timing_model folds them into
-# every arc
-unset -nocomplain ::env(FLOW_SCAN_FREE)
+# every arc. The scan controls stay free, so the view keeps the shift arcs
+# that the top times in its shift mode.
+set ::env(FLOW_SCAN_FREE) 1
 set ::env(WRITE_VIEWS) 1
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
