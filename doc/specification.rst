@@ -364,20 +364,24 @@ that no chain is much longer than the mean of about 1,800 flip-flops. The
 back end cuts each level's flip-flops of one clock into chains of equal length
 in a serpentine order over 20 um strips.
 
-========  ================  ======================  ===========
-Chains    Level             Flip-flops              Length
-========  ================  ======================  ===========
-0, 1      top               ``clk`` domain          about 1,600
-2         top               ``apb_clk`` domain      68
-3 to 6    ``gather_bank``   bank *b* on chain *b*+3 about 1,800
-7 to 14   ``decode_pack``   all                     about 2,000
-========  ================  ======================  ===========
+========  ================  ============================  ===========
+Chains    Level             Flip-flops                    Length
+========  ================  ============================  ===========
+0, 1      top               ``clk`` domain                about 1,600
+2         top               ``apb_clk`` domain            68
+3 to 6    ``gather_bank``   bank *b* on chain *b*\ +3      about 1,800
+7 to 14   ``decode_pack``   all                           about 2,000
+========  ================  ============================  ===========
 
 Each chain stays within one clock domain, and no chain ends on the first
-stage of a synchronizer. In ``scan_mode`` the reset synchronizers are bypassed
-from the pin, so the tester controls the resets directly. The scan step
-writes the chain description (order, length and inversions), and a shift
-simulation passes a pattern through each chain.
+stage of a synchronizer. Chains are stitched once the clock tree is built,
+and flip-flops on one clock leaf follow each other, so that most shift hops
+see no skew and need no hold buffer. Every ``scan_out`` passes an AND with
+``scan_en`` beside its pin, so that in functional mode the port holds 0, as
+the RTL states. In ``scan_mode`` the reset synchronizers are bypassed from
+the pin, so the tester controls the resets directly. The scan step writes the
+chain description (order, length and inversions), and a shift simulation
+passes a pattern through each chain.
 
 6.2 Clock gates
 ---------------
@@ -491,10 +495,28 @@ section 8.6.
 7.5 Clock trees and threshold voltages
 --------------------------------------
 
-Each level has one ``clk`` tree. Macro clock pins hang on the register tree.
-The top balances its tree against the partitions' clock latency, read from
-their Liberty views. Port budgets count from the mean arrival of ``clk`` at
-the registers behind the port. Synthesis maps to LVT first (flip-flops and
+Each level has one ``clk`` tree, built from ``BUFx12`` and ``BUFx8`` cells
+with its trunks estimated on M5. SRAM clock pins are taken off the net before
+the tree is built and then joined to the net that feeds the leaf buffer of
+the nearest flip-flop, one buffer ahead of the registers. This gives the
+SRAM inputs time for their 50 ps hold requirement and the read data the same
+time for setup. Clock gates are ``ICGx4`` in the layout, so that a gate
+drives its group of flip-flops without a buffer level of its own. The top
+keeps the partitions on the tree builder's macro tree, which allows for the
+insertion delay that their Liberty views give. Port budgets count from the
+mean arrival of ``clk`` at the registers behind the port.
+
+The table gives the targets of each tree at the slow corner.
+
+===============  ===============================  ================================
+Level            Insertion delay                  Registers behind ports
+===============  ===============================  ================================
+``gather_bank``  at most 350 ps                   within 30 ps of their mean
+``decode_pack``  at most 400 ps                   within 30 ps of their mean
+top              the partitions' insertion delay  within 30 ps of the partitions'
+===============  ===============================  ================================
+
+Synthesis maps to LVT first (flip-flops and
 clock buffers), with RVT and SLVT allowed. SLVT stays at or below 28% of the
 cells at each level.
 

@@ -36,6 +36,15 @@ proc setting {name} {
   return ""
 }
 
+# A routed database is the final layout, whose wires are checked as well
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+
 set die  [$block getDieArea]
 set core [$block getCoreArea]
 set macros {}
@@ -282,6 +291,80 @@ if {$level eq "svd_top"} {
     pass $text
   }
 }
+
+# Signal wires stay on the level's layers, and off the reserved M7 tracks
+if {$routed} {
+  set reserved_boxes {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "M7"} {
+      lappend reserved_boxes $box
+    }
+  }
+  set above 0
+  set in_reserve 0
+  set paths [odb::dbWirePathItr]
+  set path  [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $shape]} {
+        set segment [$shape cget -shape]
+        if {[$segment isVia]} {
+          set via [$segment getTechVia]
+          if {$via eq "NULL"} {
+            set via [$segment getVia]
+          }
+          set layer [$via getTopLayer]
+        } else {
+          set layer [$segment getTechLayer]
+        }
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+        if {[$layer getRoutingLevel] > $top_level} {
+          incr above
+        }
+        if {[$layer getName] ne "M7"} continue
+        foreach held $reserved_boxes {
+          if {[$segment xMin] < [$held xMax] && [$held xMin] < [$segment xMax] &&
+              [$segment yMin] < [$held yMax] && [$held yMin] < [$segment yMax]} {
+            incr in_reserve
+            break
+          }
+        }
+      }
+    }
+  }
+  if {$above} {
+    fail "$above signal wire shapes above $top_layer"
+  }
+  if {$in_reserve} {
+    fail "$in_reserve signal wire shapes in the reserved M7 tracks"
+  }
+
+  # Supply straps of a partition stay on its own layers too
+  if {$level ne "svd_top"} {
+    set straps_above 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND}} continue
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          set layer [$box getTechLayer]
+          if {$layer ne "NULL" && [$layer getType] eq "ROUTING" &&
+              [$layer getRoutingLevel] > $top_level} {
+            incr straps_above
+          }
+        }
+      }
+    }
+    if {$straps_above} {
+      fail "$straps_above supply shapes above $top_layer"
+    }
+  }
+}
 pass "routing up to $top_layer"
 
 # ----------------------------------------------------------------------------
@@ -293,8 +376,13 @@ foreach port {scan_en scan_mode} {
     fail "no port $port"
   }
 }
+# A one-bit vector keeps no index in the netlist
 for {set chain 0} {$chain < $chains} {incr chain} {
-  foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+  set ports [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+  if {$chains == 1} {
+    set ports {scan_in scan_out}
+  }
+  foreach port $ports {
     if {[$block findBTerm $port] eq "NULL"} {
       fail "no port $port"
     }

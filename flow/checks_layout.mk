@@ -1,0 +1,85 @@
+# ============================================================================
+# checks_layout.mk : flat timing and targets of the final layout
+# ============================================================================
+
+LAYOUT_CHECKS  := build/checks_layout
+FLAT_SESSIONS  := func.slow func.fast shift.slow shift.fast
+
+# Netlist and SPEF of a level; FLAT_VIEWS names a folder of LEVEL.v and
+# LEVEL.spef to time other views than the final ones
+FLAT_VIEWS     ?=
+flat_view       = $(if $(FLAT_VIEWS),$(FLAT_VIEWS)/$(1).$(2),$(call results,$(1))/6_final.$(2))
+flat_files      = FLOW_HOME=$(FLOW_HOME) \
+                  $(foreach level,$(LEVELS),NETLIST_$(level)=$(call flat_view,$(level),v) \
+                    SPEF_$(level)=$(call flat_view,$(level),spef))
+flat_sta        = $(PIN) sta -no_init -no_splash -threads 1 -exit flow/checks/flat_timing.tcl
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+# One session for each mode and corner, all four at once on a thread each
+.PHONY: check-flat-timing check-flat-timing-fails
+check-flat-timing:
+	mkdir -p $(LAYOUT_CHECKS)/flat
+	pids=""; \
+	for session in $(FLAT_SESSIONS); do \
+	  MODE=$${session%.*} CORNER=$${session#*.} $(flat_files) $(flat_sta) \
+	    > $(LAYOUT_CHECKS)/flat/$$session.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for session in $(FLAT_SESSIONS); do \
+	  grep -h "^FLAT" $(LAYOUT_CHECKS)/flat/$$session.log || echo "FLAT FAIL $$session: no verdict"; \
+	done; \
+	exit $$status
+
+# The check must refuse a missing SPEF and a clock tightened past the
+# design's reach. Both runs start from the complete set of files.
+check-flat-timing-fails:
+	mkdir -p $(LAYOUT_CHECKS)/flat_fails
+	for level in $(LEVELS); do \
+	  test -f $(call flat_view,$$level,v) && test -f $(call flat_view,$$level,spef) || \
+	    { echo "check-flat-timing-fails: views of $$level missing"; exit 1; }; \
+	done
+	if MODE=func CORNER=slow $(flat_files) SPEF_decode_pack=$(LAYOUT_CHECKS)/flat_fails/missing.spef \
+	     $(flat_sta) > $(LAYOUT_CHECKS)/flat_fails/missing_spef.log 2>&1; then \
+	  echo "check-flat-timing-fails: a missing SPEF passed"; exit 1; \
+	fi
+	grep "FLAT FAIL .*missing .*missing.spef" $(LAYOUT_CHECKS)/flat_fails/missing_spef.log
+	sed 's/-name clk     -period 1000 /-name clk     -period 700 /' flow/sdc/svd_top.func.sdc \
+	  > $(LAYOUT_CHECKS)/flat_fails/svd_top.tight.sdc
+	grep -q -- "-period 700 " $(LAYOUT_CHECKS)/flat_fails/svd_top.tight.sdc
+	if MODE=func CORNER=slow SDC=$(LAYOUT_CHECKS)/flat_fails/svd_top.tight.sdc $(flat_files) \
+	     $(flat_sta) > $(LAYOUT_CHECKS)/flat_fails/tight_clock.log 2>&1; then \
+	  echo "check-flat-timing-fails: a 700 ps clock passed"; exit 1; \
+	fi
+	grep "FLAT FAIL .*setup slack" $(LAYOUT_CHECKS)/flat_fails/tight_clock.log
+	echo "check-flat-timing-fails: both bad inputs were refused, as they must be"
+
+# ----------------------------------------------------------------------------
+# Targets of the final layout
+# ----------------------------------------------------------------------------
+# The floorplan check on the routed database, then the SLVT share; both
+# run, so that one report holds every miss
+define final_rules
+.PHONY: check-final-$(1)
+check-final-$(1):
+	test -f $(call results,$(1))/6_final.odb || \
+	  { echo "CHECK FAIL $(1): $(call results,$(1))/6_final.odb missing"; exit 1; }
+	status=0; \
+	LEVEL=$(1) ODB=$(call results,$(1))/6_final.odb CONFIG=flow/$(1).mk \
+	  $(openroad) flow/check_floorplan.tcl || status=1; \
+	LEVEL=$(1) $(foreach level,$(LEVELS),ODB_$(level)=$(call results,$(level))/6_final.odb) \
+	  $(openroad) flow/checks/final_targets.tcl || status=1; \
+	exit $$$$status
+endef
+$(foreach level,$(LEVELS),$(eval $(call final_rules,$(level))))
+
+.PHONY: check-final
+check-final:
+	status=0; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory check-final-$$level || status=1; \
+	done; \
+	exit $$status
