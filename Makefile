@@ -31,6 +31,8 @@ orfs = $(PIN) $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
 openroad = $(PIN) openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
+include flow/route.mk
+
 # ----------------------------------------------------------------------------
 # Stage keys
 # ----------------------------------------------------------------------------
@@ -55,6 +57,7 @@ place_inputs             = flow/scripts/pins.tcl flow/scripts/place_repair.tcl \
                            flow/scripts/supply_connect.tcl
 cts_inputs               = flow/clock_route.mk $(addprefix flow/scripts/, scan_stitch.tcl \
                              cts_prepare.tcl cts_finish.tcl)
+grt_inputs               = flow/route.mk
 final_inputs             = flow/scripts/final_rc.tcl
 
 STAGES := synth floorplan globalplace place cts grt route final
@@ -67,8 +70,8 @@ globalplace_key_$(1) := $$(call content_key,$$(floorplan_key_$(1)),$$(place_inpu
                           flow/scripts/pins_$(1).tcl)
 place_key_$(1)       := $$(globalplace_key_$(1))
 cts_key_$(1)         := $$(call content_key,$$(place_key_$(1)),$$(cts_inputs))
-grt_key_$(1)         := $$(cts_key_$(1))
-route_key_$(1)       := $$(cts_key_$(1))
+grt_key_$(1)         := $$(call content_key,$$(cts_key_$(1)),$$(grt_inputs))
+route_key_$(1)       := $$(grt_key_$(1))
 final_key_$(1)       := $$(call content_key,$$(route_key_$(1)),$$(final_inputs))
 views_key_$(1)       := $$(call content_key,$$(final_key_$(1)),flow/scripts/views.tcl)
 endef
@@ -130,7 +133,7 @@ $(call stamp,$(1),cts): $(call stamp,$(1),place)
 grt-$(1): $(call stamp,$(1),grt)
 $(call stamp,$(1),grt): $(call stamp,$(1),cts)
 	$(call clear_stamps,$(1),6)
-	$(call orfs,$(1)) clean_route do-5_1_grt
+	$(call orfs,$(1)) GLOBAL_ROUTE_ARGS='$(GLOBAL_ROUTE_ARGS)' clean_route do-5_1_grt
 	touch $$@
 
 route-$(1): $(call stamp,$(1),route)
