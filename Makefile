@@ -33,6 +33,16 @@ openroad = $(PIN) openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 include flow/route.mk
 
+# Partition views come from the final database and its SPEF. VIEW_STAGE=grt
+# or cts (or VIEW_STAGE_PARTITION) writes them from an earlier database with
+# estimated parasitics, so that the top can start before the partitions are
+# routed. The top is then built again on
+# the final views.
+VIEW_STAGE     ?= final
+$(foreach level,$(PARTITIONS),$(eval VIEW_STAGE_$(level) ?= $(VIEW_STAGE)))
+view_files     := final:6_final.odb grt:5_1_grt.odb cts:4_cts.odb
+view_database   = $(patsubst $(1):%,%,$(filter $(1):%,$(view_files)))
+
 # ----------------------------------------------------------------------------
 # Stage keys
 # ----------------------------------------------------------------------------
@@ -73,12 +83,15 @@ cts_key_$(1)         := $$(call content_key,$$(place_key_$(1)),$$(cts_inputs))
 grt_key_$(1)         := $$(call content_key,$$(cts_key_$(1)),$$(grt_inputs))
 route_key_$(1)       := $$(grt_key_$(1))
 final_key_$(1)       := $$(call content_key,$$(route_key_$(1)),$$(final_inputs))
-views_key_$(1)       := $$(call content_key,$$(final_key_$(1)),flow/scripts/views.tcl)
+views_key_$(1)       := $$(call content_key,$$($$(VIEW_STAGE_$(1))_key_$(1)),flow/scripts/views.tcl)
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call level_keys,$(level))))
 
-# The top is synthesized on the partitions' views, so their keys are its inputs
-synth_views_svd_top      = $(views_key_gather_bank) $(views_key_decode_pack)
+# The top is synthesized on the partitions' views, so their keys are its inputs.
+# VIEW_STAGE=existing takes the views as they stand, keyed on their content.
+synth_views_svd_top      = $(if $(filter existing,$(VIEW_STAGE)), \
+                             $(call content_key,views,$(wildcard $(BUILD)/*/views/*.lib $(BUILD)/*/views/*.lef)), \
+                             $(views_key_gather_bank) $(views_key_decode_pack))
 $(eval $(call level_keys,svd_top))
 
 stamp = $(BUILD)/$(1)/stamps/$(2).$($(2)_key_$(1))
@@ -155,12 +168,12 @@ early-synth-$(1): $(call stamp,$(1),synth)
 	$(PIN) signoff run signoff/$(1).toml --early $(call results,$(1))/1_2_yosys.v
 
 views-$(1): $(call stamp,$(1),views)
-$(call stamp,$(1),views): $(call stamp,$(1),final) flow/scripts/views.tcl
+$(call stamp,$(1),views): $(call stamp,$(1),$(VIEW_STAGE_$(1))) flow/scripts/views.tcl
 	rm -f $(BUILD)/$(1)/stamps/views.*
 	mkdir -p $(BUILD)/$(1)/views
 	for corner in slow typical fast; do \
-	  VIEW_CORNER=$$$$corner ODB=$(CURDIR)/$(call results,$(1))/6_final.odb \
-	    SPEF=$(CURDIR)/$(call results,$(1))/6_final.spef \
+	  VIEW_CORNER=$$$$corner ODB=$(CURDIR)/$(call results,$(1))/$(call view_database,$(VIEW_STAGE_$(1))) \
+	    $(if $(filter final,$(VIEW_STAGE_$(1))),SPEF=$(CURDIR)/$(call results,$(1))/6_final.spef) \
 	    SDC=$(CURDIR)/flow/sdc/$(1).func.sdc OUT=$(CURDIR)/$(BUILD)/$(1)/views \
 	    $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl \
 	    RUN_LOG_NAME_STEM=views_$$$$corner || exit 1; \
@@ -176,7 +189,8 @@ report-$(1): $(call stamp,$(1),place)
 	ODB=$(call results,$(1))/3_place.odb PICTURE=runs/$(1)_placed.png QT_QPA_PLATFORM=offscreen \
 	  $(PIN) openroad -no_init -no_splash -exit flow/scripts/picture.tcl
 endef
-synth_needs_svd_top := $(foreach level,$(PARTITIONS),$(call stamp,$(level),views))
+synth_needs_svd_top := $(if $(filter existing,$(VIEW_STAGE)),, \
+                         $(foreach level,$(PARTITIONS),$(call stamp,$(level),views)))
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # ----------------------------------------------------------------------------

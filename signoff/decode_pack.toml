@@ -18,7 +18,7 @@ sdc  = ["flow/sdc/decode_pack.shift.sdc"]
 hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "flip-flops become scan flip-flops at the floorplan and the chains are stitched after placement"
+reason = "flip-flops become scan flip-flops at the floorplan, and the chains and their output gates are added after the clock tree"
 
 [files]
 synth = "build/flow/decode_pack/results/asap7/decode_pack/base/1_2_yosys.v"

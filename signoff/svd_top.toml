@@ -86,7 +86,7 @@ reason = "read data and error flag held with the acknowledge toggle, taken after
 hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "flip-flops become scan flip-flops at the floorplan and the chains are stitched after placement"
+reason = "flip-flops become scan flip-flops at the floorplan, and the chains and their output gates are added after the clock tree"
 
 # ----------------------------------------------------------------------------
 # Power

@@ -48,3 +48,58 @@ foreach inst [$block getInsts] {
 }
 
 source [file join [file dirname [info script]] macros_[$block getName].tcl]
+
+# ----------------------------------------------------------------------------
+# Pins on the M4 tracks
+# ----------------------------------------------------------------------------
+# The pins are 24 nm wide at the M4 pitch, so each must lie on an M4 track or
+# the router finds no way out of it. Each macro moves by less than one pitch,
+# down where that overlaps nothing and up otherwise, from the bottom up.
+set layer [[ord::get_db_tech] findLayer M4]
+lassign [[$block findTrackGrid $layer] getGridPatternY 0] origin count pitch
+
+proc overlaps_other {inst macros} {
+  set box [$inst getBBox]
+  foreach other $macros {
+    if {$other eq $inst} continue
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set by_height {}
+foreach inst $macros {
+  lappend by_height [list [lindex [$inst getLocation] 1] $inst]
+}
+foreach item [lsort -integer -index 0 $by_height] {
+  set inst [lindex $item 1]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    break
+  }
+  set offset [expr {($pin_y - $origin) % $pitch}]
+  if {$offset == 0} continue
+
+  lassign [$inst getLocation] inst_x inst_y
+  $inst setPlacementStatus PLACED
+  set placed 0
+  foreach shift [list [expr {-$offset}] [expr {$pitch - $offset}]] {
+    $inst setLocation $inst_x [expr {$inst_y + $shift}]
+    set box [$inst getBBox]
+    if {[$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax] &&
+        ![overlaps_other $inst $macros]} {
+      set placed 1
+      break
+    }
+  }
+  if {!$placed} {
+    error "macros.tcl: [$inst getName] cannot reach the M4 tracks"
+  }
+  $inst setPlacementStatus FIRM
+  utl::info FLW 30 "[$inst getName] moved by [ord::dbu_to_microns $shift] um onto the M4 tracks"
+}
