@@ -20,10 +20,11 @@ set ::plan(gather_bank,utilization) 0.52
 set ::plan(decode_pack,utilization) 0.46
 set ::plan(utilization_tolerance)   0.02
 
-# Placed standard-cell area over synthesized area: scan flops, taps, port
-# and repair buffers. Measured on the placed partitions, see runs/.
+# Routed standard-cell area over synthesized area: scan flops, taps, port
+# and repair buffers, the clock tree and hold buffers. Measured on the
+# partitions after global routing, see runs/.
 set ::plan(gather_bank,growth)      1.13
-set ::plan(decode_pack,growth)      1.08
+set ::plan(decode_pack,growth)      1.18
 
 # ----------------------------------------------------------------------------
 # Partition outlines

@@ -1,0 +1,103 @@
+.. ===========================================================================
+.. clock_tree_and_routing.rst : first clock trees and routes of the partitions
+.. ===========================================================================
+
+==============================================================
+Partitions: clock tree, scan and first routes (gb-6 to dp-5)
+==============================================================
+
+1 Clock tree and shift hold in the bank
+=======================================
+
+The first tree in the bank (gb-6) was built with the chains already stitched
+in a serpentine over 20 um strips, the SRAM clock pins on the nearest leaf and
+the RTL's ``ICGx1`` gates. Hold repair after the tree then inserted 2,260
+buffers into a spine that was already short of vertical tracks::
+
+    [INFO RSZ-0032] Inserted 2260 hold buffers.
+    worst slack max -50.80
+    worst slack min -8.08
+
+A count of what each hold buffer drives gave 749 on ``SI`` pins (shift hops
+between flip-flops on different leaves), 318 on SRAM ``wd_in`` pins, 639
+ahead of other gates and 642 in chains of hold buffers. Three changes
+followed, one run each.
+
+* gb-7: chains are stitched after the tree, and flip-flops on one leaf follow
+  each other. Each SRAM clock pin takes the net that feeds its leaf buffer, so
+  the SRAM is clocked one buffer ahead of the flip-flops that write it.
+* gb-8: clock gates become ``ICGx4`` before the tree. Behind ``ICGx1`` the
+  builder added a buffer level to each gated group and clocked the gate that
+  much earlier, which the enable paths lost.
+
+The table gives the figures after the tree and its repair, at the slow corner
+for setup and both corners for hold, from each run's ``4_1_cts`` log.
+
+=====  ===========  ============  ==========  ========  ========  =========
+Run    Setup skew   Hold buffers  On ``SI``   WNS       Hold WNS  Cells
+=====  ===========  ============  ==========  ========  ========  =========
+gb-6   191.6 ps     2,260         749         -50.8 ps  -8.1 ps   19,000
+gb-7   199.7 ps     1,421         not count.  -27.9 ps  -3.4 ps   not kept
+gb-8   166.7 ps     1,205         28          -32.6 ps  +8.8 ps   18,942
+=====  ===========  ============  ==========  ========  ========  =========
+
+The setup skew is the clock gates' enable check: the gates are clocked at
+about 170 ps and the flip-flops that compute the enables at about 300 ps.
+Most of the remaining hold buffers sit on the inputs. ``dma_data_q`` is
+behind the DMA clock gate, and at the fast corner it is clocked 35 ps after
+the mean arrival that the input budget counts from (246 ps against 211 ps),
+so each of the 256 bits needed about three buffers. The same gated branch is
+early at the slow corner, so the gate and the buffer tree scale differently
+between corners. This is also the registers-behind-ports skew that sign-off
+judges, and it is not solved.
+
+2 Global routing of the bank
+============================
+
+gb-8 did not route globally. After 30 rounds of rip-up the overflow stood
+between 8,000 and 10,000 and was still not falling, against 436 after
+placement in gb-5::
+
+    congestion-5.rpt    10331
+    congestion-15.rpt    9795
+    congestion-25.rpt    8118
+
+Almost all of it is vertical (8,150 of 8,678 in one report). It lies over the
+whole width of the bank, the macro columns included, in two bands: 70 to 120
+um, where the read data of the upper SRAMs and the low DMA word cross, and
+150 to 170 um, below the DMA pins on the north edge, where the input hold
+buffers stand. Above the SRAMs only M5 runs vertically, since their
+obstructions cover M1 to M4. Global routing now goes on with overflow left
+(``flow/route.mk``), so that detailed routing shows whether the real tracks
+suffice. Probes that removed the chains or the hold buffers were started to
+separate the causes, but they ran without the report option and gave no
+figures.
+
+3 Detailed routing of decode_pack
+=================================
+
+decode_pack routed globally with no overflow (dp-4, slack +0.2 ps setup and
++9.8 ps hold after the post-route repair, 86,557 cells). Detailed routing then
+stopped after 16 minutes at 20% of the first pass::
+
+    [ERROR DRT-0255] Maze Route cannot find path of net u_back/u_reorder/even_rdata\[15\]
+    in worker of routeBox ( 7980 119700 ) ( 11970 123690 ).
+
+Every failing net ended on a register-file pin. The macros' pins are 24 nm
+wide at the 48 nm M4 pitch, and ``place_macro -exact`` had put all 840 of
+them in decode_pack, and those of the two upper SRAMs in the bank, between
+M4 tracks. ``flow/scripts/macros.tcl`` now moves each macro by less than one
+pitch, down where that overlaps nothing and up otherwise, so that every pin
+lies on a track. A check on the floorplan databases found every pin on its
+track afterwards.
+
+4 decode_pack size
+==================
+
+decode_pack's standard-cell utilization rose from 47.3% after placement to
+50.0% after the tree and 51.8% after global routing, against a target of 46%
+within two points. Most of the growth is its 5,434 hold buffers. The growth
+factor in ``flow/scripts/plan.tcl``, which sizes the core from the
+synthesized area, now counts the tree and hold repair (1.08 to 1.18), and the
+core grows from 137.0 to 149.0 um wide (dp-5). The bank stayed within its
+tolerance (53.6% after the tree), so its factor is unchanged.
