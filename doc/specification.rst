@@ -21,6 +21,11 @@ rules in the partition interfaces document. This document gives the design
 behind them, its physical plan and the derivation of its main sizes. It
 describes revision A. Section 9 gives the two changes of revision B.
 
+The RTL of revision A is frozen at commit 7eab373, which set the scan chains
+to fifteen and tied the low offset keep bits at the top. A later change under
+``rtl/`` needs a reason from a report, a review finding or a failing test,
+and its run record gives that reason.
+
 1 Design
 ========
 
