@@ -32,6 +32,7 @@ results = $(BUILD)/$(1)/results/asap7/$(1)/base
 openroad = $(PIN) openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 include flow/route.mk
+include flow/droute.mk
 
 # Partition views come from the final database and its SPEF. VIEW_STAGE=grt
 # or cts (or VIEW_STAGE_PARTITION) writes them from an earlier database with
@@ -68,6 +69,7 @@ place_inputs             = flow/scripts/pins.tcl flow/scripts/place_repair.tcl \
 cts_inputs               = flow/clock_route.mk $(addprefix flow/scripts/, scan_stitch.tcl \
                              cts_prepare.tcl cts_finish.tcl)
 grt_inputs               = flow/route.mk
+route_inputs             = flow/droute.mk
 final_inputs             = flow/scripts/final_rc.tcl
 
 STAGES := synth floorplan globalplace place cts grt route final
@@ -81,7 +83,7 @@ globalplace_key_$(1) := $$(call content_key,$$(floorplan_key_$(1)),$$(place_inpu
 place_key_$(1)       := $$(globalplace_key_$(1))
 cts_key_$(1)         := $$(call content_key,$$(place_key_$(1)),$$(cts_inputs))
 grt_key_$(1)         := $$(call content_key,$$(cts_key_$(1)),$$(grt_inputs))
-route_key_$(1)       := $$(grt_key_$(1))
+route_key_$(1)       := $$(call content_key,$$(grt_key_$(1)),$$(route_inputs))
 final_key_$(1)       := $$(call content_key,$$(route_key_$(1)),$$(final_inputs))
 views_key_$(1)       := $$(call content_key,$$($$(VIEW_STAGE_$(1))_key_$(1)),flow/scripts/views.tcl)
 endef
@@ -152,7 +154,7 @@ $(call stamp,$(1),grt): $(call stamp,$(1),cts)
 route-$(1): $(call stamp,$(1),route)
 $(call stamp,$(1),route): $(call stamp,$(1),grt)
 	$(call clear_stamps,$(1),7)
-	$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call orfs,$(1)) $(DROUTE_SETTINGS_$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $$@
 
 final-$(1): $(call stamp,$(1),final)

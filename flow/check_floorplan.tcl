@@ -72,6 +72,12 @@ set free_area [expr {[microns [$core dx]] * [microns [$core dy]] - $macro_area}]
 set utilization [expr {$cell_area / $free_area}]
 if {[info exists ::plan($level,utilization)]} {
   set target $::plan($level,utilization)
+
+  # Before the tree and routing the cells still lack their clock and hold
+  # buffers, so the target is scaled by the placed share of the routed area
+  if {!$routed} {
+    set target [expr {$target * $::plan($level,placed_share)}]
+  }
   set text [format "utilization %.1f%% against %.0f%%" [expr {100 * $utilization}] [expr {100 * $target}]]
   if {abs($utilization - $target) > $::plan(utilization_tolerance)} {
     fail $text

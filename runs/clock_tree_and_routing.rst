@@ -101,3 +101,29 @@ factor in ``flow/scripts/plan.tcl``, which sizes the core from the
 synthesized area, now counts the tree and hold repair (1.08 to 1.18), and the
 core grows from 137.0 to 149.0 um wide (dp-5). The bank stayed within its
 tolerance (53.6% after the tree), so its factor is unchanged.
+
+5 First tree of the top on earlier views
+========================================
+
+The top was taken through its tree and global routing once (top-3), on views
+written before the partitions were routed: the bank's from its tree and
+decode_pack's from its global routing, both with estimated parasitics and the
+old decode_pack outline. The run was stopped in the repair after global
+routing, and its figures only show what the top's own flow does.
+
+* Placement: worst setup slack -227.4 ps, against +9.9 ps in top-2. The new
+  views carry each partition's clock insertion delay in their arcs, which
+  the top's ideal clock does not offset before its tree.
+* Tree: the builder balanced the top's flip-flops against the partitions'
+  insertion delay. The top's own registers are clocked at about 810 ps, and
+  the pin of ``u_decode_pack`` at 434 ps. After the tree's repair the worst
+  setup slack was -848.1 ps and hold +9.6 ps, with 5,042 hold buffers.
+* Global routing overflowed on the top layers, where the top's wires cross
+  the partitions::
+
+      M6   usage 11.17%   Total Overflow 17345
+      M7   usage 16.30%   Total Overflow 70295
+
+Neither the cause of the -848 ps paths nor the overflow was found in this
+session. The top has not been routed, and it must be built again on the
+partitions' final views.

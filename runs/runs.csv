@@ -9,3 +9,8 @@ dp-2,decode_pack,place,0.3,0.0,-0.3,0,not run,11543.5,74270,47.3,0.1,decode_pack
 dp-3,decode_pack,place,0.5,0.0,-5.9,0,not run,11520.5,73859,47.2,0.2,decode_pack_first_place.rst
 top-1,svd_top,place,10.7,0.0,-0.1,0,not run,2814.7,17850,,0.0,svd_top_first_place.rst
 top-2,svd_top,place,9.9,0.0,-0.2,0,not run,2810.3,17838,,0.0,svd_top_first_place.rst
+gb-6,gather_bank,cts,-50.8,not kept,-8.1,not run,not run,not kept,about 19000,not kept,not kept,clock_tree_and_routing.rst
+gb-7,gather_bank,cts,-27.9,not kept,-3.4,not run,not run,not kept,not kept,not kept,not kept,clock_tree_and_routing.rst
+gb-8,gather_bank,grt (stopped),-32.6,not kept,8.8,8118 to 10331 (not converging),not run,not kept,18942,53.6,not kept,clock_tree_and_routing.rst
+dp-4,decode_pack,route (DRT-0255),0.2,0.0,9.8,0,stopped,not kept,86557,51.8,not kept,clock_tree_and_routing.rst
+top-3,svd_top,grt (stopped),-848.1,not kept,9.6,M6 17345 and M7 70295,not run,not kept,27322 placed,,not kept,clock_tree_and_routing.rst

@@ -26,6 +26,11 @@ set ::plan(utilization_tolerance)   0.02
 set ::plan(gather_bank,growth)      1.13
 set ::plan(decode_pack,growth)      1.18
 
+# Placed standard-cell area over routed area, for the floorplan check before
+# the tree. The bank is sized on its placed area.
+set ::plan(gather_bank,placed_share) 1.00
+set ::plan(decode_pack,placed_share) 0.91
+
 # ----------------------------------------------------------------------------
 # Partition outlines
 # ----------------------------------------------------------------------------
