@@ -261,7 +261,10 @@ module svd_tb;
   // ==========================================================================
   // Clocks and start
   // ==========================================================================
+  // The design's assertions are off until both resets have run, since from
+  // a random power-up state the invariants they check do not hold yet
   initial begin
+    $assertoff;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
     if (!$value$plusargs("seed=%d", seed))
@@ -384,6 +387,7 @@ module svd_tb;
     apb_reset_release();
     #(3.3 + 0.01 * real'(random_below(500)));
     core_reset_release();
+    $asserton;
     wait_dma_ready();
     read_id();
   endtask
