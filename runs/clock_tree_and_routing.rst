@@ -73,6 +73,19 @@ suffice. Probes that removed the chains or the hold buffers were started to
 separate the causes, but they ran without the report option and gave no
 figures.
 
+gb-9 repeated the bank with its upper SRAMs moved onto the M4 tracks
+(section 3). Its tree came out as in gb-8 (setup skew 170.5 ps, 1,199 hold
+buffers, -30.1 ps setup and +6.1 ps hold), and its first global route was
+still in its rounds of rip-up after 70 minutes, when it was stopped. A
+RUDY estimate of the tree's database (``runs/gather_bank_rudy.png``) shows
+the whole spine saturated from the DMA pins down to the lower SRAMs. The
+spine holds the bank's logic at 52% between two columns of SRAMs whose
+obstructions cover M1 to M4, so the vertical wires of the 256-bit DMA word,
+the upper SRAMs' read data and the queue share M3 in 20 um and M5 across the
+bank. The remaining fix is a floorplan with a horizontal spine (the SRAMs
+turned to face it in two rows), which changes the bank's outline and the top
+floorplan, and has not been tried.
+
 3 Detailed routing of decode_pack
 =================================
 

@@ -11,27 +11,37 @@ and `decode_pack`, with 20 SRAM macros.
 
 ![svd_top placed](runs/svd_top_placed.png)
 
-**Status: not signed off.** The RTL, the bench, the protocol models and
-every level placed at 1.0 GHz exist. Scan stitching, clock trees, routing,
-GDS and the whole sign-off run have not been done. The table gives the
-targets against what has been measured, from commit 124f8ab.
+**Status: not signed off.** The RTL is frozen at commit 7eab373 (revision A).
+Every level has been placed, scan-stitched and given its clock tree.
+`decode_pack` is being taken through detailed routing. The bank does not
+route: its spine overflows in global routing after the tree
+(runs/clock_tree_and_routing.rst). The top has been taken through its tree
+and global routing once, on earlier partition views, and has not been
+routed. No level has reached GDS or a whole sign-off run on a final layout.
+The table gives the targets against what has been measured, from commit
+1228a29.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Inline throughput | 2,000 views per 1,000 cycles | 2,000 | bench `test=workload` |
 | Long-string throughput | 32,000 bytes per 1,000 cycles | 32,000 (seed 1); seeds 2 and 3 give 31,710 and 31,879 | bench `test=workload`, runs/bench_throughput.rst |
-| Bench runs | all pass | 11 of 11 pass | `signoff run --only bench`, every level |
-| Mutants | 26 of 30 and 14 of 20 caught | pass, 2 survivors listed | `signoff run --only mutants` at the top |
-| Setup at SS, 1.0 GHz, placed | no worse than -50 ps | gather_bank +0.1 ps, decode_pack +0.5 ps, top +9.9 ps | runs/runs.csv (gb-5, dp-3, top-2) |
-| Utilization | 52% bank, 46% decode_pack | 51.9%, 47.3% | runs/runs.csv |
-| SLVT share | at most 28% of cells | 0.1% (bank), 0.1% (decode_pack), before the tree | runs/runs.csv |
-| Cells | 19,000 bank, 25,000 decode_pack, 11,000 top (locked ceilings 38,000, 50,000, 22,000) | 17,286, 74,270 placed; top 17,094 synthesized | doc/specification.rst section 1 |
-| Global-route overflow after placement | none | bank 436, decode_pack 0 | runs/gather_bank_congestion.rst |
+| Bench runs | all pass | 11 of 11 pass at every level | `signoff run --only bench` |
+| Coverage | 90% of lines and branches | 100% and 100% at every level | runs/coverage.rst |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20, 2 survivors listed | `signoff run --only mutants` at the top |
+| Gate-level simulation | every run from random starts | 11 of 11 on the bank's synthesized netlist; final netlists not yet built | `signoff run --only gatesim` |
+| Setup at SS, 1.0 GHz | met | bank -30.1 ps after its tree (gb-9); decode_pack +0.2 ps after global routing (dp-4); top -848 ps after its tree on earlier views (top-3) | runs/runs.csv |
+| Hold at FF | met | bank +6.1 ps, decode_pack +9.8 ps, after repair with estimated parasitics | runs/runs.csv |
+| Utilization | 52% bank, 46% decode_pack | bank 53.6% after its tree; decode_pack 51.8% after global routing (dp-4), now resized | runs/clock_tree_and_routing.rst |
+| SLVT share | at most 28% of cells | 0.4% (bank), 0.1% (decode_pack), 0.0% (top), placed | flow/checks/final_targets.tcl |
+| Cells | 19,000 bank, 25,000 decode_pack, 11,000 top (locked ceilings 38,000, 50,000, 22,000) | 18,942 bank and 86,557 decode_pack after the tree; top 17,094 synthesized | runs/runs.csv |
+| Scan | full scan, balanced chains | 15 chains of 68 to 2,018 flip-flops; shift simulation passes on the bank and decode_pack after the tree | flow/checks/scan_shift.sh |
+| Four-state simulation | no unknown control output after reset | pass | `make check-four-state` |
+| Global-route overflow | none | bank 8,118 to 10,331 (not converging); decode_pack 0; top on M6 and M7 | runs/clock_tree_and_routing.rst |
 | Early constraint checks | pass | pass at every level | `make ci` |
-| Clock trees, routing, hold at FF, IR drop, DRC, LVS, channels, outline, M7 reservation | as specified | not run | |
+| Routing, IR drop, DRC, LVS, flat timing, channels, outline, M7 reservation on the final layout | as specified | not run | |
 
-`decode_pack` exceeds the locked cell ceiling of 50,000 (runs/decode_pack_first_place.rst),
-and the bank's spine still overflows in global routing. Both are open.
+`decode_pack` exceeds the locked cell ceiling of 50,000, and the bank's
+spine does not route. Both stand in `signoff/pending`.
 
 ## Required tools
 
@@ -46,7 +56,7 @@ also needs Debian's `rumur` package and a C compiler.
     make ci
 
 `.ci/run` calls it. It runs, at every level, `signoff run --only
-lock,design,bench` and `signoff run --early`, the mutation check at the top,
+lock,design,bench,coverage` and `signoff run --early`, the mutation check at the top,
 the flow of `decode_pack` through global placement with its checks on
 unconstrained endpoints, unmatched constraints, macros and supplies, and the
 floorplan check with its deliberately wrong input.
@@ -71,6 +81,10 @@ floorplan check with its deliberately wrong input.
 | `make synth-LEVEL`, `place-LEVEL` | synthesize or place one level (`gather_bank`, `decode_pack`, `svd_top`) |
 | `make views-LEVEL` | LEF and Liberty of a partition, one corner a session |
 | `make early-LEVEL` | `signoff run --early` on the placed database |
+| `make cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `final-LEVEL` | clock tree with scan stitching, global and detailed routing, fill, final report and GDS |
+| `make handoff` | GDS, netlist, SPEF and SDC of every level, and the partitions' LEF and Liberty per corner |
+| `make signoff` | every level to GDS, `signoff run` at every level, and the project's own checks (hours; outside CI) |
+| `make check-scan`, `check-four-state`, `check-flat-timing`, `check-final` | the project's own checks: scan shift through every chain, four-state simulation, flat timing in sta, final-layout targets |
 | `make check-floorplan` | utilization, keep-outs, pin sides, orientation, layers and scan ports |
 | `make model` | the Murphi models (outside CI) |
 | `make ci` | the checks above that CI runs |
