@@ -1,0 +1,21 @@
+name,figure,value
+gather_bank,bench_cycles,11401
+gather_bank,bench_first_data_latency_cycles,24
+gather_bank,bench_inline_views_per_kcycle,2000
+gather_bank,bench_long_bytes_per_kcycle,32000
+gather_bank,bench_long_random_bytes_per_kcycle,29839
+gather_bank,bench_long_unbalanced_bytes_per_kcycle,30125
+gather_bank,bench_long_window_end_ns,6997
+gather_bank,bench_long_window_start_ns,2507
+gather_bank,bench_view_admit_cycles,3
+gather_bank,synth_cells,16115
+svd_top,bench_cycles,11401
+svd_top,bench_first_data_latency_cycles,24
+svd_top,bench_inline_views_per_kcycle,2000
+svd_top,bench_long_bytes_per_kcycle,32000
+svd_top,bench_long_random_bytes_per_kcycle,29839
+svd_top,bench_long_unbalanced_bytes_per_kcycle,30125
+svd_top,bench_long_window_end_ns,6997
+svd_top,bench_long_window_start_ns,2507
+svd_top,bench_view_admit_cycles,3
+svd_top,synth_cells,17095

@@ -1,0 +1,54 @@
+.. ===========================================================================
+.. signoff_first_pass.rst : first whole sign-off runs of every level
+.. ===========================================================================
+
+======================================
+First whole sign-off runs (revision A)
+======================================
+
+1 Runs
+======
+
+``signoff run signoff/LEVEL.toml --record`` ran at every level on the frozen
+RTL (commit 7eab373) with the bench of commit 1228a29, in both modes and at
+both corners as configured. No level had a final database, so every layout
+check and every check of the final netlist stopped on the missing
+``6_final.odb`` and is listed in ``signoff/pending``. The table gives the
+checks that could run.
+
+===========  =======  =======  ========  =======  ======================  ==========
+Level        design   bench    coverage  mutants  gatesim (synthesized)   size
+===========  =======  =======  ========  =======  ======================  ==========
+gather_bank  pass     pass     pass      pass     11 of 11 runs           pass
+decode_pack  see 3    see 3    see 3     see 3    see 3                   see 3
+svd_top      pass     pass     pass      pass     11 of 11 runs           pass
+===========  =======  =======  ========  =======  ======================  ==========
+
+The verdicts were ``SIGNOFF FAIL`` at the top, since its pending rows were
+written after the run, and ``SIGNOFF FAIL gather_bank`` only on a pending
+row (``gather_bank:record``) under which nothing failed once the run had
+recorded its figures. That row was removed.
+
+2 Gate-level simulation from random starts
+==========================================
+
+The first whole run of the bank failed every bench run on its synthesized
+netlist, from three random starts and from all ones, at the first clock
+edge::
+
+    fail synth/test=workload: fails from seed1, seed2, seed3, ones:
+    %Error: dp_dispatch_queue.sv:145: Assertion failed in
+    svd_tb.dut.u_decode_pack.u_front.u_dispatch_queue: dispatch credits above the queue size
+
+The RTL's assertions are gated by each level's registered reset, which is
+itself undefined at power-up, so they judged the random start state. The
+bench now turns the design's assertions off until both resets have been
+released once (``$assertoff`` and ``$asserton``). The RTL is unchanged. All
+11 runs then passed on the bank's and the top's synthesized netlists.
+
+3 decode_pack
+=============
+
+decode_pack's whole run was started while its detailed routing was in
+progress, so it too has no final database. Its ``size`` check fails on the
+locked ceiling of 50,000 cells, as listed.
