@@ -607,7 +607,13 @@ module svd_tb;
     int         count;
     if (sb.expect_data.size() == 0) begin
       fail("data beat sent with none expected");
+    end else if (sb.expect_open[0]) begin
+      if (tlast) begin
+        void'(sb.expect_data.pop_front());
+        void'(sb.expect_open.pop_front());
+      end
     end else begin
+      void'(sb.expect_open.pop_front());
       expected = sb.expect_data.pop_front();
       if (!data_matches(expected, tdata, tkeep, tlast, why))
         fail($sformatf("data beat %0d of batch %0d: %s", data_beats_in_batch, data_batch_index, why));
@@ -1842,7 +1848,12 @@ module svd_tb;
   // Long strings in every bank: strings over 256 chunks followed by strings in
   // another bank (reorder slots must not alias), strings across 8 KB regions at
   // odd offsets, strings that wrap at the end of the half, index and offset
-  // bits that must be ignored, and in revision B the malformed-view rule.
+  // bits that must be ignored, and in revision B the malformed-view rule. A
+  // later batch sends short bursts to bank 3 between strings in the other
+  // banks, so the lanes run that bank's credits down from full many times.
+  // Revision A then gets views over 32,768 bytes, some with bits 15:0 of the
+  // length at 0. Their batches must keep their offsets and end with exactly
+  // one tlast beat.
   task automatic test_long();
     batch_plan    p;
     logic [127:0] views [$];
@@ -1892,7 +1903,48 @@ module svd_tb;
       plan_views(p, views, 20);
       submit(p);
     end
+
+    // Bank 3 bursts from idle, each starting on full credits
+    p = new_plan();
+    plan_random_tables(p, 8);
+    plan_dma(p, MAX_DMA_BEATS);
+    views.delete();
+    for (int round = 0; round < 30; round++) begin
+      for (int n = 0; n < 4; n++)
+        views.push_back(long_in_region(3, 256));
+      for (int n = 0; n < 8; n++)
+        views.push_back(long_in_region(random_below(3), 16 * random_range(4, 64)));
+    end
+    plan_views(p, views, 0);
+    submit(p);
     check_quiet();
+
+    // Revision A views over 32,768 bytes, in both places of a beat
+    if (!rev_b) begin
+      p = new_plan();
+      plan_random_tables(p, 8);
+      plan_dma(p, MAX_DMA_BEATS);
+      views.delete();
+      views.push_back(long_random(random_range(13, 600)));
+      views.push_back(long_at(random_below(HALF_BYTES), 32'h0001_0000));
+      views.push_back(long_at(random_below(HALF_BYTES), 32'h0004_0000));
+      views.push_back(inline_view(random_inline_length()));
+      plan_views(p, views, 0);
+      submit(p);
+      for (int n = 0; n < 3; n++) begin
+        p = new_plan();
+        plan_random_tables(p, 8);
+        plan_dma(p, MAX_DMA_BEATS);
+        views.delete();
+        views.push_back(long_random(random_range(13, 600)));
+        views.push_back(long_at(random_below(HALF_BYTES), {16'(random_range(1, 65535)), 16'd0}));
+        views.push_back(long_random(random_range(13, 600)));
+        views.push_back(long_at(random_below(HALF_BYTES), 32'h0002_0000 + random_range(13, 600)));
+        plan_views(p, views, 0);
+        submit(p);
+      end
+      check_quiet();
+    end
   endtask
 
   // --------------------------------------------------------------------------

@@ -228,6 +228,8 @@ package svd_tb_pkg;
     byte unsigned     pending [$];
     bit               pending_known [$];
     data_beat_t       expect_data [$];
+    bit               expect_open [$];
+    bit               batch_open;
     offs_beat_t       expect_offs [$];
 
     longint unsigned  view_count;
@@ -267,6 +269,8 @@ package svd_tb_pkg;
       pending.delete();
       pending_known.delete();
       expect_data.delete();
+      expect_open.delete();
+      batch_open = 0;
       expect_offs.delete();
       view_count = 0;
       long_count = 0;
@@ -329,8 +333,9 @@ package svd_tb_pkg;
         malformed = 1;
         return 0;
       end
+      // Revision A leaves the bytes of the rest of the batch undefined
       if (length > MAX_LONG) begin
-        fault = "bench sent a view longer than 32,768 bytes to revision A";
+        batch_open = 1;
         return length;
       end
       index = view[95:64];
@@ -356,6 +361,7 @@ package svd_tb_pkg;
         beat.keep[k] = 1;
       end
       expect_data.push_back(beat);
+      expect_open.push_back(batch_open);
     endfunction
 
     function void view_transfer(logic [255:0] data, bit two, bit last);
@@ -374,11 +380,16 @@ package svd_tb_pkg;
       end
       offs.last = last;
       expect_offs.push_back(offs);
+      if (batch_open) begin
+        pending.delete();
+        pending_known.delete();
+      end
       while (pending.size() >= BEAT_BYTES)
         push_data_beat(BEAT_BYTES, 0);
       view_beat++;
       if (last) begin
         push_data_beat(pending.size(), 1);
+        batch_open = 0;
         running = 0;
         view_beat = 0;
         view_batches++;
