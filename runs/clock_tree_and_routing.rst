@@ -115,8 +115,13 @@ synthesized area, now counts the tree and hold repair (1.08 to 1.18), and the
 core grows from 137.0 to 149.0 um wide (dp-5). After global routing dp-5 stands at
 47.3% with no overflow, -0.9 ps of setup slack and +9.9 ps of hold slack,
 with 86,302 cells. Its detailed routing ended its first round with 21,131
-markers. Later rounds left 12,359, 5,986 and about 2,600, and routing was
-still running when this record was written. The bank stayed within its
+markers. Later rounds left 12,359, 5,986 and about 2,600, and the router
+ended clean after 3 hours 14 minutes on 8 threads::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+
+The pins placed on the M4 tracks thus cured the DRT-0255 stop. The bank stayed within its
 tolerance (53.6% after the tree), so its factor is unchanged.
 
 5 First tree of the top on earlier views

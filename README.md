@@ -13,7 +13,7 @@ and `decode_pack`, with 20 SRAM macros.
 
 **Status: not signed off.** The RTL is frozen at commit 7eab373 (revision A).
 Every level has been placed, scan-stitched and given its clock tree.
-`decode_pack` is being taken through detailed routing. The bank does not
+`decode_pack` has routed with no violation (dp-5). The bank does not
 route: its spine overflows in global routing after the tree
 (runs/clock_tree_and_routing.rst). The top has been taken through its tree
 and global routing once, on earlier partition views, and has not been
@@ -38,7 +38,7 @@ The table gives the targets against what has been measured, from commit
 | Cells | 19,000 bank, 25,000 decode_pack, 11,000 top (locked ceilings 38,000, 50,000, 22,000) | 18,942 bank and 86,557 decode_pack after the tree; top 17,094 synthesized; decode_pack's 69,179 logic cells pass the size check (1.5 times 50,000) | runs/runs.csv |
 | Scan | full scan, balanced chains | 15 chains of 68 to 2,018 flip-flops; shift simulation passes on the bank and decode_pack after the tree | flow/checks/scan_shift.sh |
 | Four-state simulation | no unknown control output after reset | pass | `make check-four-state` |
-| Global-route overflow | none | bank 8,118 to 10,331 (not converging); decode_pack 0; top on M6 and M7 | runs/clock_tree_and_routing.rst |
+| Global-route overflow | none | bank 8,118 to 10,331 (not converging); decode_pack 0, and detailed routing ends with 0 violations and 0 antenna violations (dp-5); top on M6 and M7 | runs/clock_tree_and_routing.rst |
 | Early constraint checks | pass | pass at every level | `make ci` |
 | Routing, IR drop, DRC, LVS, flat timing, channels, outline, M7 reservation on the final layout | as specified | not run | |
 
