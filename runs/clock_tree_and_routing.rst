@@ -121,7 +121,19 @@ ended clean after 3 hours 14 minutes on 8 threads::
     [INFO DRT-0199]   Number of violations = 0.
     [INFO ANT-0002] Found 0 net violations.
 
-The pins placed on the M4 tracks thus cured the DRT-0255 stop. The bank stayed within its
+The pins placed on the M4 tracks thus cured the DRT-0255 stop. The flow's
+final report on the extracted layout, with both corners in one session,
+gives::
+
+    wns max -12.24
+    tns max -19.34
+    setup violation count 7
+    hold violation count 1          (-0.01 ps)
+
+These are the flow's figures, not sign-off's, which has not yet run on this
+layout. The worst path runs from a receive-buffer index register to the
+even write data register, through the arbitration that was already the
+critical path at placement. The bank stayed within its
 tolerance (53.6% after the tree), so its factor is unchanged.
 
 5 First tree of the top on earlier views
