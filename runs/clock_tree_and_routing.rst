@@ -133,7 +133,8 @@ gives::
 These are the flow's figures, not sign-off's, which has not yet run on this
 layout. The worst path runs from a receive-buffer index register to the
 even write data register, through the arbitration that was already the
-critical path at placement. The bank stayed within its
+critical path at placement. Fill, the final report and the GDS followed, and
+the routed layout is pictured in ``runs/decode_pack_routed.png``. The bank stayed within its
 tolerance (53.6% after the tree), so its factor is unchanged.
 
 5 First tree of the top on earlier views

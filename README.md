@@ -13,11 +13,12 @@ and `decode_pack`, with 20 SRAM macros.
 
 **Status: not signed off.** The RTL is frozen at commit 7eab373 (revision A).
 Every level has been placed, scan-stitched and given its clock tree.
-`decode_pack` has routed with no violation (dp-5). The bank does not
+`decode_pack` has routed with no violation and reached GDS (dp-5, picture in runs/decode_pack_routed.png). The bank does not
 route: its spine overflows in global routing after the tree
 (runs/clock_tree_and_routing.rst). The top has been taken through its tree
 and global routing once, on earlier partition views, and has not been
-routed. No level has reached GDS. The whole sign-off runs of the bank and
+routed. Only decode_pack has reached GDS, and sign-off has not yet run on
+its layout. The whole sign-off runs of the bank and
 the top (runs/signoff_first_pass.rst) pass every check that needs no layout,
 and every check of the missing final layout stands in `signoff/pending`.
 The table gives the targets against what has been measured, from commit
