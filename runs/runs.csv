@@ -15,4 +15,4 @@ gb-8,gather_bank,grt (stopped),-32.6,not kept,8.8,8118 to 10331 (not converging)
 dp-4,decode_pack,route (DRT-0255),0.2,0.0,9.8,0,stopped,not kept,86557,51.8,not kept,clock_tree_and_routing.rst
 top-3,svd_top,grt (stopped),-848.1,not kept,9.6,M6 17345 and M7 70295,not run,not kept,27322 placed,,not kept,clock_tree_and_routing.rst
 gb-9,gather_bank,grt (stopped),-30.1,not kept,6.1,not converging after 70 min,not run,not kept,about 18900,not kept,not kept,clock_tree_and_routing.rst
-dp-5,decode_pack,final (flow report),-12.2,-19.3,-0.01,0,0,not kept,86302,47.3,not kept,clock_tree_and_routing.rst
+dp-5,decode_pack,final (sign-off timing),-12.2,-19.3,met,0,0,not kept,86302,47.3,not kept,clock_tree_and_routing.rst

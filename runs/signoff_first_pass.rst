@@ -73,3 +73,21 @@ caught at the bench's default seed only: with seeds 2 and 3 the credit that
 it loses is not missed, so another change to the run's random stream can
 lose the catch. Survivors 11 and 27 are thought to change only a one-cycle
 partition reset and throughput, which has not been proved.
+
+4 decode_pack's routed layout
+=============================
+
+Once dp-5 had reached GDS, ``signoff run --only
+placement,routing,parasitics,slack`` ran on its layout. Placement and
+parasitics pass. Of 36 timing items, 35 pass, hold included at both corners
+and in both modes. The one miss is setup in functional mode at the slow
+corner::
+
+    fail setup/func/SS: -0.012242 ns (at least 0),
+    u_back/u_receive/g_parity[0].g_bank[2].u_fifo/g_entry[0].index_q[1]$_DFF_P_/QN to
+    u_back/u_receive/write_even_data[13]$_DFF_P_/D; 7 of 32662 endpoints miss, by 0.01934 ns in all
+
+Paths through the register files are estimates, since their timing views are
+typical only. The routing check had not ended when this record was written,
+and the rest of the whole run (equivalence, structure, crossings, grid,
+power, drop, DRC, LVS, clocks, electrical) has not run on this layout.
