@@ -530,7 +530,10 @@ Partitions carry M1 and M2 rails and M5 and M6 straps, with supply pins on M6.
 Macro supply pins are on M4 and are strapped from M5. The top's own cells in
 the strips and channels get the same rails and straps. The top's mesh on M8
 and M9 is fed at the chip's bumps, one of each rail every 50 um, and reaches
-the partitions' M6 supply pins through M7 straps in the free tracks. The
+the partitions' M6 supply pins through M7 straps in the free tracks. The M9
+straps follow the bumps, 50 um apart for each rail, and the M8 straps repeat
+every 10 um for each rail, so that no current runs more than 5 um along an
+M7 strap. With M8 at the bumps' pitch the drop reached 4.58% (top-9). The
 shares of the static IR drop are derived in section 8.6.
 
 7.5 Clock trees and threshold voltages

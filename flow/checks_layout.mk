@@ -34,8 +34,9 @@ check-flat-timing:
 	done; \
 	exit $$status
 
-# The check must refuse a missing SPEF and a clock tightened past the
-# design's reach. Both runs start from the complete set of files.
+# The check must refuse a missing SPEF, a SPEF that lacks the wires of
+# 500 nets, and a clock tightened past the design's reach. Each run starts
+# from the complete set of files.
 check-flat-timing-fails:
 	mkdir -p $(LAYOUT_CHECKS)/flat_fails
 	for level in $(LEVELS); do \
@@ -47,6 +48,13 @@ check-flat-timing-fails:
 	  echo "check-flat-timing-fails: a missing SPEF passed"; exit 1; \
 	fi
 	grep "FLAT FAIL .*missing .*missing.spef" $(LAYOUT_CHECKS)/flat_fails/missing_spef.log
+	awk '/^\*D_NET/ { count++; skip = (count <= 500) } !skip { print } /^\*END/ { skip = 0 }' \
+	  $(call flat_view,decode_pack,spef) > $(LAYOUT_CHECKS)/flat_fails/short.spef
+	if MODE=func CORNER=slow $(flat_files) SPEF_decode_pack=$(LAYOUT_CHECKS)/flat_fails/short.spef \
+	     $(flat_sta) > $(LAYOUT_CHECKS)/flat_fails/short_spef.log 2>&1; then \
+	  echo "check-flat-timing-fails: a SPEF without 500 nets passed"; exit 1; \
+	fi
+	grep "FLAT FAIL .*drivers with loads but no parasitics" $(LAYOUT_CHECKS)/flat_fails/short_spef.log
 	sed 's/-name clk     -period 1000 /-name clk     -period 700 /' flow/sdc/svd_top.func.sdc \
 	  > $(LAYOUT_CHECKS)/flat_fails/svd_top.tight.sdc
 	grep -q -- "-period 700 " $(LAYOUT_CHECKS)/flat_fails/svd_top.tight.sdc
@@ -55,7 +63,7 @@ check-flat-timing-fails:
 	  echo "check-flat-timing-fails: a 700 ps clock passed"; exit 1; \
 	fi
 	grep "FLAT FAIL .*setup slack" $(LAYOUT_CHECKS)/flat_fails/tight_clock.log
-	echo "check-flat-timing-fails: both bad inputs were refused, as they must be"
+	echo "check-flat-timing-fails: all three bad inputs were refused, as they must be"
 
 # ----------------------------------------------------------------------------
 # Targets of the final layout

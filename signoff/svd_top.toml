@@ -41,13 +41,6 @@ sdc  = ["flow/sdc/svd_top.shift.sdc"]
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
-# Shift mode drives every reset from its pin through the scan bypass
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "apb_rst_n"]
-modes  = ["shift"]
-reason = "scan bypasses the reset synchronizers from the pins, and the tester holds the resets during shift"
-
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "apb_rst_n"]
@@ -66,7 +59,7 @@ reason = "acknowledge toggle back into the apb_clk domain"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb_reset.u_sync.stage2"]
+from   = ["u_apb_reset.u_sync.q"]
 reason = "synchronized APB reset, seen again in the clk domain for the handshake"
 
 [[crossing]]
@@ -78,6 +71,22 @@ reason = "request words held while the request toggle is outstanding, taken afte
 scheme = "qualified"
 from   = ["u_reg_block.ack_rdata", "u_reg_block.ack_error"]
 reason = "read data and error flag held with the acknowledge toggle, taken after its synchronizer"
+
+# ----------------------------------------------------------------------------
+# Ports without logic
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["apb_penable", "apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[15]", "apb_pwdata[16]",
+          "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]",
+          "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]",
+          "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the APB port takes each access in its setup phase, so the enable adds nothing; addresses are word addresses, and no register holds a written bit above bit 14 (interface, register map)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["offs_tkeep[0]", "offs_tkeep[1]", "offs_tkeep[2]", "offs_tkeep[3]"]
+reason = "every offsets beat carries at least one whole int32 offset, so the keep bits of its low word are 1 (interface, offsets stream)"
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -113,9 +113,11 @@ report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 puts $annotation
 
-# The report lists the unannotated drivers after its first count. Each is
-# looked up in the netlist, which is slow, so a report of thousands (a SPEF
-# of another netlist) fails without a look.
+# The report lists the unannotated drivers after its first count. A driver
+# pin that joins no net (the tree's dummy loads, clkload*), or whose net or
+# port reaches no other pin, has no wire. The fanout search is slow, so it
+# runs only where the pin has a net. More than 20,000 names (a SPEF of
+# another netlist) fail without a look.
 set dangling 0
 set unannotated 0
 set partial 0
@@ -131,20 +133,34 @@ foreach line [split $annotation \n] {
     lappend names [string trim $line]
   }
 }
-if {$found > 1000} {
+if {$found > 20000} {
   set unannotated $found
   set names {}
 }
+set loaded {}
 foreach name $names {
-  set driver [get_ports -quiet $name]
-  if {![llength $driver]} {
-    set driver [get_pins -quiet $name]
-  }
-  if {[llength $driver] == 1 && [llength [get_fanout -from $driver -pin_levels 1 -flat]] == 1} {
-    incr dangling
+  set port [get_ports -quiet $name]
+  if {[llength $port]} {
+    set loads [get_fanout -from $port -pin_levels 1 -flat]
+    if {[llength $loads] <= 1} {
+      incr dangling
+      continue
+    }
   } else {
-    incr unannotated
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1 && ([$pin net] eq "NULL" ||
+                                [llength [get_fanout -from $pin -pin_levels 1 -flat]] <= 1)} {
+      incr dangling
+      continue
+    }
   }
+  incr unannotated
+  if {[llength $loaded] < 20} {
+    lappend loaded $name
+  }
+}
+if {[llength $loaded]} {
+  puts "Loaded drivers without parasitics, the first [llength $loaded]: $loaded"
 }
 if {$found != $dangling + $unannotated} {
   fail "could not read the annotation report"

@@ -72,6 +72,12 @@ report_clock_skew
 # the tree may use them: in the bank they cut the hold buffers from 1,199 to
 # 472 (runs/gather_bank_floorplans.rst, gb-19).
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+# The chains are stitched after placement's repair, so their long hops
+# are buffered here. At the top, unbuffered hops from the east-edge scan
+# inputs reached 0.903 ns of slew (top-9).
+repair_design_helper
+estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose

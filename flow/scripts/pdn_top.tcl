@@ -48,7 +48,10 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.320 -off
 set m7_offset [expr {[ord::dbu_to_microns $reserved] + 0.448}]
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 1.000 \
   -pitch [expr {2 * [ord::dbu_to_microns $period]}] -offset $m7_offset
-add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 23.400 -pitch 50.0 -offset 10.0
+# M8 carries no signals, so its straps repeat every 10 um. At the bumps'
+# 50 um the current to a partition ran up to 25 um along the thin M7
+# straps, and the drop at u_bank0 was 4.58% (top-9).
+add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 3.400 -pitch 10.0 -offset 5.0
 add_pdn_stripe -grid top -layer M9 -width 1.600 -spacing 23.400 -pitch 50.0 -offset 10.0
 
 add_pdn_connect -grid top -layers {M1 M2}

@@ -8,8 +8,9 @@
 # registers up to 51.9 ps late (dp-6). After the tree is built, each port
 # register that the placement estimate puts more than PORT_SKEW_LIMIT from
 # the mean takes the leaf net of the nearest register that is within
-# PORT_SKEW_TARGET of it at every corner and behind the same clock gate, so
-# that gated and free branches stay as they were.
+# PORT_SKEW_TARGET of it at every corner, behind the same clock gate and at
+# most PORT_SKEW_REACH away, so that gated and free branches stay as they
+# were.
 #
 # Sourced by cts_finish.tcl, before the constraints are read on the built
 # tree, in a session with the placement SDC and every corner loaded.
@@ -19,8 +20,11 @@ source /opt/signoff/sdc.tcl
 namespace eval port_skew {
   variable limit  [expr {[info exists ::env(PORT_SKEW_LIMIT)]  ? $::env(PORT_SKEW_LIMIT)  : 25.0}]
   variable target [expr {[info exists ::env(PORT_SKEW_TARGET)] ? $::env(PORT_SKEW_TARGET) : 10.0}]
-  # A leaf takes at most this many moved registers
+  # A leaf takes at most this many moved registers, from at most this far
+  # in um. Leaves up to 70 um away gave the bank clock slews of 281.5 ps at
+  # its moved request registers (gb-27).
   variable per_leaf 3
+  variable reach [expr {[info exists ::env(PORT_SKEW_REACH)] ? $::env(PORT_SKEW_REACH) : 20.0}]
 
   # The cell that starts a register's clock branch: the clock gate or other
   # non-buffer that its leaf buffers hang from, or the port
@@ -102,7 +106,9 @@ namespace eval port_skew {
     variable limit
     variable target
     variable per_leaf
+    variable reach
     set block [ord::get_db_block]
+    set reach_dbu [expr {$reach * [$block getDbUnitsPerMicron]}]
     lassign [::clock_arrival::measure $clock] name pins means
     if {![dict size $means]} {
       puts "port_skew: $name reaches no register through a built tree, left as it is"
@@ -143,9 +149,22 @@ namespace eval port_skew {
           if {$net eq [$iterm getNet]} continue
           if {[dict exists $used [$net getName]] && [dict get $used [$net getName]] >= $per_leaf} continue
           set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+          if {$distance > $reach_dbu} continue
           if {$best eq "" || $distance < $best_distance} {
             set best $net
             set best_distance $distance
+          }
+        }
+      }
+      # A late register with no such leaf nearby takes the net ahead of its
+      # own leaf buffer, one buffer delay earlier in the same place
+      if {$best eq "" && $off > 0} {
+        foreach driver [[$iterm getNet] getITerms] {
+          if {![$driver isOutputSignal]} continue
+          set driver_inst [$driver getInst]
+          if {[string match BUF* [[$driver_inst getMaster] getName]]} {
+            set best [[$driver_inst findITerm A] getNet]
+            set best_distance 0
           }
         }
       }

@@ -53,6 +53,13 @@ proc serpentine {x y strip_um} {
   return [list $strip $x]
 }
 
+# Manhattan distance from a port's pin to an instance, in database units
+proc port_distance {bterm inst} {
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  lassign [$inst getLocation] x y
+  return [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+}
+
 proc by_serpentine {a b} {
   set by_strip [expr {[lindex $a 0] - [lindex $b 0]}]
   if {$by_strip != 0} {
@@ -74,6 +81,20 @@ foreach inst [$block getInsts] {
   }
   dict lappend leaves_of $root [$leaf getName] $inst
 }
+
+# Place an instance on the core next to a port's pin
+proc place_beside {inst bterm} {
+  set core [[ord::get_db_block] getCoreArea]
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set master [$inst getMaster]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 
 # ----------------------------------------------------------------------------
 # Chains
@@ -125,12 +146,6 @@ foreach root [lsort -unique $::env(SCAN_CHAINS)] {
     set last  [expr {($count * ($piece + 1)) / $pieces - 1}]
     set members [lrange $ordered $first $last]
 
-    # A chain must not end on a synchronizer's first stage
-    set tail [lindex $members end]
-    if {[string match *stage1* [$tail getName]] && [llength $members] > 1} {
-      set members [lreplace $members end-1 end $tail [lindex $members end-1]]
-    }
-
     # A one-bit vector keeps no index in the netlist
     set scan_in [$block findBTerm "scan_in\[$index\]"]
     if {[llength $::env(SCAN_CHAINS)] == 1} {
@@ -139,7 +154,27 @@ foreach root [lsort -unique $::env(SCAN_CHAINS)] {
     if {$scan_in eq "NULL"} {
       error "scan_stitch.tcl: no scan input for chain $index"
     }
-    set previous [$scan_in getNet]
+
+    # The chain starts at its end nearer the scan input. At the top a chain
+    # that started across the die missed setup by 658.7 ps from scan_in[2]
+    # (top-9), since the functional mode times the shift hop too.
+    if {[port_distance $scan_in [lindex $members end]] <
+        [port_distance $scan_in [lindex $members 0]]} {
+      set members [lreverse $members]
+    }
+
+    # A chain must not end on a synchronizer's first stage
+    set tail [lindex $members end]
+    if {[string match *stage1* [$tail getName]] && [llength $members] > 1} {
+      set members [lreplace $members end-1 end $tail [lindex $members end-1]]
+    }
+
+    # Each scan input passes a buffer beside its pin, as every port must
+    set previous [odb::dbNet_create $block scan_in_buffered_$index]
+    set buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$index]
+    [$buffer findITerm A] connect [$scan_in getNet]
+    [$buffer findITerm Y] connect $previous
+    place_beside $buffer $scan_in
     foreach inst $members {
       set si [$inst findITerm SI]
       $si disconnect
@@ -160,9 +195,6 @@ foreach root [lsort -unique $::env(SCAN_CHAINS)] {
 # mode the port then holds 0, as the RTL states, and carries no timing path
 # from a flop far from the pin. A top's partition chains pass the same gate.
 # A buffer after the gate drives the port, as every switching port needs.
-set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
-set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-set core [$block getCoreArea]
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_out(\[(\d+)\])?$} [$bterm getName] -> - index]} continue
   if {$index eq ""} {
@@ -176,6 +208,13 @@ foreach bterm [$block getBTerms] {
   $bterm disconnect
   if {$tie_net ne "NULL" && $tie_net ne $source} {
     lappend scan_ties $tie_net
+  }
+
+  # A partition's chain keeps its net, which still bears the port's name.
+  # The netlist writer then joined it to the port, and the gate and buffer
+  # below formed a loop with two drivers on the port (top-9).
+  if {$source ne "NULL" && [$source getName] eq [$bterm getName]} {
+    $source rename scan_out_source_$index
   }
   if {$source eq "NULL"} {
     error "scan_stitch.tcl: nothing drives [$bterm getName]"
@@ -192,15 +231,8 @@ foreach bterm [$block getBTerms] {
   [$buffer findITerm Y] connect $output
   $bterm connect $output
 
-  set box [lindex [$bterm getBPins] 0]
-  set box [lindex [$box getBoxes] 0]
-  foreach inst [list $gate $buffer] {
-    set master [$inst getMaster]
-    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
-    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-  }
+  place_beside $gate $bterm
+  place_beside $buffer $bterm
 }
 
 # Tie cells left without loads
@@ -222,6 +254,29 @@ foreach net [lsort -unique $scan_ties] {
     odb::dbNet_destroy $net
   }
 }
+
+# Buffers left without loads
+# Placement buffered each flop's output with its own scan input on it. A
+# buffer that drove only that input drives nothing once the chain is
+# stitched: 50 of them stood in the bank's final netlist (gb-27). The
+# tree's dummy loads have no output net and stay.
+set unloaded 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} continue
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr unloaded
+    set found 1
+  }
+}
+puts "scan_stitch: $unloaded buffers without loads removed"
 
 # Chain description
 if {[info exists ::env(RESULTS_DIR)]} {

@@ -46,15 +46,22 @@ set offs_in       [get_ports offs_tready]
 set offs_out      [get_ports {offs_tvalid offs_tdata* offs_tkeep* offs_tlast}]
 set apb_in        [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set apb_out       [get_ports {apb_prdata* apb_pready apb_pslverr}]
-set scan_in       [get_ports scan_in*]
-set scan_out      [get_ports scan_out*]
+# Chain 2 holds the apb_clk registers, the other chains the clk registers
+set scan_in       [get_ports {scan_in[0] scan_in[1] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+                              scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]
+                              scan_in[12] scan_in[13] scan_in[14]}]
+set scan_out      [get_ports {scan_out[0] scan_out[1] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+                              scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]
+                              scan_out[12] scan_out[13] scan_out[14]}]
+set apb_scan_in   [get_ports {scan_in[2]}]
+set apb_scan_out  [get_ports {scan_out[2]}]
 
 # ----------------------------------------------------------------------------
 # Port electrical
 # ----------------------------------------------------------------------------
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y \
-  [concat $clock_in $reset_in $view_in $dma_in $data_in $offs_in $apb_in $scan_in]
-set_load 4 [concat $view_out $dma_out $data_out $offs_out $apb_out $scan_out]
+  [concat $clock_in $reset_in $view_in $dma_in $data_in $offs_in $apb_in $scan_in $apb_scan_in]
+set_load 4 [concat $view_out $dma_out $data_out $offs_out $apb_out $scan_out $apb_scan_out]
 
 # ----------------------------------------------------------------------------
 # Port budgets, clk
@@ -92,6 +99,12 @@ set_input_delay  {*}$outside -max 5000 $apb_in
 set_input_delay  {*}$outside -min 0    $apb_in
 set_output_delay {*}$outside -max 5000 $apb_out
 set_output_delay {*}$outside -min 0    $apb_out
+
+# The APB chain's ports, held still by the tester as the other chains' are
+set_input_delay  {*}$outside -max 5000 $apb_scan_in
+set_input_delay  {*}$outside -min 0    $apb_scan_in
+set_output_delay {*}$outside -max 5000 $apb_scan_out
+set_output_delay {*}$outside -min 0    $apb_scan_out
 
 # ----------------------------------------------------------------------------
 # Clock crossings
