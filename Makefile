@@ -159,9 +159,10 @@ $(call stamp,$(1),grt): $(call stamp,$(1),cts)
 	$(call clear_stamps,$(1),6)
 	$(call orfs,$(1)) clean_route
 	$(if $(GRT_SCRIPT_$(1)), \
-	  $(call orfs,$(1)) GLOBAL_ROUTE_ARGS='$(GLOBAL_ROUTE_ARGS)' run RUN_SCRIPT=$(CURDIR)/$(GRT_SCRIPT_$(1)) \
+	  $(call orfs,$(1)) GLOBAL_ROUTE_ARGS='$(or $(GLOBAL_ROUTE_ARGS_$(1)),$(GLOBAL_ROUTE_ARGS))' \
+	    run RUN_SCRIPT=$(CURDIR)/$(GRT_SCRIPT_$(1)) \
 	    RUN_LOG_NAME_STEM=5_1_grt, \
-	  $(call orfs,$(1)) GLOBAL_ROUTE_ARGS='$(GLOBAL_ROUTE_ARGS)' do-5_1_grt)
+	  $(call orfs,$(1)) GLOBAL_ROUTE_ARGS='$(or $(GLOBAL_ROUTE_ARGS_$(1)),$(GLOBAL_ROUTE_ARGS))' do-5_1_grt)
 	touch $$@
 
 route-$(1): $(call stamp,$(1),route)

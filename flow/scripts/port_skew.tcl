@@ -156,18 +156,6 @@ namespace eval port_skew {
           }
         }
       }
-      # A late register with no such leaf nearby takes the net ahead of its
-      # own leaf buffer, one buffer delay earlier in the same place
-      if {$best eq "" && $off > 0} {
-        foreach driver [[$iterm getNet] getITerms] {
-          if {![$driver isOutputSignal]} continue
-          set driver_inst [$driver getInst]
-          if {[string match BUF* [[$driver_inst getMaster] getName]]} {
-            set best [[$driver_inst findITerm A] getNet]
-            set best_distance 0
-          }
-        }
-      }
       if {$best eq ""} {
         incr stuck
         puts [format "port_skew: %s at %+.1f ps has no leaf near the mean behind %s" \
