@@ -381,9 +381,12 @@ Chains    Level             Flip-flops                    Length
 Each chain stays within one clock domain, and no chain ends on the first
 stage of a synchronizer. Chains are stitched once the clock tree is built,
 and flip-flops on one clock leaf follow each other, so that most shift hops
-see no skew and need no hold buffer. Every ``scan_out`` passes an AND with
-``scan_en`` beside its pin, so that in functional mode the port holds 0, as
-the RTL states. In ``scan_mode`` the reset synchronizers are bypassed from
+see no skew and need no hold buffer. Each chain starts at its end nearer its
+``scan_in`` pin, which drives it through a buffer beside the pin. Every
+``scan_out`` passes an AND with ``scan_en`` beside its pin, so that in
+functional mode the port holds 0, as the RTL states. At the top the chains
+of the partitions pass the same gate. Chain 2 holds the ``apb_clk`` registers,
+so its ports are timed against ``apb_clk`` with the APB budget. In ``scan_mode`` the reset synchronizers are bypassed from
 the pin, so the tester controls the resets directly. The scan step writes the
 chain description (order, length and inversions), and a shift simulation
 passes a pattern through each chain.
@@ -548,7 +551,11 @@ time for setup. Clock gates are ``ICGx4`` in the layout, so that a gate
 drives its group of flip-flops without a buffer level of its own. The top
 keeps the partitions on the tree builder's macro tree, which allows for the
 insertion delay that their Liberty views give. Port budgets count from the
-mean arrival of ``clk`` at the registers behind the port.
+mean arrival of ``clk`` at the registers behind the port. Once the tree is
+built, each port register more than 25 ps from that mean moves to the leaf
+of a register within 10 ps of it, behind the same clock gate and at most
+20 um away. A move of 72 um gave the bank its clock slew of 281.5 ps
+(gb-27).
 
 The table gives the targets of each tree at the slow corner.
 

@@ -206,7 +206,42 @@ This is a first pass. The layout carries 22,115 routing markers, and the
 sign-off run on it (runs/signoff.csv, gather_bank rows) fails wherever they
 and the timing misses reach.
 
-6 Open
+6 Trials after the first final layout
+=====================================
+
+Three runs from the floorplan to the global route after the tree followed
+gb-27. Each was judged there, against gb-25's overflow of 694, and none
+reached detailed routing.
+
+gb-28 put each half of the DMA beat on the north edge over the channel of
+the sub-bank that stores it, and the request, return and batch-end ports
+over the two middle macros. It also sized the core with a growth factor of
+1.21, measured on gb-27 (2,411.6 um2 of cells over 1,998.8 um2 synthesized),
+so that the final layout meets the 52% target, and lowered the placement
+density from 0.62 to 0.58. The overflow rose to 1,077 and moved to the
+mouths of both channels next to the middle macros, and setup at the global
+route was -286.8 ps. The middle span pulls the queue and the aligner to the
+thin band over the middle macros.
+
+gb-29 kept gb-27's pins and density with the growth factor of 1.21 (core
+110.592 um wide), the repair after stitching, and a first form of the
+local port-register moves in which a late register with no leaf near it
+took the net ahead of its own leaf buffer. Hold repair after the tree gave
+up at -32.8 ps (``u_scheduler/stage_slot[2]``), and the overflow after the
+tree was 1,826, with a new spot at the east channel's mouth. That form of
+the moves was taken out again.
+
+=======  ====================================  ==========  ===========  ===========
+Run      Change from gb-25                     Overflow    Setup (GR)   Hold (GR)
+=======  ====================================  ==========  ===========  ===========
+gb-25    none                                  694         -23.5 ps     +9.1 ps
+gb-28    middle ports, split beat, 1.21, 0.58  1,077       -286.8 ps    -20.3 ps
+gb-29    growth 1.21, early local moves        1,826       -169.4 ps    -58.5 ps
+=======  ====================================  ==========  ===========  ===========
+
+GB30_TEXT
+
+7 Open
 ======
 
 The channels of the row of four overflow global routing by about 700

@@ -42,3 +42,5 @@ top-6,svd_top,grt (stopped),-230.8,not kept,-30.7,18412,not run,not kept,not kep
 top-7,svd_top,route (DRT-0255),not kept,not kept,not kept,not kept,stopped,not kept,not kept,,not kept,svd_top_first_route.rst
 top-8,svd_top,route (stopped in round 2),-302.7,not kept,-247.2,18372,stopped,not kept,not kept,,not kept,svd_top_first_route.rst
 top-9,svd_top,final (two detailed-routing rounds),-300.0,not kept,-193.1,18372,5167 markers,not kept,20215,,3.5,svd_top_first_route.rst
+gb-28,gather_bank,grt,-286.8,not kept,-20.3,1077 after the tree,not run,not kept,not kept,52 (sized at growth 1.21),not kept,gather_bank_floorplans.rst
+gb-29,gather_bank,grt,-169.4,not kept,-58.5,1826 after the tree,not run,not kept,not kept,52 (sized at growth 1.21),not kept,gather_bank_floorplans.rst

@@ -21,8 +21,8 @@ namespace eval port_skew {
   variable limit  [expr {[info exists ::env(PORT_SKEW_LIMIT)]  ? $::env(PORT_SKEW_LIMIT)  : 25.0}]
   variable target [expr {[info exists ::env(PORT_SKEW_TARGET)] ? $::env(PORT_SKEW_TARGET) : 10.0}]
   # A leaf takes at most this many moved registers, from at most this far
-  # in um. Leaves up to 70 um away gave the bank clock slews of 281.5 ps at
-  # its moved request registers (gb-27).
+  # in um. A leaf 72 um away gave the bank its clock slew of 281.5 ps at
+  # req_slot_q[12] (gb-27).
   variable per_leaf 3
   variable reach [expr {[info exists ::env(PORT_SKEW_REACH)] ? $::env(PORT_SKEW_REACH) : 20.0}]
 

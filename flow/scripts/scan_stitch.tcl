@@ -255,29 +255,6 @@ foreach net [lsort -unique $scan_ties] {
   }
 }
 
-# Buffers left without loads
-# Placement buffered each flop's output with its own scan input on it. A
-# buffer that drove only that input drives nothing once the chain is
-# stitched: 50 of them stood in the bank's final netlist (gb-27). The
-# tree's dummy loads have no output net and stay.
-set unloaded 0
-set found 1
-while {$found} {
-  set found 0
-  foreach inst [$block getInsts] {
-    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
-    set output [$inst findITerm Y]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-    set net [$output getNet]
-    if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} continue
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    incr unloaded
-    set found 1
-  }
-}
-puts "scan_stitch: $unloaded buffers without loads removed"
-
 # Chain description
 if {[info exists ::env(RESULTS_DIR)]} {
   set description [open $::env(RESULTS_DIR)/scan_chains.txt w]
