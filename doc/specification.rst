@@ -536,7 +536,10 @@ and M9 is fed at the chip's bumps, one of each rail every 50 um, and reaches
 the partitions' M6 supply pins through M7 straps in the free tracks. The M9
 straps follow the bumps, 50 um apart for each rail, and the M8 straps repeat
 every 10 um for each rail, so that no current runs more than 5 um along an
-M7 strap. With M8 at the bumps' pitch the drop reached 4.58% (top-9). The
+M7 strap. With M8 at the bumps' pitch the drop reached 4.58% (top-9). Each
+M9 position holds two straps of 2 um, the widest that M9 allows, 5.2 um
+apart under the bump's pad. A single strap of 1.6 um left a drop of 2.25%
+at ``decode_pack`` (top-10). The
 shares of the static IR drop are derived in section 8.6.
 
 7.5 Clock trees and threshold voltages

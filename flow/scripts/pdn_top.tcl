@@ -52,7 +52,12 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 1.000 \
 # 50 um the current to a partition ran up to 25 um along the thin M7
 # straps, and the drop at u_bank0 was 4.58% (top-9).
 add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 3.400 -pitch 10.0 -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 1.600 -spacing 23.400 -pitch 50.0 -offset 10.0
+# M9 carries each bump's current along its strap, and a single 1.6 um strap
+# held most of the 2.25% drop at decode_pack (top-10). M9 may be at most
+# 2 um wide, so two straps of 2 um lie side by side under each pad.
+foreach offset {10.0 17.2} {
+  add_pdn_stripe -grid top -layer M9 -width 2.000 -spacing 23.000 -pitch 50.0 -offset $offset
+}
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
