@@ -209,7 +209,7 @@ and the timing misses reach.
 6 Trials after the first final layout
 =====================================
 
-Three runs from the floorplan to the global route after the tree followed
+Four runs from the floorplan to the global route after the tree followed
 gb-27. Each was judged there, against gb-25's overflow of 694, and none
 reached detailed routing.
 
@@ -237,9 +237,18 @@ Run      Change from gb-25                     Overflow    Setup (GR)   Hold (GR
 gb-25    none                                  694         -23.5 ps     +9.1 ps
 gb-28    middle ports, split beat, 1.21, 0.58  1,077       -286.8 ps    -20.3 ps
 gb-29    growth 1.21, early local moves        1,826       -169.4 ps    -58.5 ps
+gb-30    this session's committed scripts      979         -194.6 ps    -3.4 ps
 =======  ====================================  ==========  ===========  ===========
 
-GB30_TEXT
+gb-30 ran the committed scripts of this session (pins, growth and density
+as in gb-25; repair after stitching, chains from their scan input, moves of
+at most 20 um), on 4 threads. Hold after the tree was
++10.1 ps with 668 hold buffers, and 59 of the 458 port registers stayed
+37 to 48 ps late with no leaf within 20 um. The overflow after the tree was
+979, and setup at the global route -194.6 ps, from ``req_valid_q[0]`` to
+the enable of a queue entry's clock gate, which the tree clocks 186 ps
+before the request registers. gb-25's figures were not reproduced, and the
+bank's final layout stays gb-27.
 
 7 Open
 ======

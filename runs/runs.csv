@@ -44,3 +44,7 @@ top-8,svd_top,route (stopped in round 2),-302.7,not kept,-247.2,18372,stopped,no
 top-9,svd_top,final (two detailed-routing rounds),-300.0,not kept,-193.1,18372,5167 markers,not kept,20215,,3.5,svd_top_first_route.rst
 gb-28,gather_bank,grt,-286.8,not kept,-20.3,1077 after the tree,not run,not kept,not kept,52 (sized at growth 1.21),not kept,gather_bank_floorplans.rst
 gb-29,gather_bank,grt,-169.4,not kept,-58.5,1826 after the tree,not run,not kept,not kept,52 (sized at growth 1.21),not kept,gather_bank_floorplans.rst
+gb-30,gather_bank,grt,-194.6,not kept,-3.4,979 after the tree,not run,not kept,not kept,52 (sized),not kept,gather_bank_floorplans.rst
+top-10,svd_top,final (two detailed-routing rounds),-303.3,not kept,-87.9,20463 after the tree,5816 markers,not kept,not kept,,not kept,svd_top_second_route.rst
+top-11,svd_top,final (two detailed-routing rounds),-1163.0,-36790,-339.2,14745 after the tree (50 rounds),3462 markers,2913.3,20417,,not kept,svd_top_second_route.rst
+top-12,svd_top,final (two detailed-routing rounds),-1182.6,-37030,-346.5,14745 after the tree (50 rounds),3336 markers,2913.3,20417,,6.5,svd_top_second_route.rst

@@ -104,6 +104,181 @@ reason = "flip-flops become scan flip-flops at the floorplan, and the chains and
 # floorplan: each rail every 50 um, five points along the strap under a pad
 [power]
 sources.VDD = [
+  ["M9", 343.280, 18.071],
+  ["M9", 343.280, 22.071],
+  ["M9", 343.280, 26.071],
+  ["M9", 343.280, 30.071],
+  ["M9", 343.280, 34.071],
+  ["M9", 343.280, 68.071],
+  ["M9", 343.280, 72.071],
+  ["M9", 343.280, 76.071],
+  ["M9", 343.280, 80.071],
+  ["M9", 343.280, 84.071],
+  ["M9", 343.280, 118.071],
+  ["M9", 343.280, 122.071],
+  ["M9", 343.280, 126.071],
+  ["M9", 343.280, 130.071],
+  ["M9", 343.280, 134.071],
+  ["M9", 343.280, 168.071],
+  ["M9", 343.280, 172.071],
+  ["M9", 343.280, 176.071],
+  ["M9", 343.280, 180.071],
+  ["M9", 343.280, 184.071],
+  ["M9", 343.280, 218.071],
+  ["M9", 343.280, 222.071],
+  ["M9", 343.280, 226.071],
+  ["M9", 343.280, 230.071],
+  ["M9", 343.280, 234.071],
+  ["M9", 293.280, 18.071],
+  ["M9", 293.280, 22.071],
+  ["M9", 293.280, 26.071],
+  ["M9", 293.280, 30.071],
+  ["M9", 293.280, 34.071],
+  ["M9", 293.280, 68.071],
+  ["M9", 293.280, 72.071],
+  ["M9", 293.280, 76.071],
+  ["M9", 293.280, 80.071],
+  ["M9", 293.280, 84.071],
+  ["M9", 293.280, 118.071],
+  ["M9", 293.280, 122.071],
+  ["M9", 293.280, 126.071],
+  ["M9", 293.280, 130.071],
+  ["M9", 293.280, 134.071],
+  ["M9", 293.280, 168.071],
+  ["M9", 293.280, 172.071],
+  ["M9", 293.280, 176.071],
+  ["M9", 293.280, 180.071],
+  ["M9", 293.280, 184.071],
+  ["M9", 293.280, 218.071],
+  ["M9", 293.280, 222.071],
+  ["M9", 293.280, 226.071],
+  ["M9", 293.280, 230.071],
+  ["M9", 293.280, 234.071],
+  ["M9", 243.280, 18.071],
+  ["M9", 243.280, 22.071],
+  ["M9", 243.280, 26.071],
+  ["M9", 243.280, 30.071],
+  ["M9", 243.280, 34.071],
+  ["M9", 243.280, 68.071],
+  ["M9", 243.280, 72.071],
+  ["M9", 243.280, 76.071],
+  ["M9", 243.280, 80.071],
+  ["M9", 243.280, 84.071],
+  ["M9", 243.280, 118.071],
+  ["M9", 243.280, 122.071],
+  ["M9", 243.280, 126.071],
+  ["M9", 243.280, 130.071],
+  ["M9", 243.280, 134.071],
+  ["M9", 243.280, 168.071],
+  ["M9", 243.280, 172.071],
+  ["M9", 243.280, 176.071],
+  ["M9", 243.280, 180.071],
+  ["M9", 243.280, 184.071],
+  ["M9", 243.280, 218.071],
+  ["M9", 243.280, 222.071],
+  ["M9", 243.280, 226.071],
+  ["M9", 243.280, 230.071],
+  ["M9", 243.280, 234.071],
+  ["M9", 193.280, 18.071],
+  ["M9", 193.280, 22.071],
+  ["M9", 193.280, 26.071],
+  ["M9", 193.280, 30.071],
+  ["M9", 193.280, 34.071],
+  ["M9", 193.280, 68.071],
+  ["M9", 193.280, 72.071],
+  ["M9", 193.280, 76.071],
+  ["M9", 193.280, 80.071],
+  ["M9", 193.280, 84.071],
+  ["M9", 193.280, 118.071],
+  ["M9", 193.280, 122.071],
+  ["M9", 193.280, 126.071],
+  ["M9", 193.280, 130.071],
+  ["M9", 193.280, 134.071],
+  ["M9", 193.280, 168.071],
+  ["M9", 193.280, 172.071],
+  ["M9", 193.280, 176.071],
+  ["M9", 193.280, 180.071],
+  ["M9", 193.280, 184.071],
+  ["M9", 193.280, 218.071],
+  ["M9", 193.280, 222.071],
+  ["M9", 193.280, 226.071],
+  ["M9", 193.280, 230.071],
+  ["M9", 193.280, 234.071],
+  ["M9", 143.280, 18.071],
+  ["M9", 143.280, 22.071],
+  ["M9", 143.280, 26.071],
+  ["M9", 143.280, 30.071],
+  ["M9", 143.280, 34.071],
+  ["M9", 143.280, 68.071],
+  ["M9", 143.280, 72.071],
+  ["M9", 143.280, 76.071],
+  ["M9", 143.280, 80.071],
+  ["M9", 143.280, 84.071],
+  ["M9", 143.280, 118.071],
+  ["M9", 143.280, 122.071],
+  ["M9", 143.280, 126.071],
+  ["M9", 143.280, 130.071],
+  ["M9", 143.280, 134.071],
+  ["M9", 143.280, 168.071],
+  ["M9", 143.280, 172.071],
+  ["M9", 143.280, 176.071],
+  ["M9", 143.280, 180.071],
+  ["M9", 143.280, 184.071],
+  ["M9", 143.280, 218.071],
+  ["M9", 143.280, 222.071],
+  ["M9", 143.280, 226.071],
+  ["M9", 143.280, 230.071],
+  ["M9", 143.280, 234.071],
+  ["M9", 93.280, 18.071],
+  ["M9", 93.280, 22.071],
+  ["M9", 93.280, 26.071],
+  ["M9", 93.280, 30.071],
+  ["M9", 93.280, 34.071],
+  ["M9", 93.280, 68.071],
+  ["M9", 93.280, 72.071],
+  ["M9", 93.280, 76.071],
+  ["M9", 93.280, 80.071],
+  ["M9", 93.280, 84.071],
+  ["M9", 93.280, 118.071],
+  ["M9", 93.280, 122.071],
+  ["M9", 93.280, 126.071],
+  ["M9", 93.280, 130.071],
+  ["M9", 93.280, 134.071],
+  ["M9", 93.280, 168.071],
+  ["M9", 93.280, 172.071],
+  ["M9", 93.280, 176.071],
+  ["M9", 93.280, 180.071],
+  ["M9", 93.280, 184.071],
+  ["M9", 93.280, 218.071],
+  ["M9", 93.280, 222.071],
+  ["M9", 93.280, 226.071],
+  ["M9", 93.280, 230.071],
+  ["M9", 93.280, 234.071],
+  ["M9", 43.280, 18.071],
+  ["M9", 43.280, 22.071],
+  ["M9", 43.280, 26.071],
+  ["M9", 43.280, 30.071],
+  ["M9", 43.280, 34.071],
+  ["M9", 43.280, 68.071],
+  ["M9", 43.280, 72.071],
+  ["M9", 43.280, 76.071],
+  ["M9", 43.280, 80.071],
+  ["M9", 43.280, 84.071],
+  ["M9", 43.280, 118.071],
+  ["M9", 43.280, 122.071],
+  ["M9", 43.280, 126.071],
+  ["M9", 43.280, 130.071],
+  ["M9", 43.280, 134.071],
+  ["M9", 43.280, 168.071],
+  ["M9", 43.280, 172.071],
+  ["M9", 43.280, 176.071],
+  ["M9", 43.280, 180.071],
+  ["M9", 43.280, 184.071],
+  ["M9", 43.280, 218.071],
+  ["M9", 43.280, 222.071],
+  ["M9", 43.280, 226.071],
+  ["M9", 43.280, 230.071],
+  ["M9", 43.280, 234.071],
   ["M9", 386.080, 18.071],
   ["M9", 386.080, 22.071],
   ["M9", 386.080, 26.071],
@@ -306,31 +481,206 @@ sources.VDD = [
   ["M9", 36.080, 234.071],
 ]
 sources.VSS = [
-  ["M9", 411.080, 43.071],
-  ["M9", 411.080, 47.071],
-  ["M9", 411.080, 51.071],
-  ["M9", 411.080, 55.071],
-  ["M9", 411.080, 59.071],
-  ["M9", 411.080, 93.071],
-  ["M9", 411.080, 97.071],
-  ["M9", 411.080, 101.071],
-  ["M9", 411.080, 105.071],
-  ["M9", 411.080, 109.071],
-  ["M9", 411.080, 143.071],
-  ["M9", 411.080, 147.071],
-  ["M9", 411.080, 151.071],
-  ["M9", 411.080, 155.071],
-  ["M9", 411.080, 159.071],
-  ["M9", 411.080, 193.071],
-  ["M9", 411.080, 197.071],
-  ["M9", 411.080, 201.071],
-  ["M9", 411.080, 205.071],
-  ["M9", 411.080, 209.071],
-  ["M9", 411.080, 243.071],
-  ["M9", 411.080, 247.071],
-  ["M9", 411.080, 251.071],
-  ["M9", 411.080, 255.071],
-  ["M9", 411.080, 259.071],
+  ["M9", 368.280, 43.071],
+  ["M9", 368.280, 47.071],
+  ["M9", 368.280, 51.071],
+  ["M9", 368.280, 55.071],
+  ["M9", 368.280, 59.071],
+  ["M9", 368.280, 93.071],
+  ["M9", 368.280, 97.071],
+  ["M9", 368.280, 101.071],
+  ["M9", 368.280, 105.071],
+  ["M9", 368.280, 109.071],
+  ["M9", 368.280, 143.071],
+  ["M9", 368.280, 147.071],
+  ["M9", 368.280, 151.071],
+  ["M9", 368.280, 155.071],
+  ["M9", 368.280, 159.071],
+  ["M9", 368.280, 193.071],
+  ["M9", 368.280, 197.071],
+  ["M9", 368.280, 201.071],
+  ["M9", 368.280, 205.071],
+  ["M9", 368.280, 209.071],
+  ["M9", 368.280, 243.071],
+  ["M9", 368.280, 247.071],
+  ["M9", 368.280, 251.071],
+  ["M9", 368.280, 255.071],
+  ["M9", 368.280, 259.071],
+  ["M9", 318.280, 43.071],
+  ["M9", 318.280, 47.071],
+  ["M9", 318.280, 51.071],
+  ["M9", 318.280, 55.071],
+  ["M9", 318.280, 59.071],
+  ["M9", 318.280, 93.071],
+  ["M9", 318.280, 97.071],
+  ["M9", 318.280, 101.071],
+  ["M9", 318.280, 105.071],
+  ["M9", 318.280, 109.071],
+  ["M9", 318.280, 143.071],
+  ["M9", 318.280, 147.071],
+  ["M9", 318.280, 151.071],
+  ["M9", 318.280, 155.071],
+  ["M9", 318.280, 159.071],
+  ["M9", 318.280, 193.071],
+  ["M9", 318.280, 197.071],
+  ["M9", 318.280, 201.071],
+  ["M9", 318.280, 205.071],
+  ["M9", 318.280, 209.071],
+  ["M9", 318.280, 243.071],
+  ["M9", 318.280, 247.071],
+  ["M9", 318.280, 251.071],
+  ["M9", 318.280, 255.071],
+  ["M9", 318.280, 259.071],
+  ["M9", 268.280, 43.071],
+  ["M9", 268.280, 47.071],
+  ["M9", 268.280, 51.071],
+  ["M9", 268.280, 55.071],
+  ["M9", 268.280, 59.071],
+  ["M9", 268.280, 93.071],
+  ["M9", 268.280, 97.071],
+  ["M9", 268.280, 101.071],
+  ["M9", 268.280, 105.071],
+  ["M9", 268.280, 109.071],
+  ["M9", 268.280, 143.071],
+  ["M9", 268.280, 147.071],
+  ["M9", 268.280, 151.071],
+  ["M9", 268.280, 155.071],
+  ["M9", 268.280, 159.071],
+  ["M9", 268.280, 193.071],
+  ["M9", 268.280, 197.071],
+  ["M9", 268.280, 201.071],
+  ["M9", 268.280, 205.071],
+  ["M9", 268.280, 209.071],
+  ["M9", 268.280, 243.071],
+  ["M9", 268.280, 247.071],
+  ["M9", 268.280, 251.071],
+  ["M9", 268.280, 255.071],
+  ["M9", 268.280, 259.071],
+  ["M9", 218.280, 43.071],
+  ["M9", 218.280, 47.071],
+  ["M9", 218.280, 51.071],
+  ["M9", 218.280, 55.071],
+  ["M9", 218.280, 59.071],
+  ["M9", 218.280, 93.071],
+  ["M9", 218.280, 97.071],
+  ["M9", 218.280, 101.071],
+  ["M9", 218.280, 105.071],
+  ["M9", 218.280, 109.071],
+  ["M9", 218.280, 143.071],
+  ["M9", 218.280, 147.071],
+  ["M9", 218.280, 151.071],
+  ["M9", 218.280, 155.071],
+  ["M9", 218.280, 159.071],
+  ["M9", 218.280, 193.071],
+  ["M9", 218.280, 197.071],
+  ["M9", 218.280, 201.071],
+  ["M9", 218.280, 205.071],
+  ["M9", 218.280, 209.071],
+  ["M9", 218.280, 243.071],
+  ["M9", 218.280, 247.071],
+  ["M9", 218.280, 251.071],
+  ["M9", 218.280, 255.071],
+  ["M9", 218.280, 259.071],
+  ["M9", 168.280, 43.071],
+  ["M9", 168.280, 47.071],
+  ["M9", 168.280, 51.071],
+  ["M9", 168.280, 55.071],
+  ["M9", 168.280, 59.071],
+  ["M9", 168.280, 93.071],
+  ["M9", 168.280, 97.071],
+  ["M9", 168.280, 101.071],
+  ["M9", 168.280, 105.071],
+  ["M9", 168.280, 109.071],
+  ["M9", 168.280, 143.071],
+  ["M9", 168.280, 147.071],
+  ["M9", 168.280, 151.071],
+  ["M9", 168.280, 155.071],
+  ["M9", 168.280, 159.071],
+  ["M9", 168.280, 193.071],
+  ["M9", 168.280, 197.071],
+  ["M9", 168.280, 201.071],
+  ["M9", 168.280, 205.071],
+  ["M9", 168.280, 209.071],
+  ["M9", 168.280, 243.071],
+  ["M9", 168.280, 247.071],
+  ["M9", 168.280, 251.071],
+  ["M9", 168.280, 255.071],
+  ["M9", 168.280, 259.071],
+  ["M9", 118.280, 43.071],
+  ["M9", 118.280, 47.071],
+  ["M9", 118.280, 51.071],
+  ["M9", 118.280, 55.071],
+  ["M9", 118.280, 59.071],
+  ["M9", 118.280, 93.071],
+  ["M9", 118.280, 97.071],
+  ["M9", 118.280, 101.071],
+  ["M9", 118.280, 105.071],
+  ["M9", 118.280, 109.071],
+  ["M9", 118.280, 143.071],
+  ["M9", 118.280, 147.071],
+  ["M9", 118.280, 151.071],
+  ["M9", 118.280, 155.071],
+  ["M9", 118.280, 159.071],
+  ["M9", 118.280, 193.071],
+  ["M9", 118.280, 197.071],
+  ["M9", 118.280, 201.071],
+  ["M9", 118.280, 205.071],
+  ["M9", 118.280, 209.071],
+  ["M9", 118.280, 243.071],
+  ["M9", 118.280, 247.071],
+  ["M9", 118.280, 251.071],
+  ["M9", 118.280, 255.071],
+  ["M9", 118.280, 259.071],
+  ["M9", 68.280, 43.071],
+  ["M9", 68.280, 47.071],
+  ["M9", 68.280, 51.071],
+  ["M9", 68.280, 55.071],
+  ["M9", 68.280, 59.071],
+  ["M9", 68.280, 93.071],
+  ["M9", 68.280, 97.071],
+  ["M9", 68.280, 101.071],
+  ["M9", 68.280, 105.071],
+  ["M9", 68.280, 109.071],
+  ["M9", 68.280, 143.071],
+  ["M9", 68.280, 147.071],
+  ["M9", 68.280, 151.071],
+  ["M9", 68.280, 155.071],
+  ["M9", 68.280, 159.071],
+  ["M9", 68.280, 193.071],
+  ["M9", 68.280, 197.071],
+  ["M9", 68.280, 201.071],
+  ["M9", 68.280, 205.071],
+  ["M9", 68.280, 209.071],
+  ["M9", 68.280, 243.071],
+  ["M9", 68.280, 247.071],
+  ["M9", 68.280, 251.071],
+  ["M9", 68.280, 255.071],
+  ["M9", 68.280, 259.071],
+  ["M9", 18.280, 43.071],
+  ["M9", 18.280, 47.071],
+  ["M9", 18.280, 51.071],
+  ["M9", 18.280, 55.071],
+  ["M9", 18.280, 59.071],
+  ["M9", 18.280, 93.071],
+  ["M9", 18.280, 97.071],
+  ["M9", 18.280, 101.071],
+  ["M9", 18.280, 105.071],
+  ["M9", 18.280, 109.071],
+  ["M9", 18.280, 143.071],
+  ["M9", 18.280, 147.071],
+  ["M9", 18.280, 151.071],
+  ["M9", 18.280, 155.071],
+  ["M9", 18.280, 159.071],
+  ["M9", 18.280, 193.071],
+  ["M9", 18.280, 197.071],
+  ["M9", 18.280, 201.071],
+  ["M9", 18.280, 205.071],
+  ["M9", 18.280, 209.071],
+  ["M9", 18.280, 243.071],
+  ["M9", 18.280, 247.071],
+  ["M9", 18.280, 251.071],
+  ["M9", 18.280, 255.071],
+  ["M9", 18.280, 259.071],
   ["M9", 361.080, 43.071],
   ["M9", 361.080, 47.071],
   ["M9", 361.080, 51.071],
