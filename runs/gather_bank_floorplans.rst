@@ -209,7 +209,7 @@ and the timing misses reach.
 6 Trials after the first final layout
 =====================================
 
-Four runs from the floorplan to the global route after the tree followed
+Three runs from the floorplan to the global route after the tree followed
 gb-27. Each was judged there, against gb-25's overflow of 694, and none
 reached detailed routing.
 
@@ -253,9 +253,12 @@ bank's final layout stays gb-27.
 7 Open
 ======
 
-The channels of the row of four overflow global routing by about 700
-after the tree, around the scheduler, and detailed routing does not clear
-that. The scheduler's spread over both channels is the cause. A taller band
-(gb-26, 97.2 x 102.6 um) brought the two-round overflow after the tree from
-1,103 to 826, but its hold repair gave up, and a placement region for the
-scheduler is untried.
+The channels of the row of four overflow global routing by 700 to 1,000
+after the tree, at the mouths of the channels next to the middle macros and
+in the band above them, and detailed routing does not clear that. Neither
+moving the ports (gb-28) nor a wider core (gb-29) helped. In gb-30 the
+queue's clock gates are clocked 186 ps before the request registers, which
+costs the gates' enable paths their setup. A taller band was tried once
+(gb-26), and its hold repair gave up. A placement region for the scheduler
+and clock gates placed lower in the tree are untried. The final layout stays gb-27, and its utilization of 55.4% is
+above the 52% target.

@@ -18,7 +18,7 @@ and hold at +4.2 ps. The bank stands its four macros in a row with every
 port on its north edge. Its first final layout (gb-27,
 runs/gather_bank_floorplans.rst) keeps an overflow of 694 after the tree and
 22,115 routing markers, so its sign-off fails on routing, DRC, LVS, timing
-(-56.3 ps setup, -54.4 ps hold), clocks and slew. Four later trials from the
+(-56.3 ps setup, -54.4 ps hold), clocks and slew. Three later trials from the
 floorplan did not route better, and gb-27 stays the bank's final layout. The
 top stacks two banks on each side of decode_pack (393.984 x 272.700 um,
 1.44:1). Its current final layout (top-12, runs/svd_top_second_route.rst) is
