@@ -1,7 +1,8 @@
 # Bharani-SVD decode-and-pack partition: limits of the specification
 kind = "block"
 kit = "asap7"
-cells = 50000                 # ceiling, twice the planned 25,000 cells
+cells = 60000                 # ceiling; the size check allows 1.5 times this, 90,000
+                              # synthesized cells, against the corrected estimate of 76,000
 
 [limits]
 ir_drop_pct = 1.0             # share of the 3% per rail; the top holds 2.0%

@@ -80,3 +80,10 @@ min = 2000
 [[goal]]
 figure = "bench_long_bytes_per_kcycle"
 min = 32000
+
+# outline from RTL freeze on: the partitions at their utilization targets
+# (about 71,000 um2 of partition outlines), the top's own logic, channels of
+# at most 12 um and an aspect of about 3:2
+[[goal]]
+figure = "die_area_um2"
+max = 115000
