@@ -133,10 +133,14 @@ section 9.1.
 
 A conflict-free line must reach the packer within 14 cycles of its request.
 The request cycle is the one in which the chunk stands in the lane's output
-register, and the line has arrived when it stands in the packer's input
-register. Conflict-free means that the bank queue is empty and that no older
-chunk is outstanding, so the line is the next to be released. The planned
-stages are listed below, one register per cycle.
+register, which drives the lane ports of ``decode_pack`` with no logic
+between. The line has arrived when it stands in the packer's input register.
+A line is conflict-free when two conditions hold in its request cycle. No
+other lane presents a request, and every chunk requested before it has been
+returned by its bank, has had its receive entry credited back and has passed
+the packer's input register. No bank then holds a request in its queue or
+read pipeline, and the line's reorder slot is the next to be released. The
+planned stages are listed below, one register per cycle.
 
 =====  ===============  ===========================================================
 Cycle  Level            Register holding the chunk or line
@@ -169,9 +173,43 @@ register, view buffer, two parser stages, dispatch queue, lane load, lane
 output register). Twelve cycles to the packer, two packer stages and the
 output register follow, giving 24 cycles and a margin of 16. The parser and
 packer stage counts are planned figures. The measured value
-(``first_data_latency_cycles`` of ``test=latency``) is recorded in runs/. No
-run measures the 14-cycle figure directly, so it rests on the stage count of
-the RTL.
+(``first_data_latency_cycles`` of ``test=latency``) is recorded in runs/.
+
+``test=latency`` also sends 16 batches of one long view each, with a string
+of 13 to 16 bytes that is one chunk, two batches in each bank and half, each
+into an idle block with both output streams ready. The testbench itself does
+not time these lines. The project's own latency check
+(``make check-latency``) compiles the testbench with a monitor bound to
+``decode_pack`` and runs ``test=latency`` at RTL and on the final netlist of
+every level. A run fails when a line takes more than 14 cycles, when fewer
+than 16 lines are timed, when the simulator fails or when the monitor
+prints no figure. The monitor is kept out of the sign-off testbench,
+because the sign-off's bench rules refuse a testbench that reaches inside the
+design, and the request cycle cannot be seen at the top's ports.
+
+The worst line is printed as ``conflict_free_latency_cycles``. At RTL and on
+the final netlists of ``decode_pack``, ``gather_bank`` and ``svd_top`` it is
+11 cycles from every start, three below the bound, and the runs are recorded
+in runs/. The synthesized netlists are not checked. Lines on lanes 1 and 2
+are not timed, because the dispatcher hands a string to the lowest idle
+lane, and no merged line is timed.
+
+The monitor times the lines at the ports of ``decode_pack``, because a
+flattened netlist keeps the partition's port names but none of its internal
+names. The same monitor therefore serves the RTL and every netlist. The
+request is seen on the lane ports. The arrival is taken from the data
+stream: when the line is the only chunk of its batch and its view is the
+batch's last, the batch's beat with ``data_tlast`` is first shown exactly
+four cycles after the line stands in the packer's input register (the
+packer's pair and stage registers, the beat queue and the output register).
+If inline views followed the line in its batch, that beat would come later,
+so the check can only overstate a latency. The conditions are read at the
+same ports. In the request cycle no other lane shows a request, the returns
+(``ret_valid``) and the credits (``ret_credit_even``, ``ret_credit_odd``) have
+caught up with the earlier requests, every earlier batch has sent its beat
+with ``data_tlast``, and no chunk has been requested since the last
+batch-end marker. A line that another chunk follows before the marker is not
+timed.
 
 3 Memories and staging address map
 ==================================

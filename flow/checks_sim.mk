@@ -1,10 +1,11 @@
 # ============================================================================
-# checks_sim.mk : scan shift and four-state simulations
+# checks_sim.mk : scan shift, four-state and latency simulations
 # ============================================================================
 
 CHECKS_BUILD := build/checks
 
-.PHONY: check-scan check-four-state check-sim-fails $(addprefix check-scan-,$(LEVELS))
+.PHONY: check-scan check-four-state check-sim-fails $(addprefix check-scan-,$(LEVELS)) \
+        check-latency check-latency-rtl $(addprefix check-latency-,$(LEVELS))
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -29,6 +30,25 @@ $(foreach level,$(LEVELS),$(eval $(call scan_rules,$(level))))
 # ----------------------------------------------------------------------------
 check-four-state:
 	FLOW_HOME=$(FLOW_HOME) $(PIN) flow/checks/four_state.sh rtl $(CHECKS_BUILD)/four_state
+
+# ----------------------------------------------------------------------------
+# Conflict-free line latency
+# ----------------------------------------------------------------------------
+latency_netlist = $(call results,$(1))/6_final.v
+
+check-latency: check-latency-rtl $(addprefix check-latency-,$(LEVELS))
+
+check-latency-rtl:
+	FLOW_HOME=$(FLOW_HOME) $(PIN) flow/checks/latency.sh rtl $(CHECKS_BUILD)/latency/rtl
+
+# The final netlists are taken as they stand, and the script fails on a
+# missing one, so that this target never starts the flow
+define latency_rules
+check-latency-$(1):
+	FLOW_HOME=$(FLOW_HOME) $(PIN) flow/checks/latency.sh rtl $(CHECKS_BUILD)/latency/$(1) \
+	  $(1)=$(call latency_netlist,$(1))
+endef
+$(foreach level,$(LEVELS),$(eval $(call latency_rules,$(level))))
 
 # ----------------------------------------------------------------------------
 # Bad inputs

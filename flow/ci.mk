@@ -7,7 +7,7 @@ CI_OUT         := build/signoff/ci
 
 .PHONY: ci ci-bench ci-mutants ci-early ci-floorplan synth-svd_top-ci
 
-ci: ci-bench ci-mutants ci-early ci-place ci-floorplan
+ci: ci-bench ci-mutants ci-early ci-place ci-floorplan check-latency-rtl
 
 # ----------------------------------------------------------------------------
 # Function

@@ -1320,12 +1320,19 @@ module svd_tb;
     int          index;
     logic [31:0] index_field;
     logic [31:0] offset;
+    logic [31:0] high_bits;
     index = pick_index();
     if (index < 0)
       return long_view(length, 32'hFFFF_FFFF, 0);
     index_field = index;
-    if (!rev_b && chance(10))
-      index_field[31:6] = 26'(random32());
+    // Both revisions draw the high bits, so that a seed gives the same
+    // strings in each, and revision B drops them, since they would make the
+    // view malformed
+    if (chance(10)) begin
+      high_bits = random32();
+      if (!rev_b)
+        index_field[31:6] = 26'(high_bits);
+    end
     offset = (address - int'(gen_base[plan_half()][index])) % HALF_BYTES;
     if (chance(15))
       offset[31:15] = 17'(random32());
@@ -2769,6 +2776,20 @@ module svd_tb;
     drain();
     admit = last_view_transfer_cycle - last_dma_last_cycle;
     $display("FIGURE view_admit_cycles %0d", admit);
+
+    // Conflict-free lines: one string of one chunk in each batch, into an
+    // idle block, over every bank and half. They are timed by the latency
+    // check, which adds a monitor bound to decode_pack.
+    for (int trial = 0; trial < 16; trial++) begin
+      p = new_plan();
+      plan_dma(p, MAX_DMA_BEATS);
+      views.delete();
+      views.push_back(long_in_region((trial / 2) % 4, random_range(13, 16)));
+      plan_views(p, views, 0);
+      submit(p);
+      drain();
+      idle(40);
+    end
     check_quiet();
   endtask
 
