@@ -304,6 +304,7 @@ help:
 	@echo "         handoff signoff signoff-LEVEL"
 	@echo "levels:  $(LEVELS)"
 include flow/ci.mk
+include flow/revision_b.mk
 -include flow/checks_sim.mk
 -include flow/checks_layout.mk
 include model/murphi/model.mk

@@ -243,6 +243,18 @@ Other traffic runs at lower rates. A long view whose staging region no other
 string uses produces its first data beat at most 40 cycles after the view beat
 has transferred, when the block was idle and the batch's half FULL before.
 
+In revision B each gather bank also bounds the wait of its oldest queued line
+request. Once a request has been the oldest of its bank for 16 cycles, the
+bank serves no other request until it has served that one, which it does in
+the first cycle in which a return credit of the request's slot parity is free.
+Requests for the line pair that the bank holds, which revision A prefers to
+every other request, then wait too. While return credits are free, strings
+that read one line pair can therefore delay the line of an older string of
+the same bank by at most 16 cycles, and by 16 more for each older request
+still queued in that bank. Two lines of one view beat that reach the bank
+together are delayed by at most 16 and 32 cycles. The delay is measured
+against the same views without the later strings of that line pair.
+
 5 Registers
 ===========
 
@@ -302,6 +314,29 @@ In revision B a long view is malformed when its *idx* is not below
 is treated as a view of length 0: its offset adds 0, it contributes no bytes,
 and no staging read is made for it. ``STATUS.MALFORMED`` is set. A
 malformed view counts in ``VIEW_COUNT`` but not in ``LONG_COUNT``.
+
+The rules below follow from the check, which compares the whole view fields
+with the stored register values.
+
+- *idx* is compared in all its 32 bits. With ``BUF_COUNT`` at 64 or less, a
+  long view with any bit of *idx* above bit 5 set is malformed, although the
+  base lookup uses bits 5:0 alone.
+- ``BUF_COUNT`` is compared as stored, so a value above 64 makes each *idx*
+  from 64 up to ``BUF_COUNT`` - 1 well formed, and such a view reads
+  ``BASE``\ *h*\ [*idx*\ [5:0]]. With ``BUF_COUNT`` at 0 every long view is
+  malformed.
+- A *len* of exactly 32,768 is well formed.
+- Only the views that a beat carries are checked. View B of a beat with
+  ``view_tkeep = 32'h0000_FFFF`` never sets ``STATUS.MALFORMED``.
+- A batch whose long views are all malformed makes no staging read and
+  releases its half like a batch with no long view.
+
+``STATUS.MALFORMED`` stays 1 across batches until a write to ``STATUS`` with
+bit 9 set clears it. Bit 8 of the same write clears ``DMA_OVERFLOW``, and each
+bit clears its own flag alone. A malformed view in the cycle of the clearing
+write leaves the flag at 1 (section 3.2). ``rst_n`` clears the flag, and
+``apb_rst_n`` leaves it. In revision A the bit reads 0 and a write to it has no
+effect.
 
 5.4 APB transfers
 -----------------

@@ -69,7 +69,6 @@ class Case:
         self.lines = []
         self.comment_lines = []
         self.batch_entries = set()
-        self.check_long_count = True
         aux = (1 if "A" in revisions else 0) | (2 if "B" in revisions else 0)
         self.record(OP_HEADER, aux, 0)
 
@@ -150,8 +149,6 @@ class Case:
     def finish(self):
         counters = self.reference.counters()
         for name, value in counters.items():
-            if name == "LONG_COUNT" and not self.check_long_count:
-                continue
             self.record(OP_COUNTER, 0, (COUNTER_ADDRESS[name] << 32) | value, "%s step" % name)
         self.record(OP_STICKY, 0, self.reference.status_sticky(), "STATUS sticky bits")
         self.record(OP_END, 0, 0)
@@ -403,10 +400,9 @@ def case_dma_overflow():
 def case_malformed():
     rng = random.Random(17)
     case = Case("malformed", "Revision B: malformed views count as length 0", revisions="B")
-    case.check_long_count = False
     decoder = case.reference
 
-    case.batch("buffer count 10")
+    case.batch("buffer count 10: index and length causes in each view of a beat")
     case.buf_count(10)
     for index in range(12):
         case.table(index, 0x100 * index)
@@ -423,6 +419,81 @@ def case_malformed():
         model.long_view(16, 3, 0x7FF8, prefix=8),
     ]
     case.views(pairs(views))
+
+    case.batch("buffer count 4: both causes in one view, in each view of a beat")
+    case.buf_count(4)
+    for index in range(4):
+        case.table(index, rng.getrandbits(15))
+    case.dma_pattern(0x8009, 1024)
+    views = [
+        model.long_view(40000, 7, 0x20, prefix=9),
+        long_at(decoder, 0x1234, 20, 1, rng),
+        long_at(decoder, 0x4321, 33, 2, rng),
+        model.long_view(0x80000000, 0xFFFFFFFF, 0x20, prefix=10),
+        model.long_view(13, 4, 0x40, prefix=11),
+        model.inline_view(text(rng, 3)),
+        model.long_view(32768, 3, 0x5000, prefix=12),
+        model.long_view(0x10000, 5, 0x40, prefix=13),
+    ]
+    case.views(pairs(views))
+
+    case.batch("malformed views between long views of one bank and line pair")
+    case.buf_count(8)
+    for index in range(8):
+        case.table(index, 0x2000 + 0x10 * index)
+    case.dma_pattern(0x800A, 1024)
+    views = [
+        model.long_view(40, 0, 0x100, prefix=14),
+        model.long_view(40, 8, 0x0F8, prefix=15),
+        model.long_view(24, 0, 0x108, prefix=16),
+        model.long_view(33000, 0, 0x104, prefix=17),
+        model.long_view(30, 1, 0x0F2, prefix=18),
+        model.long_view(200, 0x108, 0x0F0, prefix=19),
+        model.long_view(100, 2, 0x0E0, prefix=20),
+        model.long_view(16, 7, 0x090, prefix=21),
+    ]
+    case.views(pairs(views))
+
+    case.batch("buffer count 100: indexes 64 to 99 take the entry of bits 5:0")
+    case.buf_count(100)
+    for index in (3, 6, 35, 36):
+        case.table(index, rng.getrandbits(15))
+    case.dma_pattern(0x800B, 1024)
+    views = [
+        model.long_view(50, 70, 0x321, prefix=22),
+        model.long_view(50, 99, 0x777, prefix=23),
+        model.long_view(50, 100, 0x10, prefix=24),
+        model.long_view(50, 127, 0x10, prefix=25),
+        model.long_view(31, 67, 0x7FF0, prefix=26),
+        model.long_view(14, 3, 0x55, prefix=27),
+    ]
+    case.views(pairs(views))
+
+    case.batch("buffer count 0: every long view is malformed and the half is released")
+    case.buf_count(0)
+    case.dma_pattern(0x800C, 16)
+    views = [
+        model.long_view(20, 0, 0x10, prefix=28),
+        model.inline_view(text(rng, 12)),
+        model.long_view(13, 0, 0, prefix=29),
+        model.long_view(5000, 0, 0x10, prefix=30),
+        model.inline_view(text(rng, 7)),
+    ]
+    case.views(pairs(views))
+
+    for batch in range(2):
+        case.batch("well-formed views only, buffer count 64 again, MALFORMED still set")
+        case.buf_count(64)
+        for index in range(4):
+            case.table(index, rng.getrandbits(15))
+        case.dma_pattern(0x800D + batch, 1024)
+        views = [
+            long_at(decoder, 0x0040, 64, 0, rng),
+            model.inline_view(text(rng, 9)),
+            long_at(decoder, 0x7F00, 300, 3, rng),
+            long_at(decoder, 0x3FF9, 13, 1, rng),
+        ]
+        case.views(pairs(views))
     return case
 
 

@@ -6,7 +6,10 @@
 
 The model takes DMA batches, base-table and buffer-count writes and view
 batches in the order in which the block takes them, and returns the offset
-and data beats of each view batch. Revision 'B' adds the malformed-view rule.
+and data beats of each view batch. Revision 'B' adds the malformed-view rule
+(interface specification, section 5.3). Its other change, the age rule of the
+bank scheduler, changes only when a bank serves a request, never a value at
+the ports, so the model has no part of it.
 """
 
 import struct
@@ -210,10 +213,10 @@ class Decoder:
         length, _, index, offset = view_fields(view)
         if length <= INLINE_MAX:
             return length, bytes(view[4:4 + length])
-        self.long_count += 1
         if self.is_malformed(half, length, index):
             self.malformed = True
             return 0, b""
+        self.long_count += 1
         if length > MAX_LONG_LENGTH:
             raise ValueError("revision A leaves the bytes of a view over 32,768 bytes undefined")
         address = self.string_address(half, index, offset)
