@@ -250,7 +250,74 @@ the enable of a queue entry's clock gate, which the tree clocks 186 ps
 before the request registers. gb-25's figures were not reproduced, and the
 bank's final layout stays gb-27.
 
-7 Open
+7 A compact logic spine (gb-31, gb-32)
+=====================================
+
+The congestion reports of gb-30 name the scheduler's nets on 43% of the
+overfull edges, and the queue's on 13%, spread over both channels and the
+band. gb-31 put all the logic in one spine in the middle of the bank: the
+inner macro of each side faces the spine, and the outer macro faces the back
+of the inner one across a pin channel of 6.48 um, whose wires cross the
+inner macro on M5 and M6. Each half has one inner and one outer macro. The
+request, return and marker ports stand over the spine, and each half of the
+DMA beat over its sub-bank. The outline stayed 109.5 x 95.04 um at the
+same 52% utilization, so the spine is what the macros and the two pin
+channels leave: 23 um of rows, which the cells filled to 78%. A first start
+with a hard blockage over the pin channels stopped in detailed placement,
+because the channels' row ends then lay inside it (DPL-0033).
+
+::
+
+    [INFO GRT-0096] Final congestion report:
+    M2              115613         55067           47.63%             6 /  1 / 787
+    M3              173103        106557           61.56%             1 / 10 / 127
+    M4              139123         64065           46.05%             7 /  0 / 924
+    M5              202986         71724           35.33%             1 /  6 / 658
+    M6              184689         74394           40.28%             6 /  1 / 369
+    Total           815514        371807           45.59%            21 / 18 / 2865
+
+The age matrix (``candidate_older``), the queue and the scheduler hold 31%
+of the nets on gb-31's overfull edges, and repair buffers most of the rest,
+all inside the spine. gb-32 narrowed the pin channels to two keep-outs
+(4.32 um, no rows), which widens the spine to 30.6 um. Its placement could
+not legalize three flip-flops after the tree's hold repair added 814
+buffers (DPL-0036), so it stopped before the global route.
+
+=======  ========================================  ==================  ==========
+Run      Change from gb-27                         Stage reached       Overflow
+=======  ========================================  ==================  ==========
+gb-31    central spine, pin channels of 6.48 um    global route        2,865
+gb-32    central spine, pin channels of 4.32 um    tree (DPL-0036)     not run
+=======  ========================================  ==================  ==========
+
+At 52% over the core less the macros, one compact region has to hold the
+bank's 2,300 um² of cells at 66 to 78%, since the pin channels and the
+keep-outs count as free area but take no cells. The spread floorplan of
+gb-27 keeps the logic at about 55% and overflows less.
+
+8 Queue depth 16
+================
+
+``BANK_QUEUE_DEPTH`` is 24, the top of the accepted 8 to 24. At depth 16 the
+bank synthesizes to 11,328 cells and 1,380.8 um² against 16,119 cells and
+1,998.8 um² at 24, and the age matrix shrinks from 676 to 324 bits. The
+workload run was measured at both depths by the same command on seeds 1 to
+3. The table gives the long-string figure, in bytes per 1,000 cycles.
+
+=====  ==========  ==========
+Seed   Depth 24    Depth 16
+=====  ==========  ==========
+1      32,000      31,724
+2      31,710      31,710
+3      31,879      31,858
+=====  ==========  ==========
+
+The inline figure is 2,000 at both depths, and the other ten runs pass at
+depth 16. At seed 1, the seed that the sign-off bench runs, the measured
+window grows by 39 cycles at depth 16 and the figure falls below the
+required 32,000, so the depth stays 24.
+
+9 Open
 ======
 
 The channels of the row of four overflow global routing by 700 to 1,000
@@ -259,6 +326,10 @@ in the band above them, and detailed routing does not clear that. Neither
 moving the ports (gb-28) nor a wider core (gb-29) helped. In gb-30 the
 queue's clock gates are clocked 186 ps before the request registers, which
 costs the gates' enable paths their setup. A taller band was tried once
-(gb-26), and its hold repair gave up. A placement region for the scheduler
-and clock gates placed lower in the tree are untried. The final layout stays gb-27, and its utilization of 55.4% is
-above the 52% target.
+(gb-26), and its hold repair gave up. Clock gates placed lower in the tree
+are untried. The final layout stays gb-27, and its utilization of 55.4% is
+above the 52% target. The compact spine of gb-31 and gb-32 overflowed more, and
+queue depth 16 costs throughput. The scheduler's nets are the largest share
+of gb-30's overfull edges, so a scheduler that registers the pick's one-hot
+and splits the merge compare from the age pick is the next step. It changes
+the RTL after freeze and has not been tried.

@@ -48,3 +48,5 @@ gb-30,gather_bank,grt,-194.6,not kept,-3.4,979 after the tree,not run,not kept,n
 top-10,svd_top,final (two detailed-routing rounds),-303.3,not kept,-87.9,20463 after the tree,5816 markers,not kept,not kept,,not kept,svd_top_second_route.rst
 top-11,svd_top,final (two detailed-routing rounds),-1163.0,-36790,-339.2,14745 after the tree (50 rounds),3462 markers,2913.3,20417,,not kept,svd_top_second_route.rst
 top-12,svd_top,final (two detailed-routing rounds),-1182.6,-37030,-346.5,14745 after the tree (50 rounds),3336 markers,2913.3,20417,,6.5,svd_top_second_route.rst
+gb-31,gather_bank,grt,-52.5,not kept,-18.4,2865 after the tree,not run,not kept,not kept,52 (sized),not kept,gather_bank_floorplans.rst
+gb-32,gather_bank,cts (DPL-0036),not kept,not kept,not kept,not run,not run,not kept,not kept,52 (sized),not kept,gather_bank_floorplans.rst
