@@ -70,6 +70,7 @@ floorplan_inputs_svd_top     = $(addprefix flow/scripts/, macros_svd_top.tcl pdn
                                  plan_svd_top.tcl size_svd_top.tcl)
 place_inputs             = flow/scripts/pins.tcl flow/scripts/place_repair.tcl \
                            flow/scripts/supply_connect.tcl
+place_inputs_svd_top     = flow/scripts/side_split.tcl
 cts_inputs               = flow/clock_route.mk $(addprefix flow/scripts/, scan_stitch.tcl \
                              cts_prepare.tcl cts_finish.tcl port_skew.tcl)
 grt_inputs               = flow/route.mk
@@ -87,7 +88,7 @@ synth_key_$(1)       := $$(call content_key,$$(synth_views_$(1)),$$(synth_inputs
 floorplan_key_$(1)   := $$(call content_key,$$(synth_key_$(1)),$$(floorplan_inputs) \
                           $$(floorplan_inputs_$(1)))
 globalplace_key_$(1) := $$(call content_key,$$(floorplan_key_$(1)),$$(place_inputs) \
-                          flow/scripts/pins_$(1).tcl)
+                          $$(place_inputs_$(1)) flow/scripts/pins_$(1).tcl)
 place_key_$(1)       := $$(globalplace_key_$(1))
 cts_key_$(1)         := $$(call content_key,$$(place_key_$(1)),$$(cts_inputs))
 grt_key_$(1)         := $$(call content_key,$$(cts_key_$(1)),$$(grt_inputs) $$(grt_inputs_$(1)))
@@ -160,7 +161,7 @@ $(call stamp,$(1),grt): $(call stamp,$(1),cts)
 	$(call orfs,$(1)) clean_route
 	$(if $(GRT_SCRIPT_$(1)), \
 	  $(call orfs,$(1)) GLOBAL_ROUTE_ARGS='$(or $(GLOBAL_ROUTE_ARGS_$(1)),$(GLOBAL_ROUTE_ARGS))' \
-	    run RUN_SCRIPT=$(CURDIR)/$(GRT_SCRIPT_$(1)) \
+	    CLOCK_NDR='$(CLOCK_NDR_$(1))' run RUN_SCRIPT=$(CURDIR)/$(GRT_SCRIPT_$(1)) \
 	    RUN_LOG_NAME_STEM=5_1_grt, \
 	  $(call orfs,$(1)) GLOBAL_ROUTE_ARGS='$(or $(GLOBAL_ROUTE_ARGS_$(1)),$(GLOBAL_ROUTE_ARGS))' do-5_1_grt)
 	touch $$@

@@ -151,11 +151,111 @@ architecture and was reviewed in the same way.
 |     | batch end.                                     |          | remain.                                        |                                    |
 +-----+------------------------------------------------+----------+------------------------------------------------+------------------------------------+
 
-3 Open items
+3 Review of the top floorplan
+=============================
+
+top-12 showed that ``decode_pack`` in the centre column leaves no layer for
+a net between the two halves. The new floorplan (specification, sections
+7.1, 8.2 and 8.4) faces both banks of a side across a pair channel level
+with the return pins of ``decode_pack``, and keeps the top's logic in the
+column and the south strip. It was reviewed before its first build, against
+the requirements, the specification, the scripts, both abstracts and the
+floorplan database, by working each bus and the clock through it. The table
+gives the findings.
+
++-----+------------------------------------------------+----------+------------------------------------------------+------------------------------------+
+| No. | Failing case                                   | Severity | Fix, or reason for none                        | Covered by                         |
++=====+================================================+==========+================================================+====================================+
+| 18  | 270 of the top's nets have loads in both the   | high     | Each such net gets a buffer for each side's    | top-14 placement (side buffers)    |
+|     | west and the east banks (the DMA beat, row and |          | loads, placed at the foot of that side's       | and global route                   |
+|     | half, the batch-end marker, reset and the scan |          | channel, so the driver's net meets both in the |                                    |
+|     | controls). For dma_data[142] the shortest tree |          | column (macros_svd_top.tcl).                   |                                    |
+|     | runs 151 um over decode_pack at y = 138 um,    |          |                                                |                                    |
+|     | where no west-east layer exists, and placement |          |                                                |                                    |
+|     | and repair would put its buffers in the side   |          |                                                |                                    |
+|     | channels, as in top-12.                        |          |                                                |                                    |
++-----+------------------------------------------------+----------+------------------------------------------------+------------------------------------+
+| 19  | With the banks hung on a buffer of their own,  | high     | The clock pin feeds four branches placed by    | top-14 tree report (branch         |
+|     | the tree builder sees a buffer input as the    |          | hand (column with decode_pack, south strip,    | lateness)                          |
+|     | leaf and not the banks' view latency (177 to   |          | west banks, east banks). After the tree,       |                                    |
+|     | 346 ps at the slow corner), so bank registers  |          | buffers ahead of each early branch bring it    |                                    |
+|     | would run about 400 ps behind the top's leaves |          | within 15 ps of the latest, counting the       |                                    |
+|     | and every top-to-bank path would miss hold.    |          | banks' view latency (cts_prepare.tcl,          |                                    |
+|     |                                                |          | cts_finish.tcl).                               |                                    |
++-----+------------------------------------------------+----------+------------------------------------------------+------------------------------------+
+| 20  | The register tree's sinks span the column and  | medium   | Same fix as row 19: each branch's tree covers  | top-14 tree and global route       |
+|     | the strip, so its middle (197, 132 um) lies    |          | only the column or only the strip.             |                                    |
+|     | over decode_pack. Its first buffers would land |          |                                                |                                    |
+|     | in the two side channels, and a net between    |          |                                                |                                    |
+|     | them crosses decode_pack.                      |          |                                                |                                    |
++-----+------------------------------------------------+----------+------------------------------------------------+------------------------------------+
+| 21  | The top's IR drop was 2.11% at a cell in the   | medium   | None before the first build. The drop is       | top-14 sign-off (ir)               |
+|     | west side channel (top-12), against the top's  |          | measured on top-14's layout, and the straps    |                                    |
+|     | 2.0%, and the mesh is unchanged.               |          | over the channels change if it still misses.   |                                    |
++-----+------------------------------------------------+----------+------------------------------------------------+------------------------------------+
+| 22  | Top M5 straps end 1.1 um from about 20 DMA     | low      | None. Those pins are reached through a via     | top-14 detailed route              |
+|     | pins of each bank in the pair channels, so a   |          | inside the gap.                                |                                    |
+|     | straight M5 hop between facing pins is         |          |                                                |                                    |
+|     | impossible there.                              |          |                                                |                                    |
++-----+------------------------------------------------+----------+------------------------------------------------+------------------------------------+
+| 23  | The M7 reservation held 2,048 of 6,156 tracks, | low      | The last, partial period is reserved to the    | make check-floorplan               |
+|     | 4 short of a third, and the check accepted     |          | die edge (2,060 tracks), and the check         |                                    |
+|     | 32.8%.                                         |          | requires a third.                              |                                    |
++-----+------------------------------------------------+----------+------------------------------------------------+------------------------------------+
+| 24  | The APB and scan pin bands ran up to           | low      | Both bands end one keep-out below the lower    | make check-floorplan (pin sides)   |
+|     | decode_pack's bottom edge (y = 32.19 um),      |          | banks.                                         |                                    |
+|     | above the lower banks' bottom edge (31.32 um), |          |                                                |                                    |
+|     | so a pin there would face a bank.              |          |                                                |                                    |
++-----+------------------------------------------------+----------+------------------------------------------------+------------------------------------+
+| 25  | The counters and the register block were in no | low      | The regions were replaced by soft blockages    | top-14 placement picture           |
+|     | region, although both hold clk registers.      |          | over the channels and the north strip over the |                                    |
+|     |                                                |          | banks, so every unit of the top stays in the   |                                    |
+|     |                                                |          | column or the south strip.                     |                                    |
++-----+------------------------------------------------+----------+------------------------------------------------+------------------------------------+
+| 26  | The text gave decode_pack's north and south    | low      | Text corrected (specification, sections 7.2,   | none needed                        |
+|     | pins as M5 (447 are on M3), the DMA's share of |          | 8.3, 8.4, 8.5).                                |                                    |
+|     | M7 over a bank as 30% (70% over the 50 um of   |          |                                                |                                    |
+|     | its pins), the straps' share of M7 as a tenth  |          |                                                |                                    |
+|     | (19 of 128 tracks) and the longest DMA route   |          |                                                |                                    |
+|     | as 250 um (270 um).                            |          |                                                |                                    |
++-----+------------------------------------------------+----------+------------------------------------------------+------------------------------------+
+
+The first build of that floorplan (top-13) and a second review, of the
+floorplan that replaced it (top-14), made the rest of the findings. The
+second review read the specification and scripts while top-14's first
+placement ran, not before it. The table gives them.
+
++-----+------------------------------------------------+----------+------------------------------------------------+------------------------------------+
+| No. | Failing case                                   | Severity | Fix, or reason for none                        | Covered by                         |
++=====+================================================+==========+================================================+====================================+
+| 27  | top-13 faced both banks of a side across one   | high     | Every bank stands with its pins north again.   | top-14 global route                |
+|     | channel of 11.88 um. Their returns (278        |          | The upper banks face the north strip and the   |                                    |
+|     | signals a side), requests (100) and DMA stubs  |          | lower banks alone face the channel under them  |                                    |
+|     | met there, and the global route after the tree |          | (190 signals, 36% of its tracks), with the     |                                    |
+|     | overflowed by 53,000 to 66,000 at the          |          | other fixes of this section kept (top-14).     |                                    |
+|     | channel's mouths and over the banks beside it. |          |                                                |                                    |
++-----+------------------------------------------------+----------+------------------------------------------------+------------------------------------+
+| 28  | The split of row 18 did not survive placement: | high     | The split is made after global placement       | top-14 placement (count of side    |
+|     | global placement removes every buffer before   |          | (side_split.tcl), and the legalizer places the | buffers)                           |
+|     | it starts (RSZ-0026, 2,014 buffers), so top-13 |          | new buffers at the channels' feet.             |                                    |
+|     | placed and routed the 270 nets unsplit.        |          |                                                |                                    |
++-----+------------------------------------------------+----------+------------------------------------------------+------------------------------------+
+| 29  | The bank's DMA pins stand in two groups of     | medium   | None in this floorplan. Spreading the DMA pins | top-14 global route (overflow over |
+|     | about 14 um, so the lower bank's beat needs    |          | over the bank's edge changes the bank's pins   | the banks)                         |
+|     | 90% of the free M7 tracks over each group of a |          | and is left to its next layout. The part of    |                                    |
+|     | west bank and 127% over an east bank, not the  |          | the beat that does not fit takes the side      |                                    |
+|     | 60% that the budget gave.                      |          | channel.                                       |                                    |
++-----+------------------------------------------------+----------+------------------------------------------------+------------------------------------+
+| 30  | The specification gave the bank's DMA pin band | low      | Text corrected (specification, section 8.3).   | none needed                        |
+|     | as 38.2 to 107.5 um, and the abstract has two  |          |                                                |                                    |
+|     | groups, 38.3 to 52.0 and 74.0 to 88.3 um.      |          |                                                |                                    |
++-----+------------------------------------------------+----------+------------------------------------------------+------------------------------------+
+
+4 Open items
 ============
 
-Row 7 rests on the channel figures of the specification (section 8.4) until
-the top's global route on the present floorplan is recorded in runs/.
+Row 7 rests on the routing budget of the specification (section 8.4) until
+the top's global route on the floorplan of section 3 is recorded in runs/.
 
 Row 10 is covered on revision A only. The revision B fairness run is planned
 with the late change (specification, section 9.1). The covering runs of the

@@ -448,31 +448,41 @@ Two banks stand on each side of a centre column, one above the other, with
 All four banks have their pin edge to the north. The west banks are mirrored
 (MY) and the east banks stand in R0, so that every bank's request and return
 corner faces the column. An upper bank's pins face the north strip, and a
-lower bank's pins face the channel under the upper bank. A top strip along
-the north edge carries the DMA ingress, its broadcast trunk and the part of
-the crossbar that spreads out of the column. A top strip along the south
-edge holds the view ingress, the base tables, the APB block and the
-counters. The sketch shows the outline of section 8.2, not to scale, with
-each bank's request and return corner marked by an asterisk.
+lower bank's pins face the channel under the upper bank. ``decode_pack``
+stands with its return pins level with that channel. The top's own logic is
+held in the band above ``decode_pack``, the north strip over the column
+(DMA ingress, crossbar and half state, next to the DMA pins and the lane
+pins of ``decode_pack``) and the south strip (view ingress and base tables
+under ``decode_pack``, the APB block, register block and counters at the
+west end, next to the APB pins). No layer that a west-east net needs
+crosses a partition, so only these regions join the two halves. The sketch
+shows the outline of section 8.2, not to scale, with each bank's request and
+return corner marked by an asterisk.
 
 .. code-block:: text
 
-    north: DMA, clk and rst_n (centre)
+    north: DMA, clk and rst_n (over the column)
     +-----------------------------------------------------------------+
-    | north strip: DMA ingress and trunk, crossbar                    |
+    | north strip: upper banks' traffic | DMA ingress, crossbar |     |
     |                   +-------------------------+                   |
     +--------------+    |      crossbar band      |    +--------------+
     | bank0 (MY)  *|    +-------------------------+    |*  bank2 (R0) |
     |              |    |                         |    |              |
     +--------------+    |                         |    +--------------+
-    |   channel         |       decode_pack       |         channel   |
+    |   channel  ->  returns  <-   decode_pack  ->  returns  <-  channel |
     +--------------+    |                         |    +--------------+
     | bank1 (MY)  *|    |                         |    |*  bank3 (R0) |
     |              |    |                         |    |              |
     +--------------+    +-------------------------+    +--------------+
-    | south strip: view ingress, base tables, APB, counters           |
+    | south strip: APB block  | view ingress, base tables |           |
     +-----------------------------------------------------------------+
-    south: views, data, offsets (centre)   west: APB   east: scan
+    south: views, data, offsets (under decode_pack)   west: APB   east: scan
+
+The first form of this floorplan flipped the upper banks north to south, so
+that both banks of a side faced one channel of 11.88 um. Their returns,
+requests and DMA stubs then met in that channel, and the global route after
+the tree overflowed by about 54,000 at its mouths and over the banks beside
+them (top-13, runs/svd_top_third_route.rst).
 
 Each bank holds its four macros in a row along its south edge, with a band
 along the north edge for the DMA entry and the logic that spans both
@@ -520,8 +530,9 @@ grid (0.054 um sites, 0.270 um rows).
 7.2 Pins
 --------
 
-Partition pins on a north or south edge are on M5 and those on a west or east
-edge on M6. Both layers pass over the macros, which block M1 to M4 only. The
+Partition pins on a north or south edge are on M5, and on M3 too where
+``decode_pack`` has no macro behind its edge. Those on a west or east edge
+are on M6. M5 and M6 pass over the macros, which block M1 to M4 only. The
 pin counts per edge are derived in section 8.3.
 
 - ``gather_bank``: every port is on the north edge, over the band. The
@@ -534,10 +545,10 @@ pin counts per edge are derived in section 8.3.
   with the clock, reset and scan pins at its middle. The returns of
   ``u_bank0`` and ``u_bank1`` on the west edge and those of ``u_bank2`` and
   ``u_bank3`` on the east edge, spread over the edge below the macros.
-- ``svd_top``: the views are on M5 along the south edge, from 60 um west of
-  the centre column to its middle, and the data and offsets from its middle
-  to 60 um east of it. DMA, ``clk`` and ``rst_n`` are on M5 along the north
-  edge, within 30 um of either side of the column. APB with ``apb_clk`` and
+- ``svd_top``: the views are on M5 along the south edge under the west half
+  of ``decode_pack``, and the data and offsets under its east half. DMA,
+  ``clk`` and ``rst_n`` are on M5 along the north edge over the column
+  (``decode_pack`` and its side channels). APB with ``apb_clk`` and
   ``apb_rst_n`` is on M4 and M6 along the west edge of the south strip, and
   scan on M4 and M6 along the east edge of the south strip.
 
@@ -546,11 +557,6 @@ a macro, their wires crossed the macro on M5 and M6, and the bank's global
 route after the tree overflowed by 5,799 in two rounds (gb-23). With every
 port on the north edge it overflowed by 1,103 in two rounds (gb-24).
 
-A lower bank's requests reach the crossbar band up the channel beside the
-column, and its returns go down that channel to the side edge of
-``decode_pack``. An upper bank's requests enter the crossbar band from its
-corner, and its returns go down the same channel.
-
 7.3 Layers and the M7 reservation
 ---------------------------------
 
@@ -558,11 +564,13 @@ Partitions route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry
 the top's power mesh. The chip reserves a third of the M7 tracks over the
 whole outline for its host buses. The top holds 32 of every 96 M7 tracks
 (2.048 um of every 6.144 um) free with routing obstructions, repeating from
-the west edge across the whole die width and running its full height, and
-the top's LEF carries the same obstructions. The top's M7 straps stand in
+the west edge across the whole die width and running its full height. Where
+the die edge cuts the last period short, its obstruction runs to the edge,
+so that the share stays at least a third (2,060 of 6,156 tracks on the
+present die). The top's LEF carries the same obstructions. The top's M7 straps stand in
 the other two thirds of the tracks. The top has no pins on M7, and the
 floorplan check refuses a signal pin or wire in the reserved tracks and M7
-obstructions that cover less than 32.8% of the die width.
+obstructions that cover less than a third of the die width.
 
 7.4 Power grid
 --------------
@@ -589,9 +597,20 @@ the tree is built and then joined to the net that feeds the leaf buffer of
 the nearest flip-flop, one buffer ahead of the registers. This gives the
 SRAM inputs time for their 50 ps hold requirement and the read data the same
 time for setup. Clock gates are ``ICGx4`` in the layout, so that a gate
-drives its group of flip-flops without a buffer level of its own. The top
-keeps the partitions on the tree builder's macro tree, which allows for the
-insertion delay that their Liberty views give. Port budgets count from the
+drives its group of flip-flops without a buffer level of its own.
+
+The tree builder centres its first levels on the middle of the sinks, which
+at the top lies over ``decode_pack``, and a trunk between buffers in the two
+side channels then detours round it (the clock reached ``u_bank2`` 1,438 ps
+after the pin in top-11). The top's clock pin therefore feeds four branch
+buffers placed by hand: one in the north strip for the top's registers
+there and ``decode_pack``, one in the south strip for its registers there,
+and one at the foot of each side channel for that side's two banks. The
+builder builds each branch's tree alone. Once it is built, delay buffers
+ahead of each early branch bring it within 15 ps of the latest at the slow
+corner, where a branch's lateness is the mean clock arrival at its
+registers, and for the banks the arrival at their clock pins plus the
+midpoint of the minimum and maximum clock tree paths of their views. Port budgets count from the
 mean arrival of ``clk`` at the registers behind the port. Once the tree is
 built, each port register more than 25 ps from that mean moves to the leaf
 of a register within 10 ps of it, behind the same clock gate and at most
@@ -640,7 +659,7 @@ Level            Utilization  Macro area  Core area     Core (um)           Die 
 ===============  ===========  ==========  ============  ==================  ==================
 ``gather_bank``  52%          5,618 um²   9,971 um²     107.352 x 92.880    109.512 x 95.040
 ``decode_pack``  46%          1,124 um²   27,766 um²    149.040 x 186.300   151.200 x 188.460
-top (own)        not set      none        106,004 um²   391.824 x 270.540   393.984 x 272.700
+top (own)        not set      none        102,406 um²   391.824 x 261.360   393.984 x 263.520
 ===============  ===========  ==========  ============  ==================  ==================
 
 A bank is one macro high plus the band along its north edge, 84 + 8.88 =
@@ -670,29 +689,27 @@ derived again. Nothing is padded and no function is cut.
 
 The top's outline follows from the partitions' outlines. Each side of the
 centre column stacks two banks with a channel between them, and the column
-holds ``decode_pack`` with a channel and the crossbar band above it. The
-channels and the crossbar band are 10.8 um. The two strips grow until the
-die is 3:2 but are never lower than 30.24 um. The width is rounded up to
-four sites and the strips to whole rows.
+holds ``decode_pack``, lifted so that the mean height of its return pins
+(100.30 um in its own frame) is level with the middle of that channel, and
+the crossbar band above it. The channels and the crossbar band are 10.8 um.
+The two strips grow until the die is 3:2 but are never lower than
+30.24 um. The width is rounded up to four sites and the heights to whole
+rows.
 
-- The column is max(2 x 95.04 + 10.8, 188.46 + 10.8 + 10.8) = max(200.88,
-  210.06) = 210.06 um high, so ``decode_pack`` sets it.
+- The lift is 95.04 + 10.8 / 2 - 100.30 = 0.14 um, or 0.27 um in rows.
+- The column is max(2 x 95.04 + 10.8, 0.27 + 188.46 + 10.8) = max(200.88,
+  199.53) = 200.88 um high, so the bank stacks set it.
 - The width is 2 x 109.512 + 151.2 + 2 x 10.8 = 391.824 um.
-- Each strip is max(30.24, (391.824 / 1.5 - 210.06) / 2) = max(30.24, 25.58)
+- Each strip is max(30.24, (391.824 / 1.5 - 200.88) / 2) = max(30.24, 30.17)
   = 30.24 um high.
-- The core is 391.824 x (210.06 + 2 x 30.24) = 391.824 x 270.540 um, and the
-  die 393.984 x 272.700 um.
+- The core is 391.824 x (200.88 + 2 x 30.24) = 391.824 x 261.360 um, and the
+  die 393.984 x 263.520 um (103,823 um², against the outline goal of
+  115,000 um²).
 
-The die is 1.44:1, because the strips would have to be 25.58 um high for
-3:2. The floorplan check accepts 1.5 ± 0.1. A crossbar band of 21.6 um made
-the die 1.39:1 with the banks stacked, so the band is 10.8 um high and the
-crossbar spreads into the north strip. The bank stacks are 9.18 um lower than
-the column, and the upper banks' pin edges face the north strip across that
-gap. Each strip needs at least 10 um for its routing (section 8.4), and
-30.24 um leaves room for the strip's own cells. The channels are 10.8 um
-wide, within the 12 um limit. The CI floorplan check holds the ratio, the
-utilization and the channel from each partition to its neighbours to the
-east and to the north.
+The die is 1.50:1. The band above ``decode_pack`` is 12.15 um high, and
+it opens into the north strip over the column. The CI floorplan check holds
+the ratio, the utilization and the channel from each partition to its
+neighbours to the east and to the north.
 
 8.3 Pin counts per edge
 -----------------------
@@ -723,7 +740,8 @@ Band              Span (um)       Pins   Ports                            Edge n
 ================  ==============  =====  ===============================  ===========
 west end          2.0 to 37.2     190    requests and marker 51,          18 um
                                          returns 139
-rest of the edge  38.2 to 107.5   266    ``dma_*``                        26 um
+DMA, two groups   38.3 to 52.0,   266    ``dma_*``                        26 um
+                  74.0 to 88.3
 middle            50.8 to 58.8    6      clock, reset and scan            1 um
 ================  ==============  =====  ===============================  ===========
 
@@ -732,9 +750,9 @@ middle            50.8 to 58.8    6      clock, reset and scan            1 um
 ======  =====  ============================================================  ======  ============
 Edge    Pins   Ports                                                         Layer   Edge needed
 ======  =====  ============================================================  ======  ============
-south   657    ``view_*`` and ``view_credit`` 291, ``data_*`` 291,           M5      63 of 147 um
+south   657    ``view_*`` and ``view_credit`` 291, ``data_*`` 291,           M3, M5  63 of 147 um
                ``offs_*`` 75
-north   101    ``lane_*`` 75, ``end_*`` 2, ``bank_credit`` 4, clock, reset   M5      10 of 128 um
+north   101    ``lane_*`` 75, ``end_*`` 2, ``bank_credit`` 4, clock, reset   M3, M5  10 of 128 um
                and scan 20
 west    278    returns of ``u_bank0`` and ``u_bank1``                        M6      36 of 116 um
 east    278    returns of ``u_bank2`` and ``u_bank3``                        M6      36 of 116 um
@@ -749,56 +767,87 @@ every second M5 track with room to spare.
 ======  =====  ============================================================  ===========  ============
 Edge    Pins   Ports                                                         Layers       Edge needed
 ======  =====  ============================================================  ===========  ============
-south   657    ``view_*`` 291, ``data_*`` 291, ``offs_*`` 75                 M5           63 of 271 um
-north   261    ``dma_*`` 259, ``clk``, ``rst_n``                             M5           25 of 211 um
+south   657    ``view_*`` 291, ``data_*`` 291, ``offs_*`` 75                 M5           63 of 147 um
+north   261    ``dma_*`` 259, ``clk``, ``rst_n``                             M5           25 of 173 um
 west    83     ``apb_p*`` 81, ``apb_clk``, ``apb_rst_n``                     M4, M6       5 of 29 um
 east    32     ``scan_*``                                                    M4, M6       2 of 29 um
 ======  =====  ============================================================  ===========  ============
 
 The top places no pins on M7, so none lies in the reserved tracks.
 
-8.4 Channel and strip capacity
-------------------------------
+8.4 Routing budget of the top
+-----------------------------
 
-The global router removes a quarter of the capacity of M2 to M7 (layer
-adjustment 0.25 in the kit's global-route setup), and the figures below
-include that cut. The M7 reservation leaves two thirds of the M7 tracks
-everywhere.
+The partitions block M1 to M6, and the top routes over them only on M7,
+which runs north to south. A net between the west and east halves can
+therefore cross the die only in the band above ``decode_pack`` and the
+north strip, or in the south strip, and every bus is planned in a region
+whose tracks run its way. The global router keeps 70% of the M2 tracks and
+85% of the others (layer adjustments 0.30 and 0.15), and the M7 reservation
+leaves two thirds of the M7 tracks everywhere. The table gives the tracks
+per um of each direction that remain.
 
-The channels beside the centre column are 10.8 um wide, and their traffic
-runs north and south on M3, M5 and the free M7 tracks. This gives
-10.8 um x (27.8 + 20.8 + 10.4) tracks per um = 637 tracks, or 478 after the
-cut. Above the channel between a side's two banks, a column channel carries
-the upper bank's 139 return signals down and the lower bank's 51 request and
-marker signals up, which use 40% of the tracks. Below it, the returns of
-both banks (278 signals) run down to the side edge of ``decode_pack`` and use
-58%.
+===================  ===========================  ===========================
+Direction            Layers                       Tracks per um after the cut
+===================  ===========================  ===========================
+east-west            M2, M4, M6                   18.1 + 17.7 + 13.3 = 49.1
+north-south          M3, M5, free M7              23.6 + 17.7 + 8.8 = 50.1
+over a partition     free M7, north-south         8.8
+===================  ===========================  ===========================
 
-The channel between the two banks of a side is 10.8 um high, and the lower
-bank's pins face it. The request, marker and return signals run east or west
-in it on M4 and M6 for at most the 35 um of their pin band, to the column
-channel. M4 and M6 give 10.8 um x (20.8 + 15.6) tracks per um = 393 tracks,
-or 295 after the cut, of which these 190 signals use 64%. The lower bank's
-DMA beat (266 signals) comes from the north strip. Over the upper bank the
-free M7 tracks give 109.5 um x 10.4 tracks per um = 1,139 tracks, or 854
-after the cut and less the straps, so the beat can cross the upper bank on
-M7 and drop into the channel at its pins. Down the column channel it would
-fill that channel to 95%.
+The table gives the regions that the buses cross, with their size and
+tracks. The straps take 19 of every 128 free M7 tracks over a partition.
 
-Each strip is 30.24 um high and its traffic runs east and west on M2, M4 and
-M6. The north strip carries the DMA trunk from the ingress at the middle of
-the die to each side (256 data bits, row, half and two bank valids, 267
-signals). These signals would need 9.8 um of strip height on M4 and M6
-alone, and they use 32% of the 827 tracks that M4 and M6 give after the cut,
-leaving M2 to the strip's cells. The south strip carries the view, output
-and APB traffic, which crosses it between the pins and ``decode_pack`` or
-runs along it from the west edge, and no bank traffic.
+=======================================  =============  ===========  ===============
+Region                                   Size (um)      Direction    Tracks
+=======================================  =============  ===========  ===============
+side channel, bank stack to decode_pack  10.8 wide      north-south  541
+channel between a side's banks           10.8 high      east-west    530
+over an upper bank                       109.5 wide     north-south  820 (M7)
+north strip                              30.24 high     east-west    1,485
+south strip                              30.24 high     east-west    1,485
+=======================================  =============  ===========  ===============
 
-The crossbar band over ``decode_pack`` is 10.8 um high, and M4 and M6 give it
-295 tracks after the cut. The four banks' request and marker signals (204)
-enter it from both sides and the lane requests and credits (81 signals) rise
-into it from ``decode_pack``, so the crossbar spreads into the north strip
-above it. The overflow of the top's global route is recorded in runs/.
+The table gives each bus, its route and the share of the tracks that it
+uses in the fullest region on its way. Signal counts are per side of the
+column where the bus splits.
+
+======================================  =======  =======================================  ================
+Bus                                     Signals  Route                                    Fullest region
+======================================  =======  =======================================  ================
+DMA beat to the upper bank              266      north strip from the column to the       north strip, 31%
+                                                 bank's DMA pins                          with the upper
+                                                                                          bank's traffic
+DMA beat to the lower bank              266      north strip, then over the upper bank    over the DMA
+                                                 on M7 into the channel under it          pins, 71%
+Upper bank's requests and markers       51       north strip                              north strip
+Upper bank's returns                    139      north strip to the side channel, down    side channel,
+                                                 it to the return pins                    35% with the
+                                                                                          lower requests
+Lower bank's requests and markers       51       down the side channel, along the         channel, 36%
+                                                 channel under the upper bank             with returns
+Lower bank's returns                    139      along that channel, across the side      channel, 36%
+                                                 channel to the return pins               with requests
+Lane requests, credits and markers      81       north edge of ``decode_pack`` into the   band, 1%
+                                                 band
+Views and bases                         322      south pins, view ingress, south edge of  south strip
+                                                 ``decode_pack``
+Data and offsets                        366      south edge of ``decode_pack`` to the     south strip
+                                                 south pins
+Clock                                   1        branches placed by hand (section 7.5)    none
+======================================  =======  =======================================  ================
+
+The bank's DMA pins stand in two groups of about 14 um, so over each group
+the beat needs 90% of the free M7 tracks, and 127% over the east banks,
+whose groups fall on fewer free tracks. The rest takes the side channel and
+the channel under the upper bank. Spreading the DMA pins over the bank's
+edge would remove this, but it changes the bank's pins.
+
+A DMA net to both banks of both sides leaves the DMA ingress once and
+splits into a west and an east branch at the side channels' feet, where a
+buffer drives each side's banks, so that no net of the top's own is
+estimated over ``decode_pack``. The clock follows the same plan (section
+7.5). The overflow of the top's global route is recorded in runs/.
 
 8.5 Boundary timing budgets
 ---------------------------
@@ -825,9 +874,10 @@ A path from a bank's return register to the return input register of
 the inside part of ``decode_pack``, and the flat sum must fit in one period
 less the uncertainty. Since both ends are registers next to the pins, each
 inside part is a flip-flop and a buffer, and the route takes the rest. The
-longest routes are the upper banks' returns, up to about 240 um from the
-bank's corner down the channel beside the column to the return pins low on
-the side edges of ``decode_pack`` (estimate). The flat timing script sums each boundary path
+longest routes are the DMA beat's to a lower bank, about 270 um from the
+DMA ingress along the north strip and over the upper bank to the far end of
+the bank's DMA pins, and an upper bank's returns, about 150 um down the side
+channel (estimate). The flat timing script sums each boundary path
 over the final layouts of all levels at both corners, and its result is
 recorded in runs/.
 

@@ -326,7 +326,7 @@ if {$level eq "svd_top"} {
     }
   }
   set text [format "M7 obstructions hold %.1f%% of the tracks" [expr {100 * $share}]]
-  if {$share < $::plan(top,m7_reserved) - 0.005} {
+  if {$share < $::plan(top,m7_reserved)} {
     fail $text
   } else {
     pass $text

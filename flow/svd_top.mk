@@ -41,5 +41,9 @@ export MAX_ROUTING_LAYER        = M7
 export IO_PLACER_H              = M4 M6
 export IO_PLACER_V              = M5
 export PLACE_DENSITY            = 0.50
+# Repair buffers that placement puts over a partition are legalized into
+# the nearest channel or strip, up to half of decode_pack's width away
+export DETAIL_PLACEMENT_ARGS    = -max_displacement {110 110}
+export POST_GLOBAL_PLACE_TCL    = $(FLOW_DIR)/scripts/side_split.tcl
 export PRE_FINAL_REPORT_TCL     = $(FLOW_DIR)/scripts/final_rc.tcl
 export SCAN_CHAINS              = clk clk apb_clk

@@ -29,9 +29,9 @@ The table gives each trial floorplan with its worst setup slack after
 placement and its global-routing overflow after placement. All were sized
 at the 52% utilization target unless the table says otherwise.
 
-======  ==========================================  ==============  =========  ==========  ============
+======  ==========================================  ==============  ==========  ==========  ============
 Run     Floorplan                                   Core (um)       WNS placed  Overflow    M3 / M5 use
-======  ==========================================  ==============  =========  ==========  ============
+======  ==========================================  ==============  ==========  ==========  ============
 gb-10   two macro columns, 20 um spine (as gb-8)    57.7 x 172.8    -76.0 ps    383         79% / 62%
 gb-11   columns split by a 31 um logic band at      49.5 x 201.4    -10.4 ps    2,909       75% / 51%
         mid-height, 16 um spine
@@ -40,7 +40,7 @@ gb-12   four macros in a row along the south edge,  107.4 x 92.9    -141.1 ps   
 gb-13   four in a row, 9 um channels and a 20 um    105.0 x 95.0    -117.0 ps   51          64% / 37%
         logic column between the pairs
 gb-16   as gb-11, 18 um spine, sized at 47.5%       51.6 x 201.2    -107.3 ps   6,830       82% / 65%
-======  ==========================================  ==============  =========  ==========  ============
+======  ==========================================  ==============  ==========  ==========  ============
 
 Splitting the columns (gb-11, gb-16) crowds the band where the read data of
 both macro pairs, the low DMA word and the 676-bit age matrix of the queue

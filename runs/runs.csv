@@ -50,3 +50,5 @@ top-11,svd_top,final (two detailed-routing rounds),-1163.0,-36790,-339.2,14745 a
 top-12,svd_top,final (two detailed-routing rounds),-1182.6,-37030,-346.5,14745 after the tree (50 rounds),3336 markers,2913.3,20417,,6.5,svd_top_second_route.rst
 gb-31,gather_bank,grt,-52.5,not kept,-18.4,2865 after the tree,not run,not kept,not kept,52 (sized),not kept,gather_bank_floorplans.rst
 gb-32,gather_bank,cts (DPL-0036),not kept,not kept,not kept,not run,not run,not kept,not kept,52 (sized),not kept,gather_bank_floorplans.rst
+top-13,svd_top,grt (stopped in the second 50 rounds),not kept,not kept,not kept,53853 in the report after 40 rounds,not run,not kept,not kept,,not kept,svd_top_third_route.rst
+top-14,svd_top,grt,-1355.1,not kept,-338.2,859 in the report (13840 in the final table),not run,not kept,not kept,,not kept,svd_top_third_route.rst

@@ -50,3 +50,70 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cts_prepare: $resized clock gates resized to ICGx4"
+
+# ----------------------------------------------------------------------------
+# Clock branches of the top
+# ----------------------------------------------------------------------------
+# The builder centres its first levels on the middle of the sinks, which at
+# the top lies over decode_pack. Its buffers there land in the side
+# channels, and a trunk between them crosses decode_pack, where no layer
+# that a west-east wire needs runs: the detour made the clock to u_bank2
+# 1,438 ps late (top-11). The clock pin therefore feeds four branches, each
+# a buffer placed by hand: the column above decode_pack with decode_pack
+# itself, the south strip, and the west and east banks from the feet of the
+# side channels. The builder builds each branch's tree on its own, and
+# cts_finish.tcl balances the branches against each other.
+if {[$block getName] eq "svd_top"} {
+  source [file join [file dirname [info script]] plan.tcl]
+  set clock_net [[$block findBTerm clk] getNet]
+  set pack_box  [[$block findInst u_decode_pack] getBBox]
+  set side      [ord::microns_to_dbu [expr {$::plan(top,channel) / 2}]]
+  set sinks [dict create north {} south {} west {} east {}]
+  foreach iterm [$clock_net getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+    set name [[$iterm getInst] getName]
+    lassign [$iterm getAvgXY] found x y
+    if {$name in {u_bank0 u_bank1}} {
+      set branch west
+    } elseif {$name in {u_bank2 u_bank3}} {
+      set branch east
+    } elseif {$name eq "u_decode_pack" || $y > [$pack_box yMax]} {
+      set branch north
+    } else {
+      set branch south
+    }
+    dict lappend sinks $branch $iterm
+  }
+
+  set branch_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+  set ::clock_branches {}
+  dict for {branch iterms} $sinks {
+    set inst [odb::dbInst_create $block $branch_master clock_branch_$branch]
+    set net  [odb::dbNet_create $block clock_branch_$branch]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $clock_net
+    [$inst findITerm Y] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      $iterm disconnect
+      $iterm connect $net
+    }
+    if {$branch eq "west"} {
+      set location [list [expr {[$pack_box xMin] - $side}] [expr {[$pack_box yMax] + $side}]]
+    } elseif {$branch eq "east"} {
+      set location [list [expr {[$pack_box xMax] + $side}] [expr {[$pack_box yMax] + $side}]]
+    } else {
+      set count [llength $iterms]
+      set location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    lappend ::clock_branches $branch
+    puts [format "cts_prepare: branch %s with %d sinks at (%.1f, %.1f)" $branch [llength $iterms] \
+      [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
+  }
+}

@@ -9,6 +9,20 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 
+# Where the router may not keep the tree's double spacing, it drops it from
+# one net and starts its rounds again, which at the top took 50 rounds each
+# time (top-13, top-14). CLOCK_NDR=none drops it from every clock net first.
+if {[info exists ::env(CLOCK_NDR)] && $::env(CLOCK_NDR) eq "none"} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  puts "grt_congested: non-default rule taken off $cleared clock nets"
+}
+
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 

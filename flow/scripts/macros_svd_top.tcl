@@ -1,32 +1,30 @@
 # ============================================================================
-# macros_svd_top.tcl : partition placement in the top level
+# macros_svd_top.tcl : partition placement and logic regions of the top
 # ============================================================================
 
-# Banks 0 and 1 stand mirrored west of the centre column, so that every
-# bank's request and return corner faces the column. Each side stacks two
-# banks with their pin edges north; the lower bank's pins face the channel
-# under the upper bank. decode_pack stands at the foot of the column, on
-# the south strip.
+# The west banks are mirrored, so that every bank's request and return ports
+# face the centre column. Every bank has its pin edge north: the upper
+# banks' face the north strip and the lower banks' the channel under the
+# upper bank. Facing both banks of a side across one channel of at most
+# 12 um put their requests, returns and DMA stubs in one channel, which
+# overflowed global routing by about 54,000 (top-13). decode_pack stands
+# with its return pins level with the lower banks' channel.
+source [file join [file dirname [info script]] size_svd_top.tcl]
 foreach inst $macros {
-  set master [$inst getMaster]
-  set size([$master getName]) [list [ord::dbu_to_microns [$master getWidth]] \
-                                    [ord::dbu_to_microns [$master getHeight]]]
   set partition([$inst getName]) $inst
 }
-lassign $size(gather_bank) bank_width bank_height
-lassign $size(decode_pack) pack_width pack_height
-set channel $::plan(top,channel)
-set column  [expr {max(2 * $bank_height + $channel, $pack_height + $channel + $::plan(top,crossbar_height))}]
-set strip   [expr {($core_top - $core_bottom - $column) / 2}]
-set low     [expr {$core_bottom + $strip}]
-set high    [expr {$low + $bank_height + $channel}]
-set pack_x  [expr {$core_left + $bank_width + $channel}]
-set east_x  [expr {$pack_x + $pack_width + $channel}]
+set geometry [top_geometry $block]
+dict with geometry {}
+set low    [expr {$core_bottom + $south}]
+set high   [expr {$low + $bank_height + $pair}]
+set pack_x [expr {$core_left + $bank_width + $channel}]
+set pack_y [expr {$low + $lift}]
+set east_x [expr {$pack_x + $pack_width + $channel}]
 
 foreach {name x y orientation} [list \
     u_bank0       $core_left $high MY \
     u_bank1       $core_left $low  MY \
-    u_decode_pack $pack_x    $low  R0 \
+    u_decode_pack $pack_x    $pack_y R0 \
     u_bank2       $east_x    $high R0 \
     u_bank3       $east_x    $low  R0] {
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
@@ -99,3 +97,33 @@ foreach name [array names partition] {
     [ord::dbu_to_microns $shifts(0)] [ord::dbu_to_microns $shifts(1)]]
 }
 
+
+# ----------------------------------------------------------------------------
+# Logic kept in the column and the strips
+# ----------------------------------------------------------------------------
+# The top's own logic stays in the band above decode_pack and the north
+# strip over the column, next to the DMA and lane pins, and in the south
+# strip, next to the view and APB pins, where its nets reach both sides
+# without crossing decode_pack. Soft blockages keep global placement out of
+# the side channels, the channels between the banks and the north strip over
+# the banks, which are left to the partitions' buses and to repair buffers.
+# Regions did the same, but the legalizer then kept every other cell out of
+# them: 889 port and repair buffers found no place (DPL-0036, first start
+# of top-13).
+set pack_box [$partition(u_decode_pack) getBBox]
+set keep     [ord::microns_to_dbu $::plan(macro_halo_y)]
+set side     [ord::microns_to_dbu $channel]
+set core     [$block getCoreArea]
+set upper_box [$partition(u_bank0) getBBox]
+set lower_box [$partition(u_bank1) getBBox]
+set east_box  [$partition(u_bank2) getBBox]
+set blocked [list \
+  [list [$upper_box xMax] [$lower_box yMin] [$pack_box xMin] [$pack_box yMax]] \
+  [list [$pack_box xMax] [$lower_box yMin] [$east_box xMin] [$pack_box yMax]] \
+  [list [$core xMin] [$lower_box yMax] [$upper_box xMax] [$upper_box yMin]] \
+  [list [$east_box xMin] [$lower_box yMax] [$core xMax] [$east_box yMin]] \
+  [list [$core xMin] [$upper_box yMax] [expr {[$pack_box xMin] - $side}] [$core yMax]] \
+  [list [expr {[$pack_box xMax] + $side}] [$upper_box yMax] [$core xMax] [$core yMax]]]
+foreach box $blocked {
+  create_blockage -region [lmap coordinate $box {ord::dbu_to_microns $coordinate}] -soft
+}

@@ -18,8 +18,11 @@ set m7 [$tech findLayer M7]
 set track [$m7 getPitch]
 set period   [expr {96 * $track}]
 set reserved [expr {32 * $track}]
-for {set x [$die xMin]} {$x + $reserved <= [$die xMax]} {incr x $period} {
-  odb::dbObstruction_create $block $m7 $x [$die yMin] [expr {$x + $reserved}] [$die yMax]
+# The last period may be cut short by the die edge, and its reservation
+# then runs to the edge, so that the share stays a third
+for {set x [$die xMin]} {$x < [$die xMax]} {incr x $period} {
+  set end [expr {min($x + $reserved, [$die xMax])}]
+  odb::dbObstruction_create $block $m7 $x [$die yMin] $end [$die yMax]
 }
 
 # ----------------------------------------------------------------------------

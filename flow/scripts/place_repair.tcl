@@ -6,7 +6,7 @@
 estimate_parasitics -placement
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin 0
 
-detailed_placement
+detailed_placement {*}[expr {[info exists ::env(DETAIL_PLACEMENT_ARGS)] ? $::env(DETAIL_PLACEMENT_ARGS) : ""}]
 optimize_mirroring
 utl::info FLW 12 "Placement violations [check_placement -verbose]."
 estimate_parasitics -placement

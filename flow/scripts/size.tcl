@@ -40,7 +40,7 @@ proc partition_outline {level cell_area macro_area} {
 if {$level eq "svd_top"} {
   source [file join [file dirname [info script]] size_svd_top.tcl]
   lassign [top_outline $block] width height strip
-  set note [format "strips %.2f um" $strip]
+  set note [format "north strip %.2f um" $strip]
 } else {
   lassign [partition_outline $level $cell_area $macro_area] width height
   set note [format "placed estimate %.1f um2" [expr {$cell_area * $::plan($level,growth)}]]
