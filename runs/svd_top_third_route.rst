@@ -144,21 +144,27 @@ Timing did not improve. The worst path after the tree runs from
 ``dma_tvalid`` to ``u_dma_ingress/beat_index[6]`` (-290 ps with the
 placement estimate). Its input budget counts from the register nearest the
 mean clock arrival, 826 ps after the clock pin, while the counter is
-clocked 648 ps after it, and hold repair strung 13 buffers on the input.
-The tree is that late because the builder treats the base tables' 128 row
-clock gates as macros beside the register tree and puts up to 17 delay
-buffers (23 ps each) ahead of them, and then up to 11 ahead of the register
-tree, and the branch balancing lifts the other branches to the same
-lateness. The DMA ingress counter also landed in the south strip, under
-the south branch, far from the DMA pins. The clock tree's structure, not the
-floorplan, is now the top's first timing problem.
+clocked 648 ps after it, so the path loses 178 ps of its 550 ps, and hold
+repair strung 13 buffers on the input. The counter landed in the south
+strip, on the south branch, far from the DMA pins, and no leaf near the
+mean lay within the 20 um that port registers may move.
+
+The tree is about 900 ps deep because the tree builder lifts every branch
+to its latest sink, counting each partition's clock tree path from its view
+(``decode_pack`` 227 to 367 ps, the bank 177 to 328 ps). ``decode_pack``
+hangs on the north branch's tree 530 ps after the clock pin, so the top's
+registers are delayed to about 900 ps by chains of up to 17 delay buffers
+(23 ps each) ahead of the base tables' row clock gates and 11 ahead of the
+registers. The next step is to clock ``decode_pack`` and the banks from the
+top of their branches, so that the top's registers need less delay, and to
+keep the DMA ingress's counters next to the DMA pins.
 
 5 Not run
 =========
 
 Detailed routing was not started on top-14: its global route kept 859 of
-overflow and -1,355.1 ps of setup, and the next change belongs in the tree
-(the row clock gates as macros) and in the placement of the DMA ingress.
+overflow and -1,355.1 ps of setup, and the next changes belong in the tree
+and in the placement of the DMA ingress (section 4).
 The top's final layout therefore stays top-12 (scripts of 51f6832), and its
 sign-off figures stand. IR drop, DRC and the M7 reservation on the new
 floorplan were not measured.
