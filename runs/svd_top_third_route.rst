@@ -149,15 +149,27 @@ repair strung 13 buffers on the input. The counter landed in the south
 strip, on the south branch, far from the DMA pins, and no leaf near the
 mean lay within the 20 um that port registers may move.
 
-The tree is about 900 ps deep because the tree builder lifts every branch
-to its latest sink, counting each partition's clock tree path from its view
-(``decode_pack`` 227 to 367 ps, the bank 177 to 328 ps). ``decode_pack``
-hangs on the north branch's tree 530 ps after the clock pin, so the top's
-registers are delayed to about 900 ps by chains of up to 17 delay buffers
-(23 ps each) ahead of the base tables' row clock gates and 11 ahead of the
-registers. The next step is to clock ``decode_pack`` and the banks from the
-top of their branches, so that the top's registers need less delay, and to
-keep the DMA ingress's counters next to the DMA pins.
+The tree is about 900 ps deep, and the partitions are not the reason. A
+trial on top-14's placement (top-15) held the partitions' clock pins apart
+during the tree, as the SRAMs' are, and hung them afterwards on branches of
+their own. The two register branches alone then came out at 938 and
+1,003 ps, and the balancing needed 58 delay buffers to lift the partitions
+to them. Three things make the register trees deep:
+
+- the south branch spans the whole strip (390 um), so its trunks carry
+  repair buffers of 85 to 99 ps on long wires, and the clock pin's own net
+  three more (160 ps);
+- the tree builder balances the base tables' 128 row clock gates against
+  the registers with chains of 11 to 17 delay buffers (21 to 23 ps each);
+- some crossbar and DMA ingress registers landed in the south strip, away
+  from the DMA pins and the lane pins of ``decode_pack``, so the south tree
+  reaches them too.
+
+The next steps are a tree of the south strip split at the view ingress, the
+crossbar and DMA ingress held in the column above ``decode_pack`` by a
+placement rule that the legalizer honours, and the row clock gates built
+as one level, so that the tree needs no delay chains. top-15's scripts were
+not kept.
 
 5 Not run
 =========
