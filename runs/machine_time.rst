@@ -1,0 +1,59 @@
+.. ===========================================================================
+.. machine_time.rst : wall time of the long flow steps
+.. ===========================================================================
+
+=====================================
+Wall time of the long flow steps
+=====================================
+
+1 decode_pack's detailed route
+==============================
+
+The record of dp-5 gives 3 h 14 min for ``decode_pack``'s detailed route.
+dp-6 repeated the same routing work with the same scripts (the same
+markers after each round, -0.9 ps of slack after the global route, 86,306
+components) in 1 h 36 min, and dp-7 took 1 h 25 min. dp-5 ran with no
+pinned cores while the bank's 70-minute global route and three whole
+sign-off runs shared the machine, so the doubling is put down to sharing.
+No log of dp-5 is left, so its thread count and neighbours are inferred
+from the records, not measured. Every run since dp-6 is pinned
+(``CPU_SET``). The table gives dp-7's rounds, from the router's own lines,
+on 8 threads (754% of a core).
+
+=========================  ==========  ==========  ===============
+Step                       Wall time   CPU time    Markers after
+=========================  ==========  ==========  ===============
+Pin access                 3:59        31:50
+Iteration 0                22:47       2:54:29     35,196
+Iteration 1                23:59       3:04:33     6,284
+Iteration 2                18:16       2:20:13     5,203
+Iteration 3                11:10       1:24:50     354
+Iteration 4                1:44        10:19       23
+Iterations 5 to 7          1:27        8:28        1, 1, 0
+=========================  ==========  ==========  ===============
+
+Iterations 0 to 2 take 65 of the 79 minutes. In them the router rips up
+and routes again every part of the block, so their time follows the size of
+the block, not its markers. Most of iteration 0's markers were pin-access
+rules on M2 (13,689 end-of-line keep-outs), not congestion: the global route
+had no overflow, and its layers were at most 43% used. The route peaked at
+29.8 GB of memory, so a second route of that size cannot run beside it on
+this 47 GB machine. The bank's and the top's routes cost more CPU time for
+each pin (67 and 90 s per 1,000 pins in iteration 0, against 35 s) because
+of their congestion.
+
+2 A whole sign-off run
+======================
+
+A whole ``make signoff`` from a clean checkout has not been timed, so the
+6 h goal is not shown to be met. Its steps were timed in separate runs:
+``decode_pack`` to GDS in about 3 h (detailed route 1 h 25 min on 8
+threads), the bank to its global route in about 40 min on 4 threads
+(gb-30, gb-31) and its three detailed-routing rounds in 44 min on 8 threads
+(gb-27), the top to GDS in about 2 h on 5 to 8 threads (global route
+48 min, detailed route 54 min, top-12), and each ``signoff run`` of a level
+30 to 90 min, most of it DRC. With both partitions side by side on pinned
+cores and the top after them, the whole would take about 7 h (estimate),
+above the 6 h goal. The top's global route is the largest saving left: 25
+rounds end at about the same overflow as 50 (top-14), and the committed
+scripts run 25.

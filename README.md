@@ -15,32 +15,51 @@ and `decode_pack`, with 20 SRAM macros.
 `decode_pack` is signed off: the whole `signoff run` on its final layout ends
 in SIGNOFF PASS (dp-7, runs/decode_pack_signoff.rst), with setup at +6.3 ps
 and hold at +4.2 ps. The bank stands its four macros in a row with every
-port on its north edge. Its first final layout (gb-27,
+port on its north edge. Its final layout (gb-27,
 runs/gather_bank_floorplans.rst) keeps an overflow of 694 after the tree and
 22,115 routing markers, so its sign-off fails on routing, DRC, LVS, timing
-(-56.3 ps setup, -54.4 ps hold), clocks and slew. Three later trials from the
-floorplan did not route better, and gb-27 stays the bank's final layout. The
-top stacks two banks on each side of decode_pack (393.984 x 272.700 um,
-1.44:1). Its current final layout (top-12, runs/svd_top_second_route.rst) is
-built on the final views of both partitions. Its scan chains, crossings,
-structure and port buffers now pass, and the scan shift simulation passes
-through all 15 chains. Its timing fails by -1,182.6 ps setup and -346.5 ps
-hold, because `decode_pack` fills the centre column and leaves no horizontal
-layer between the two halves, so their nets and clock trunks detour through
-the strips. IR drop is 2.11% against 2%, and DRC leaves 1,903 markers.
-LVS cannot complete at the top on this machine: the sign-off's own process
-grows past 44 GB of the 47 GB and is killed, so it stands as a `tool:` row,
-with the partitions' LVS, the flat-timing check and the routing check's
-shorts standing in. Every miss stands in `signoff/pending`. The table gives
-the targets against what has been measured. The decode_pack figures come from
-the scripts of commit 260786b (dp-7), the bank's from commit 624dadf (gb-27),
-and the top's from commit 51f6832 (top-12).
+(-56.3 ps setup, -54.4 ps hold), clocks and slew. Five later trials did not
+route better: a compact logic spine between the macro pairs overflowed by
+2,865 (gb-31), and queue depth 16 loses long-string throughput (31,724 at
+seed 1), so the depth stays 24.
+
+The top's final layout is top-12 (runs/svd_top_second_route.rst), from the
+scripts of commit 51f6832, on the final views of both partitions. Its scan
+chains, crossings, structure and port buffers pass, and the scan shift
+simulation passes through all 15 chains. Its timing fails by -1,182.6 ps
+setup and -346.5 ps hold, IR drop is 2.11% against 2%, and DRC leaves 1,903
+markers. The committed floorplan is newer (runs/svd_top_third_route.rst). It
+follows a routing budget for every bus (specification, section 8.4), was
+reviewed twice (doc/design_review.rst, section 3), keeps the top's logic in
+the column and the strips, splits the nets that reach both halves, and
+clocks the top through four hand-placed branches. Its die is 393.984 x
+263.520 um (103,823 um², 1.50:1). At its global route (top-14) it halves the
+overflow that nets cause (859 against top-12's 1,923) and nothing crosses
+`decode_pack`, but setup stays at -1,355.1 ps, because the top's register
+trees are about 1 ns deep. It has not been routed in detail. LVS cannot
+complete at the top on this machine: the sign-off's own process grows past
+44 GB of the 47 GB and is killed, so it stands as a `tool:` row, with the
+partitions' LVS, the flat-timing check and the routing check's shorts
+standing in.
+
+Revision B (eco/, `make revb-sources`) passes its bench, coverage and
+mutants at the bank and the top (runs/revision_b_function.rst). It has not
+been applied to a routed database, and the fairness check could not be seen
+to fail at the ports (the packer admits too few requests behind the oldest
+string for revision A to starve one).
+
+Every miss stands in `signoff/pending`. The table gives the targets against
+what has been measured. The decode_pack figures come from the scripts of
+commit 260786b (dp-7), the bank's from commit 624dadf (gb-27), the top's
+layout figures from commit 51f6832 (top-12), and the global-route figures
+of the committed floorplan from commit 2ad32ff (top-14).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Inline throughput | 2,000 views per 1,000 cycles | 2,000 | bench `test=workload` |
 | Long-string throughput | 32,000 bytes per 1,000 cycles | 32,000 (seed 1); seeds 2 and 3 give 31,710 and 31,879 | bench `test=workload`, runs/bench_throughput.rst |
-| Bench runs | all pass | 11 of 11 pass at every level | `signoff run --only bench` |
+| Bench runs | all pass | 11 of 11 pass at every level; revision B 12 of 12 at the bank and the top | `signoff run --only bench` |
+| Conflict-free line latency | at most 14 cycles | 11 at RTL and on the final netlists of every level | `make check-latency`, runs/bench_latency.rst |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | runs/coverage.rst |
 | Mutants | 26 of 30 and 14 of 20 caught | top's draw: 28 of 30 and 20 of 20; decode_pack's own draw: 26 of 30 and 20 of 20 (one catch holds at seed 1 only) | `signoff run --only mutants` at the top |
 | Gate-level simulation | every run from random starts | every run passes on the final netlists of decode_pack (dp-7) and the bank (gb-27); every run passes on the top's final netlist (top-12) | `signoff run`, gatesim |
@@ -48,14 +67,14 @@ and the top's from commit 51f6832 (top-12).
 | Hold at FF | met | decode_pack +4.2 ps (dp-7); bank -54.4 ps (gb-27); top -285.3 ps, and -346.5 ps at SS (top-12); flat timing -276.3 ps | runs/signoff.csv |
 | Utilization | 52% bank, 46% decode_pack | decode_pack 46.8% (dp-7); bank 55.4% (gb-27), which the own check fails | `make check-final-LEVEL` |
 | SLVT share | at most 28% of cells | decode_pack 1.4% (dp-7); bank 13.6% after 1,805 swaps (gb-27); top 6.5% and the whole block 7.2% (top-12) | flow/checks/final_targets.tcl |
-| Cells | 19,000 bank, 25,000 decode_pack, 11,000 top (locked ceilings 38,000, 50,000, 22,000) | bank 18,398 placed (gb-27); decode_pack 80,293 placed (dp-7), whose logic cells pass the size check (1.5 times 50,000); top 20,417 own cells placed (top-12) | runs/runs.csv |
+| Cells | 19,000 bank, 25,000 decode_pack, 11,000 top (locked ceilings 38,000, 60,000, 22,000) | bank 18,398 placed (gb-27); decode_pack 80,293 placed (dp-7), whose logic cells pass the size check (1.5 times the ceiling); top 20,417 own cells placed (top-12) | runs/runs.csv |
 | Scan | full scan, balanced chains | 15 chains of 68 to 2,018 flip-flops; shift simulation passes on the final netlists of decode_pack (dp-7), the bank (gb-27) and the top, through all 15 chains (top-12) | flow/checks/scan_shift.sh |
 | Four-state simulation | no unknown control output after reset | pass | `make check-four-state` |
-| Global-route overflow | none | decode_pack 0 (dp-7); bank 694 after the tree, and 22,115 markers after three detailed-routing rounds (gb-27); top 14,745 after the tree in 50 rounds, and 3,336 markers after two rounds (top-12) | runs/gather_bank_floorplans.rst, runs/svd_top_second_route.rst |
+| Global-route overflow | none | decode_pack 0 (dp-7); bank 694 after the tree, and 22,115 markers after three detailed-routing rounds (gb-27); top 14,745 in the final table (1,923 caused by nets) after the tree in 50 rounds, and 3,336 markers after two rounds (top-12); committed floorplan 13,840 in the final table (859 caused by nets) in 25 rounds (top-14) | runs/gather_bank_floorplans.rst, runs/svd_top_second_route.rst, runs/svd_top_third_route.rst |
 | Early constraint checks | pass | pass at every level | `make ci` |
 | Routing, IR drop, DRC, LVS | as specified | decode_pack passes all four (DRC on 61 of 304 windows, dp-7); the bank passes IR drop and fails the other three on its routing markers (gb-27); the top fails routing, IR drop (2.11% against 2%) and DRC (1,903 markers), and its LVS cannot complete on this machine, which a `tool:` row records (top-12) | runs/signoff.csv |
 | Slew, port buffers, port skew | as specified | decode_pack passes all three (port skew 25.6 ps, dp-7); the bank misses slew (260 pins up to 0.486 ns) and port skew (101.3 ps) (gb-27); the top passes port buffers and misses slew (468 pins up to 2.635 ns), capacitance (29 pins) and port skew (105.2 ps) (top-12) | `signoff/pending` |
-| Flat timing, channels, outline, M7 reservation | as specified | outline 1.44:1, channels and the M7 share pass (top-12); 32 wire shapes in the reserved M7 tracks; flat timing fails (func SS setup -2,525.0 ps, hold -323.6 ps), with every loaded driver extracted | |
+| Flat timing, channels, outline, M7 reservation | as specified; die at most 115,000 um² | outline 1.44:1 and 107,439 um², channels and the M7 share pass (top-12); 32 wire shapes in the reserved M7 tracks; flat timing fails (func SS setup -2,525.0 ps, hold -323.6 ps), with every loaded driver extracted; committed floorplan 1.50:1 and 103,823 um², M7 share 33.5% (top-14) | `make check-floorplan` |
 
 The bank's and the top's misses stand in `signoff/pending` with their
 figures.
@@ -77,7 +96,7 @@ stand in for it.
 
 `.ci/run` calls it. It runs, at every level, `signoff run --only
 lock,design,bench,coverage` and `signoff run --early`, the mutation check at the top,
-the flow of `decode_pack` through global placement with its checks on
+the latency check at RTL, the flow of `decode_pack` through global placement with its checks on
 unconstrained endpoints, unmatched constraints, macros and supplies, and the
 floorplan check with its deliberately wrong input.
 
@@ -92,6 +111,7 @@ floorplan check with its deliberately wrong input.
 | `flow/` | ORFS configuration, constraints by level and mode, and the Tcl hooks |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations, with the locked limits |
 | `doc/` | specification, interface, partitions, review table and integration notes |
+| `eco/` | revision B as patches on revision A's RTL and bench |
 | `runs/` | table of runs, run records and layout pictures |
 
 ## Main targets
@@ -104,7 +124,8 @@ floorplan check with its deliberately wrong input.
 | `make cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `final-LEVEL` | clock tree with scan stitching, global and detailed routing, threshold swaps on the routed paths that miss setup, fill, final report and GDS |
 | `make handoff` | GDS, netlist, SPEF and SDC of every level, and the partitions' LEF and Liberty per corner |
 | `make signoff` | every level to GDS, `signoff run` at every level, and the project's own checks (hours; outside CI) |
-| `make check-scan`, `check-four-state`, `check-flat-timing`, `check-final` | the project's own checks: scan shift through every chain, four-state simulation, flat timing in sta, final-layout targets |
+| `make check-scan`, `check-four-state`, `check-flat-timing`, `check-final`, `check-latency` | the project's own checks: scan shift through every chain, four-state simulation, flat timing in sta, final-layout targets, conflict-free line latency at RTL and on the final netlists |
+| `make revb-sources` | revision B's RTL and bench: the patches of eco/ applied to a copy under build/revb |
 | `make check-floorplan` | utilization, keep-outs, pin sides, orientation, layers and scan ports |
 | `make model` | the Murphi models (outside CI) |
 | `make ci` | the checks above that CI runs |
