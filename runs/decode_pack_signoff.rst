@@ -2,9 +2,9 @@
 .. decode_pack_signoff.rst : decode_pack to GDS and its whole sign-off run (dp-6)
 .. ===========================================================================
 
-==============================================
+===============================================
 decode_pack: routed, repaired and signed (dp-6)
-==============================================
+===============================================
 
 1 Flow
 ======

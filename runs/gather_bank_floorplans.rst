@@ -59,22 +59,22 @@ after placement to -0.3 ps after its tree and repair, with hold at +10.0 ps.
 The trees were built as in gb-8. The table gives what each trial's tree
 and hold repair gave.
 
-======  ============================  ============  =========  ========  ==============================
-Run     Change                        Hold buffers  WNS        Hold WNS  Outcome
-======  ============================  ============  =========  ========  ==============================
-gb-10   none                          1,199         -30.1 ps   +6.1 ps   global route does not converge
-gb-12   four in a row                 3,767                              DPL-0036 in legalization
-gb-13   four in a row, logic column   2,461                              DPL-0036 in legalization
-gb-14   queue depth 16 (RTL trial)    2,458                              DPL-0036 in legalization
-gb-15   as gb-10, sized at 47%        53            -60.3 ps             hold repair gave up (RSZ-0064)
-gb-16   split columns, 47.5%          2,272         -0.3 ps    +10.0 ps  global route does not converge
-gb-17   split columns, 44%            2,459         -10.9 ps   +9.9 ps   global route does not converge
-gb-18   tree with ``-balance_levels``  1,199         -30.1 ps   +6.1 ps   same tree as gb-10
-gb-19   hold repair may use the HB    472           -43.4 ps   +3.0 ps   global route does not converge
+======  =============================  ============  =========  ========  ==============================
+Run     Change                         Hold buffers  WNS        Hold WNS  Outcome
+======  =============================  ============  =========  ========  ==============================
+gb-10   none                           1,199         -30.1 ps   +6.1 ps   global route does not converge
+gb-12   four in a row                  3,767                              DPL-0036 in legalization
+gb-13   four in a row, logic column    2,461                              DPL-0036 in legalization
+gb-14   queue depth 16 (RTL trial)     2,458                              DPL-0036 in legalization
+gb-15   as gb-10, sized at 47%         53            -60.3 ps             hold repair gave up (RSZ-0064)
+gb-16   split columns, 47.5%           2,272         -0.3 ps    +10.0 ps  global route does not converge
+gb-17   split columns, 44%             2,459         -10.9 ps   +9.9 ps   global route does not converge
+gb-18   tree with ``-balance_levels``   1,199         -30.1 ps   +6.1 ps   same tree as gb-10
+gb-19   hold repair may use the HB     472           -43.4 ps   +3.0 ps   global route does not converge
         delay cells
-gb-20   gb-12 with the HB cells       1             -42.2 ps   -62.9 ps  hold repair gave up (RSZ-0064)
-gb-21   gb-20, macros not flipped     542           -65.0 ps   +3.2 ps   GRT-0229, see below
-======  ============================  ============  =========  ========  ==============================
+gb-20   gb-12 with the HB cells        1             -42.2 ps   -62.9 ps  hold repair gave up (RSZ-0064)
+gb-21   gb-20, macros not flipped      542           -65.0 ps   +3.2 ps   GRT-0229, see below
+======  =============================  ============  =========  ========  ==============================
 
 In gb-10 the hold buffers sit on the DMA path. A count of what drives each
 chain's first buffer gave 128 on ``dma_data`` ports, about 190 on their input
@@ -251,7 +251,7 @@ before the request registers. gb-25's figures were not reproduced, and the
 bank's final layout stays gb-27.
 
 7 A compact logic spine (gb-31, gb-32)
-=====================================
+======================================
 
 The congestion reports of gb-30 name the scheduler's nets on 43% of the
 overfull edges, and the queue's on 13%, spread over both channels and the

@@ -2,9 +2,9 @@
 .. gather_bank_setup_and_vt.rst : bank placement, setup repair and Vt mix
 .. ===========================================================================
 
-==============================================
+=================================================
 gather_bank: setup repair and Vt mix (gb-1, gb-2)
-==============================================
+=================================================
 
 The first placement of the bank (gb-1) missed 1.0 GHz by 67 ps at the slow
 corner and used 28.0% SLVT cells, the specification's ceiling, before any

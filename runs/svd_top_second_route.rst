@@ -2,9 +2,9 @@
 .. svd_top_second_route.rst : the top on the bank's final views
 .. ===========================================================================
 
-==================================================
+===================================================
 svd_top: scan, mesh and global route (top-10 to 12)
-==================================================
+===================================================
 
 1 Scan stitching at the top
 ===========================
