@@ -286,7 +286,7 @@ signoff: handoff
 	$(MAKE) --no-print-directory -k signoff-run
 
 signoff-run: $(foreach level,$(LEVELS),signoff-$(level)) check-scan check-four-state \
-             check-flat-timing check-final check-latency
+             check-flat-timing check-final check-latency check-fairness
 
 define signoff_rule
 .PHONY: signoff-$(1)

@@ -85,10 +85,10 @@ The table gives the twelve findings on the plan.
 |     | answered with an error during the core reset   |          |                                                |                                    |
 |     | takes effect when the reset ends.              |          |                                                |                                    |
 +-----+------------------------------------------------+----------+------------------------------------------------+------------------------------------+
-| 10  | Requests A and B enter together behind a       | medium   | None to the change's structure. The customer   | ``test=merges`` on revision A. The |
-|     | steady stream of merges. A wins at cycle 16,   |          | sizes the change at about 60 gates and one     | revision B fairness run, planned   |
-|     | then B becomes the oldest with its count at 0  |          | 5-bit counter, so the age is the time spent as | with the late change, measures the |
-|     | and waits until cycle 32.                      |          | the oldest, and the bound is 16(*k* + 1)       | bounds of 16 and 32 cycles.        |
+| 10  | Requests A and B enter together behind a       | medium   | None to the change's structure. The customer   | ``test=merges`` on revision A and  |
+|     | steady stream of merges. A wins at cycle 16,   |          | sizes the change at about 60 gates and one     | B, and ``make check-fairness``,    |
+|     | then B becomes the oldest with its count at 0  |          | 5-bit counter, so the age is the time spent as | which measures 16 and 32 cycles on |
+|     | and waits until cycle 32.                      |          | the oldest, and the bound is 17 *k* + 16       | revision B and refuses revision A. |
 |     |                                                |          | cycles for a request with *k* older ones       |                                    |
 |     |                                                |          | ahead. Per-entry stamps would take about 200   |                                    |
 |     |                                                |          | cells and 80 flip-flops of the 300-cell        |                                    |
@@ -257,9 +257,13 @@ placement ran, not before it. The table gives them.
 Row 7 rests on the routing budget of the specification (section 8.4) until
 the top's global route on the floorplan of section 3 is recorded in runs/.
 
-Row 10 is covered on revision A only. The revision B fairness run is planned
-with the late change (specification, section 9.1). The covering runs of the
-other rows are recorded in runs/ with their results.
+Row 10 is covered by the revision B ``merges`` run and by ``make
+check-fairness``, which measures 16 and 32 cycles on revision B and refuses
+revision A, whose oldest request waits 160 cycles behind a merge stream.
+Counted with the cycle that serves the first request, the second waits 33
+cycles, and a request with *k* older ones ahead 17\ *k* + 16
+(specification, section 9.1). The covering runs of the other rows are
+recorded in runs/ with their results.
 
 Row 16 is met on the traffic that the interface specification promises the
 rate for, at the bench's seed 1 (32,000 bytes per 1,000 cycles). Seeds 2 and

@@ -178,8 +178,9 @@ The items below were not verified, or rest on estimates.
   No metastability failure rate is computed.
 - The 14-cycle request-to-packer latency is checked by the stage count of the
   RTL. Only the 40-cycle view-to-data figure is measured by a run.
-- The fairness bound of revision B (16 and 32 cycles) is measured by a run
-  planned with the change.
+- The fairness bound of revision B (16 and 32 cycles) is measured at the
+  top's ports by the bench and at one bank's ports by ``make
+  check-fairness``, on RTL only.
 - Timing is signed off at SS (setup and hold) and FF (hold). The typical
   corner is not timed.
 - DRC and LVS accept no class of error beyond those that a stock block in the

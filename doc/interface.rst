@@ -251,9 +251,10 @@ Requests for the line pair that the bank holds, which revision A prefers to
 every other request, then wait too. While return credits are free, strings
 that read one line pair can therefore delay the line of an older string of
 the same bank by at most 16 cycles, and by 16 more for each older request
-still queued in that bank. Two lines of one view beat that reach the bank
-together are delayed by at most 16 and 32 cycles. The delay is measured
-against the same views without the later strings of that line pair.
+still queued in that bank, and the cycle that serves it. Two lines of one
+view beat that reach the bank together are delayed by at most 16 and 32
+cycles. The delay is measured against the same views without the later
+strings of that line pair.
 
 5 Registers
 ===========

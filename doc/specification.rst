@@ -1021,14 +1021,19 @@ free. The count restarts at 0 when the oldest request is picked, which the
 scheduler sees as a pick equal to the oldest entry's one-hot.
 
 The age is the time that a request has spent as the oldest, which one counter
-can hold. A request with *k* older requests ahead of it can therefore wait up
-to 16(\ *k*\ +1) cycles behind a stream of merges, while return credits are
-free. The second-oldest of two requests that enter together waits up to 32
-cycles. Revision A keeps the hook for the change, since the scheduler's choice
-is a one-hot select of the queue entry that the head-of-queue override can
-replace. The change is about 60 gates and the 5-bit counter (estimate). The
-revision B fairness run measures the
-bounds of 16 and 32 cycles against a merge stream.
+can hold. While return credits are free, the oldest request is picked 16
+cycles after it became the oldest, behind any stream of merges. The
+second-oldest of two requests that enter together becomes the oldest in the
+cycle in which the first is picked, and is picked 16 cycles after that, so
+32 cycles after the pair became the oldest if that cycle of the first pick
+is not counted, and 33 if it is. A request with *k* older requests ahead of
+it can therefore wait up to 17\ *k* + 16 cycles. Revision A keeps a hook
+for the change, the scheduler's one-hot choice, but the read takes its
+fields from the parity winners, so the override steers the credit case and
+the winners as well. The change is 5 flip-flops and about 54 gates. Two
+runs measure the bounds of 16 and 32 cycles: the top-level bench's
+``merges`` run in revision B, and ``make check-fairness``, which drives a
+merge stream at the ports of one bank and refuses revision A (160 cycles).
 
 9.2 Malformed views
 -------------------

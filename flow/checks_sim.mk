@@ -1,11 +1,11 @@
 # ============================================================================
-# checks_sim.mk : scan shift, four-state and latency simulations
+# checks_sim.mk : scan shift, four-state, latency and fairness simulations
 # ============================================================================
 
 CHECKS_BUILD := build/checks
 
 .PHONY: check-scan check-four-state check-sim-fails $(addprefix check-scan-,$(LEVELS)) \
-        check-latency check-latency-rtl $(addprefix check-latency-,$(LEVELS))
+        check-latency check-latency-rtl $(addprefix check-latency-,$(LEVELS)) check-fairness
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -49,6 +49,14 @@ check-latency-$(1):
 	  $(1)=$(call latency_netlist,$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call latency_rules,$(level))))
+
+# ----------------------------------------------------------------------------
+# Bank fairness
+# ----------------------------------------------------------------------------
+# Revision A's scheduler is the bad input, so the check passes only when
+# revision A exceeds the bound and revision B meets it
+check-fairness: $(revb_stamp)
+	$(PIN) flow/checks/fairness.sh rtl $(REVB)/rtl $(CHECKS_BUILD)/fairness
 
 # ----------------------------------------------------------------------------
 # Bad inputs

@@ -196,15 +196,103 @@ Two of the bank's three survivors lie in the age counter.
 
 The third, ``stage_read`` stuck at 1, is in revision A's logic.
 
-6 Not done
+6 Fairness check at the bank
+============================
+
+Because the top's packer lets too few strings pass the oldest one (section
+3), the bound is also checked on ``gather_bank`` alone, whose request ports
+can be driven as hard as the queue allows. ``make check-fairness`` runs
+``flow/checks/fairness.sh``, which builds the bench ``tb/gb_fairness_tb.sv``
+with Verilator twice, on ``rtl/`` and on revision B's copy from ``make
+revb-sources``, and runs seeds 1 to 3 on each. It passes only when every
+revision A run fails on the bound itself and every revision B run passes.
+
+The bench fills both staging halves through the DMA port with the pattern
+data of the top-level bench and then runs eight trials, alternating the half.
+A trial sends a read and a merge for one line (the stream line), 0 to 2 more
+requests for it, two requests for two other lines in one cycle (the pair),
+and then 160 stream requests, two a cycle while request credits allow. Every
+return gives its credit back at once. In trials 3 and 7 the stream also
+carries 18 requests for the line of the pair's first request. They are merges
+once that line is read, so they hold the second request back for its own 16
+cycles, which is the worst case of the bound. Each trial ends with a
+batch-end marker for its half.
+
+Picks are timed at the ports. ``req_credit`` pulses in the cycle after each
+pick and the returns leave in pick order, so the *n*-th pulse times the pick
+of the *n*-th return, whose slot names the request. A request becomes the
+oldest in the first cycle in which it stands in the bank's input register or
+queue and every older request has been picked. Its wait runs from that cycle
+to its pick. The second request of two pushed in one cycle is counted from the
+cycle in which the pair became the oldest to the later of the two picks, less
+the cycle that serves the first, as the top-level run does by comparing
+against the same views without the stream. The bench also compares the data of
+every return, and rebuilds the bank's return-credit count from the ports to
+show that a credit of the waiting request's parity was free in every cycle. A
+trial whose stream held the pair's first request back less than 16 cycles
+fails, since it would have tested nothing.
+
+A copy of the bench in a scratch folder also read the scheduler's
+``pick_slot`` and ``oldest_any`` in every cycle. In all six runs the picks and
+the cycles as the oldest agreed with the port timing for every request. The
+copy is not kept, and the bench itself reads nothing inside the bank.
+
+The table gives the worst waits of the three seeds on each revision.
+
+==================  ===========  ===========  ==========  ==========  =========
+RTL                 Oldest       Second       Trials      Trials      Result
+                    wait         wait         over 16     over 32
+==================  ===========  ===========  ==========  ==========  =========
+revision A          160 cycles   160 cycles   8 of 8      8 of 8      refused
+revision B          16 cycles    32 cycles    0 of 8      0 of 8      pass
+==================  ===========  ===========  ==========  ==========  =========
+
+On revision A the oldest request waits as long as merges remain, one a
+cycle. That is 160 cycles, or 142 in the repeat trials, whose streams hold
+142 requests for the stream line. Revision B picks it after 16 cycles as the
+oldest in every trial, and in the repeat trials the second request 16 cycles
+after that. The check printed::
+
+    BENCH FAIL at 711.0 ns: trial 0: slot 4 waited 160 cycles as the oldest request, limit 16
+    BENCH FAIL at 711.0 ns: trial 0: slot 5 waited 160 cycles as the second of a pair, limit 32
+    fairness: revision A seed 1 refused, as it must: oldest wait 160 cycles, second 160
+    ...
+    fairness: revision B seed 3: oldest wait 16 cycles, second 32
+    fairness: revision A worst waits 160 and 160 cycles
+    FIGURE fairness_oldest_wait_cycles 16
+    FIGURE fairness_second_wait_cycles 32
+    FAIRNESS PASS
+
+Counted in full, the second request of a repeat trial is picked 33 cycles
+after the pair became the oldest. A request with *k* older requests ahead can
+therefore wait up to 17\ *k* + 16 cycles, where the specification's section on
+bank fairness gives 16(\ *k*\ +1). The two agree only when the cycle that
+serves each older request is left out.
+
+The script also refused ``rtl/`` given as revision B and revision B given
+as revision A. The age counter mutant of section 5 with ``oldest_picked``
+stuck at 1 was refused on every seed with the same 160-cycle waits as
+revision A. The second survivor, made here by removing the restart on an
+empty queue, passed, as expected of a change that can only serve a request
+sooner.
+
+7 Not done
 ==========
 
 - No synthesis, layout, ECO script or equivalence proof. The ``[files]``
   entries of the revision B configurations point at databases that the ECO
   will write, and neither configuration has a ``[frozen]`` table yet.
-- The fairness check was not seen to fail (section 3).
+- The fairness run of the top-level bench was not seen to fail (section 3).
+  The bank-level check of section 6 fails on revision A.
+- The bank-level check returns every credit at once, so an oldest request that
+  waits for a return credit after its 16 cycles is not tested. No waiting
+  request has more than one older request ahead of it, and no batch-end marker
+  or reset arrives during a wait. It runs on RTL only and is not in ``make
+  signoff``'s list of checks.
 - ``STATUS.MALFORMED`` set and cleared in the same cycle was not tested, since
   the bench cannot place an APB write on a given core cycle, and the hand-made
   mutant for it survives.
-- The fairness age counter's two surviving mutants (section 5) have no
-  better test at the ports, for the reason of section 3.
+- The fairness age counter's two surviving mutants (section 5) still survive
+  the sign-off's bench, for the reason of section 3. The bank-level check
+  refuses the first of them (section 6), and the second can only serve a
+  request sooner, which no bound refuses.

@@ -43,10 +43,12 @@ partitions' LVS, the flat-timing check and the routing check's shorts
 standing in.
 
 Revision B (eco/, `make revb-sources`) passes its bench, coverage and
-mutants at the bank and the top (runs/revision_b_function.rst). It has not
-been applied to a routed database, and the fairness check could not be seen
-to fail at the ports (the packer admits too few requests behind the oldest
-string for revision A to starve one).
+mutants at the bank and the top (runs/revision_b_function.rst). At the
+top's ports revision A cannot starve a request (the packer admits too few
+behind the oldest string), so `make check-fairness` drives a merge stream
+at one bank's ports: revision A's oldest request waits 160 cycles, revision
+B's 16, and the second of a pair 32. Revision B has not been applied to a
+routed database.
 
 Every miss stands in `signoff/pending`. The table gives the targets against
 what has been measured. The decode_pack figures come from the scripts of
