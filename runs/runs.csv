@@ -52,3 +52,5 @@ gb-31,gather_bank,grt,-52.5,not kept,-18.4,2865 after the tree,not run,not kept,
 gb-32,gather_bank,cts (DPL-0036),not kept,not kept,not kept,not run,not run,not kept,not kept,52 (sized),not kept,gather_bank_floorplans.rst
 top-13,svd_top,grt (stopped in the second 50 rounds),not kept,not kept,not kept,53853 in the report after 40 rounds,not run,not kept,not kept,,not kept,svd_top_third_route.rst
 top-14,svd_top,grt,-1355.1,not kept,-338.2,859 in the report (13840 in the final table),not run,not kept,not kept,,not kept,svd_top_third_route.rst
+top-15,svd_top,cts (partitions held apart during the tree),not kept,not kept,not kept,not run,not run,not kept,not kept,,not kept,svd_top_third_route.rst
+top-16,svd_top,cts (-delay_buffer_derate 0),not kept,not kept,not kept,not run,not run,not kept,not kept,,not kept,svd_top_third_route.rst

@@ -165,6 +165,12 @@ to them. Three things make the register trees deep:
   from the DMA pins and the lane pins of ``decode_pack``, so the south tree
   reaches them too.
 
+A second trial on the same placement (top-16) built the tree with
+``-delay_buffer_derate 0``, which is meant to stop the builder's delay
+buffers between macro and register trees. The branch lateness came out the
+same to 0.1 ps (906.2, 904.4, 904.3 and 906.4 ps), so the delay chains
+come from another part of the builder.
+
 The next steps are a tree of the south strip split at the view ingress, the
 crossbar and DMA ingress held in the column above ``decode_pack`` by a
 placement rule that the legalizer honours, and the row clock gates built
