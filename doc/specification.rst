@@ -564,10 +564,13 @@ Partitions route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry
 the top's power mesh. The chip reserves a third of the M7 tracks over the
 whole outline for its host buses. The top holds 32 of every 96 M7 tracks
 (2.048 um of every 6.144 um) free with routing obstructions, repeating from
-the west edge across the whole die width and running its full height. Where
-the die edge cuts the last period short, its obstruction runs to the edge,
-so that the share stays at least a third (2,060 of 6,156 tracks on the
-present die). The top's LEF carries the same obstructions. The top's M7 straps stand in
+the west edge across the whole die width and running its full height. Each
+obstruction also covers the next track to the east, whose centre lies only
+16 nm beyond the reserved tracks, because the router put M6-M7 via pads on
+it 11 nm into the reservation (32 shapes in top-12). Where the die edge cuts
+the last period short, its obstruction runs to the edge, so that the share
+stays at least a third (34.5% of the die width on the present die). The
+top's LEF carries the same obstructions. The top's M7 straps stand in
 the other two thirds of the tracks. The top has no pins on M7, and the
 floorplan check refuses a signal pin or wire in the reserved tracks and M7
 obstructions that cover less than a third of the die width.

@@ -177,7 +177,22 @@ placement rule that the legalizer honours, and the row clock gates built
 as one level, so that the tree needs no delay chains. top-15's scripts were
 not kept.
 
-5 Not run
+5 Wire shapes in the reserved M7 tracks
+=======================================
+
+top-12's 32 shapes in the reserved M7 tracks are all M6-M7 vias of 14
+nets on the first free track east of a reservation, for example::
+
+    ret_data[81] via VIA67 x 124.917-124.971 y 215.605-215.659, reservation x 122.880-124.928
+    net4812      via VIA67 x 364.533-364.587 y 191.925-191.979, reservation x 362.496-364.544
+
+The reservation's east edge lies 16 nm from that track's centre, and the
+via's 54 nm pad reaches 11 nm over it. Each obstruction now covers that
+track too (``pdn_top.tcl``), so the router cannot use it, and the
+obstructions hold 34.5% of the die width (floorplan check on the
+floorplan of top-14's scripts). No routed layout has been built with it.
+
+6 Not run
 =========
 
 Detailed routing was not started on top-14: its global route kept 859 of

@@ -18,10 +18,15 @@ set m7 [$tech findLayer M7]
 set track [$m7 getPitch]
 set period   [expr {96 * $track}]
 set reserved [expr {32 * $track}]
-# The last period may be cut short by the die edge, and its reservation
-# then runs to the edge, so that the share stays a third
+# The east edge of each reservation lies 16 nm from the first free track,
+# and the router put M6-M7 via pads on that track 11 nm into the reservation
+# (32 shapes, top-12), so each obstruction runs one track further east and
+# that track stays empty too. The last period may be cut short by the die
+# edge, and its reservation then runs to the edge, so that the share stays
+# at least a third.
+set guard $track
 for {set x [$die xMin]} {$x < [$die xMax]} {incr x $period} {
-  set end [expr {min($x + $reserved, [$die xMax])}]
+  set end [expr {min($x + $reserved + $guard, [$die xMax])}]
   odb::dbObstruction_create $block $m7 $x [$die yMin] $end [$die yMax]
 }
 
