@@ -306,6 +306,7 @@ help:
 	@echo "levels:  $(LEVELS)"
 include flow/ci.mk
 include flow/revision_b.mk
+include flow/eco_revb.mk
 -include flow/checks_sim.mk
 -include flow/checks_layout.mk
 include model/murphi/model.mk

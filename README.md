@@ -47,8 +47,14 @@ mutants at the bank and the top (runs/revision_b_function.rst). At the
 top's ports revision A cannot starve a request (the packer admits too few
 behind the oldest string), so `make check-fairness` drives a merge stream
 at one bank's ports: revision A's oldest request waits 160 cycles, revision
-B's 16, and the second of a pair 32. Revision B has not been applied to a
-routed database.
+B's 16, and the second of a pair 32. The ECO stage (`make
+eco-revb-LEVEL`, runs/revision_b_eco.rst) synthesizes the patched RTL and
+copies the changed cones into the routed database, but the flow's
+synthesis restructures whole modules, so the patches come to 4,561 cells in
+the bank and 935 at the top against the limit of 300. The top's patched
+database passes the sign-off's equivalence check and the scan shift
+simulation, and its cell count check fails, as it must. No revision B
+database is signed off.
 
 Every miss stands in `signoff/pending`. The table gives the targets against
 what has been measured. The decode_pack figures come from the scripts of
@@ -128,6 +134,7 @@ floorplan check with its deliberately wrong input.
 | `make signoff` | every level to GDS, `signoff run` at every level, and the project's own checks (hours; outside CI) |
 | `make check-scan`, `check-four-state`, `check-flat-timing`, `check-final`, `check-latency` | the project's own checks: scan shift through every chain, four-state simulation, flat timing in sta, final-layout targets, conflict-free line latency at RTL and on the final netlists |
 | `make revb-sources` | revision B's RTL and bench: the patches of eco/ applied to a copy under build/revb |
+| `make eco-revb-LEVEL` | revision B as an ECO on the level's routed database, with its count of added and moved cells |
 | `make check-floorplan` | utilization, keep-outs, pin sides, orientation, layers and scan ports |
 | `make model` | the Murphi models (outside CI) |
 | `make ci` | the checks above that CI runs |
