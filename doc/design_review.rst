@@ -189,12 +189,12 @@ gives the findings.
 |     | in the two side channels, and a net between    |          |                                                |                                    |
 |     | them crosses decode_pack.                      |          |                                                |                                    |
 +-----+------------------------------------------------+----------+------------------------------------------------+------------------------------------+
-| 21  | The top's IR drop was 2.11% at a cell in the   | medium   | None before the first build. The drop is       | top-14 sign-off (ir)               |
-|     | west side channel (top-12), against the top's  |          | measured on top-14's layout, and the straps    |                                    |
+| 21  | The top's IR drop was 2.11% at a cell in the   | medium   | None before the first build. The drop is       | not measured, because top-14 was   |
+|     | west side channel (top-12), against the top's  |          | measured on top-14's layout, and the straps    | not routed in detail               |
 |     | 2.0%, and the mesh is unchanged.               |          | over the channels change if it still misses.   |                                    |
 +-----+------------------------------------------------+----------+------------------------------------------------+------------------------------------+
-| 22  | Top M5 straps end 1.1 um from about 20 DMA     | low      | None. Those pins are reached through a via     | top-14 detailed route              |
-|     | pins of each bank in the pair channels, so a   |          | inside the gap.                                |                                    |
+| 22  | Top M5 straps end 1.1 um from about 20 DMA     | low      | None. Those pins are reached through a via     | not measured, because top-14 was   |
+|     | pins of each bank in the pair channels, so a   |          | inside the gap.                                | not routed in detail               |
 |     | straight M5 hop between facing pins is         |          |                                                |                                    |
 |     | impossible there.                              |          |                                                |                                    |
 +-----+------------------------------------------------+----------+------------------------------------------------+------------------------------------+
@@ -208,7 +208,7 @@ gives the findings.
 |     | so a pin there would face a bank.              |          |                                                |                                    |
 +-----+------------------------------------------------+----------+------------------------------------------------+------------------------------------+
 | 25  | The counters and the register block were in no | low      | The regions were replaced by soft blockages    | top-14 placement picture           |
-|     | region, although both hold clk registers.      |          | over the channels and the north strip over the |                                    |
+|     | region, although both hold clk registers.      |          | over the channels and the north strip over the | (runs/svd_top14_placed.png)        |
 |     |                                                |          | banks, so every unit of the top stays in the   |                                    |
 |     |                                                |          | column or the south strip.                     |                                    |
 +-----+------------------------------------------------+----------+------------------------------------------------+------------------------------------+

@@ -98,6 +98,12 @@ west and east buffers::
     cts_finish: branch lateness at slow (ps) south 906.2 north 904.4 west 904.3 east 906.4
     cts_finish: 6 delay buffers ahead of the clock branches
 
+The picture gives top-14's placement density. The top's logic fills the
+column above ``decode_pack`` and the south strip, and the channels hold only
+repair and split buffers.
+
+.. image:: svd_top14_placed.png
+
 The first global route ran its 50 rounds, dropped the tree's double spacing
 from one clock net and started 50 rounds again (GRT-0273), as top-13 had.
 It was stopped, and the route now takes the double spacing off all 336
