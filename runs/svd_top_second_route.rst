@@ -138,7 +138,10 @@ LVS did not complete at the top. On top-10's final layout, alone on the
 machine but for top-12's flow, the sign-off's own process grew to 44.9 GB in
 about 20 minutes and was killed by the kernel's out-of-memory handler (its
 score was set so that it, and not the flow, would be the one). This stands
-as a ``tool:`` row in signoff/pending.
+as a ``tool:`` row in signoff/pending. Run once more on top-12's final
+layout with nothing else on the machine but a simulation of 100 MB, the
+process reached a resident size of 46.7 GiB in 16 minutes and was killed
+the same way (``Command terminated by signal 9``).
 
 5 Open
 ======

@@ -37,10 +37,10 @@ clocks the top through four hand-placed branches. Its die is 393.984 x
 overflow that nets cause (859 against top-12's 1,923) and nothing crosses
 `decode_pack`, but setup stays at -1,355.1 ps, because the top's register
 trees are about 1 ns deep. It has not been routed in detail. LVS cannot
-complete at the top on this machine: the sign-off's own process grows past
-44 GB of the 47 GB and is killed, so it stands as a `tool:` row, with the
-partitions' LVS, the flat-timing check and the routing check's shorts
-standing in.
+complete at the top on this machine: run alone on top-12, the sign-off's own
+process reached 46.7 GiB in 16 minutes and was killed, so it stands as a
+`tool:` row, with the partitions' LVS, the flat-timing check and the routing
+check's shorts standing in.
 
 Revision B (eco/, `make revb-sources`) passes its bench, coverage and
 mutants at the bank and the top (runs/revision_b_function.rst). At the
@@ -94,7 +94,8 @@ the `signoff` command (the project's sign-off, which is the only judge of
 SIGNOFF PASS), OpenROAD-flow-scripts with OpenROAD and Yosys (with
 `read_slang`), Verilator, Icarus Verilog, Python 3 and GNU make. `make model`
 also needs Debian's `rumur` package and a C compiler. The sign-off's
-`lvs` check needs more than the 47 GB of the build machine at the top; it is
+`lvs` check needs more than the 47 GB of the build machine at the top (it
+was killed at 46.7 GiB, alone on the machine); it is
 listed as a `tool:` row in `signoff/pending`, and the checks named there
 stand in for it.
 
