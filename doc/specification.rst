@@ -1030,10 +1030,16 @@ second-oldest of two requests that enter together becomes the oldest in the
 cycle in which the first is picked, and is picked 16 cycles after that, so
 32 cycles after the pair became the oldest if that cycle of the first pick
 is not counted, and 33 if it is. A request with *k* older requests ahead of
-it can therefore wait up to 17\ *k* + 16 cycles. Revision A keeps a hook
-for the change, the scheduler's one-hot choice, but the read takes its
-fields from the parity winners, so the override steers the credit case and
-the winners as well. The change is 5 flip-flops and about 54 gates. Two
+it can therefore wait up to 17\ *k* + 16 cycles. Once the count has
+reached 16, the scheduler masks every candidate other than the oldest where
+its candidates enter, ahead of the parity winners, the merge search and the
+credit cases, which stay as in revision A. The oldest candidate is found,
+as in revision A, among all valid candidates. The mask leaves the oldest
+request the only one that the pick can see, so a merge with it serves it
+too. The change is 5 flip-flops, one mask gate for each of the 26
+candidates, and the test whether the pick equals the oldest entry, which
+lets it be added to the routed bank by an ECO of about 80 cells (section
+9.3). Two
 runs measure the bounds of 16 and 32 cycles: the top-level bench's
 ``merges`` run in revision B, and ``make check-fairness``, which drives a
 merge stream at the ports of one bank and refuses revision A (160 cycles).
