@@ -141,7 +141,10 @@ score was set so that it, and not the flow, would be the one). This stands
 as a ``tool:`` row in signoff/pending. Run once more on top-12's final
 layout with nothing else on the machine but a simulation of 100 MB, the
 process reached a resident size of 46.7 GiB in 16 minutes and was killed
-the same way (``Command terminated by signal 9``).
+the same way (``Command terminated by signal 9``). A third run on the same
+layout with signoff 1.6d, beside about 1.5 GB of bench simulations, was killed
+by the same handler at a resident size of 46.6 GiB after 16 minutes 56
+seconds.
 
 5 Open
 ======
