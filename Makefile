@@ -255,25 +255,6 @@ check-floorplan-fails: $(call stamp,gather_bank,place)
 	fi
 
 # ----------------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------------
-# GDS, netlist, SPEF and SDC of every level, with each partition's abstract
-# and its Liberty view of each corner
-HANDOFF := $(BUILD)/handoff
-
-.PHONY: handoff
-handoff: $(foreach level,$(PARTITIONS),$(call stamp,$(level),views)) $(call stamp,svd_top,final)
-	for level in $(LEVELS); do \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  for kind in gds v spef sdc; do \
-	    cp $(BUILD)/$$level/results/asap7/$$level/base/6_final.$$kind $(HANDOFF)/$$level/$$level.$$kind || exit 1; \
-	  done; \
-	done
-	for level in $(PARTITIONS); do \
-	  cp $(BUILD)/$$level/views/*.lef $(BUILD)/$$level/views/*.lib $(HANDOFF)/$$level/ || exit 1; \
-	done
-
-# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 # Every level from a clean checkout to GDS, then the command at every level
@@ -285,7 +266,7 @@ SIGNOFF_OUT := build/signoff
 signoff: handoff
 	$(MAKE) --no-print-directory -k signoff-run
 
-signoff-run: $(foreach level,$(LEVELS),signoff-$(level)) check-scan check-four-state \
+signoff-run: $(foreach level,$(LEVELS),signoff-$(level)) signoff-revb check-scan check-four-state \
              check-flat-timing check-final check-latency check-fairness
 
 define signoff_rule
@@ -302,11 +283,12 @@ help:
 	@echo "targets: synth-LEVEL floorplan-LEVEL globalplace-LEVEL place-LEVEL early-LEVEL"
 	@echo "         report-LEVEL ci-place check-floorplan check-floorplan-fails"
 	@echo "         early-synth-LEVEL views-PARTITION cts-LEVEL grt-LEVEL route-LEVEL eco-LEVEL final-LEVEL"
-	@echo "         handoff signoff signoff-LEVEL"
+	@echo "         handoff handoff-A handoff-B signoff signoff-LEVEL"
 	@echo "levels:  $(LEVELS)"
 include flow/ci.mk
 include flow/revision_b.mk
 include flow/eco_revb.mk
+include flow/handoff.mk
 -include flow/checks_sim.mk
 -include flow/checks_layout.mk
 include model/murphi/model.mk

@@ -8,43 +8,78 @@ Bharani-SVD integration notes
 
 Bharani-SVD is delivered as a hard block, ``svd_top``, with four
 ``gather_bank`` partitions and one ``decode_pack`` partition inside it. The
-accelerator carries two instances, one per query pipeline, built from the same
-views. The block's outline is 393.984 x 272.700 um, derived from the partitions'
-synthesized sizes in the specification, section 8.2. The LEF gives the final
-outline. Both
-revisions are delivered. Revision A is the design at netlist freeze and
-revision B adds the two late changes. ``ID`` tells them apart.
+accelerator carries two instances, one per query pipeline, built from the
+same views. The views of record are those of the final layouts top-12,
+gb-27 and dp-7. Their outline is 393.984 x 272.700 um (107,439 um², 1.44:1).
+The committed floorplan is 393.984 x 263.520 um (specification, section
+8.2), and has not been routed, so the LEF of a later layout gives the
+outline that counts. Both revisions are delivered. Revision A is the design
+at netlist freeze and revision B adds the two late changes (section 9).
 
-1 Hand-off views
-================
+1 Pins
+======
 
-The views are built by make from the final databases of each revision. They
-are written under build/ and are not committed. The table lists them.
+Every signal pin lies on the die edge. The table gives the pins of the
+top-12 layout by edge, with their span along the edge measured from the
+south-west corner.
 
-============  ================================  ==================================================
-View          Levels                            Variants
-============  ================================  ==================================================
-GDS           ``svd_top`` with the partitions   revision A and B
-LEF abstract  ``svd_top``, ``gather_bank``,     revision A and B
-              ``decode_pack``
-Liberty       ``svd_top``, ``gather_bank``,     SS 0.63 V 100 C and FF 0.77 V 0 C, revision A and B
-              ``decode_pack``
-netlist       ``svd_top``, ``gather_bank``,     final Verilog netlist, revision A and B
-              ``decode_pack``
-SPEF          ``svd_top``, ``gather_bank``,     maximum RC (with SS) and minimum RC (with FF),
-              ``decode_pack``                   revision A and B
-SDC           ``svd_top``, ``gather_bank``,     modes ``func`` and ``shift``
-              ``decode_pack``
-============  ================================  ==================================================
+=====  ============================================  =====  ==========  ======================
+Edge   Ports                                         Pins   Layers      Span (um)
+=====  ============================================  =====  ==========  ======================
+south  ``view_*``                                    291    M5          62.6 to 196.9
+south  ``offs_*``                                    75     M5          197.0 to 204.1
+south  ``data_*``                                    291    M5          204.2 to 272.6
+north  ``dma_*``                                     259    M5          91.4 to 302.5
+north  ``clk``, ``rst_n``                            2      M5          290.8, 301.9
+west   ``apb_p*``, ``apb_clk``, ``apb_rst_n``        83     M4          23.4 to 31.3
+east   ``scan_*``                                    32     M4, M6      2.0 to 31.2
+=====  ============================================  =====  ==========  ======================
 
-The Liberty models carry the arcs between the ports and the registers next to
-them, since every stream port and every partition port is registered. No arc
-passes through a macro, so the models do not rest on the macros' typical-only
-timing. The timing inside the block does, and its slack figures are
-estimates. The scan step writes a chain description (order, length and
-inversions of each chain), which is delivered with the netlist.
+The view and output streams come from the adjacent query engine on the
+south side, and the DMA stream from the far side of the die on the north
+side. A mirrored placement of the second instance swaps the west and east
+edges. ``VDD`` and ``VSS`` are pins on the M9 straps (section 3).
 
-2 Clocks and resets
+2 Layers and the reserved M7 tracks
+===================================
+
+The block routes signals on M1 to M7, and M8 and M9 carry its supply mesh.
+A third of the M7 tracks over the whole outline is left to the chip's host
+buses. The block holds 32 of every 96 M7 tracks (2.048 um of every
+6.144 um) free, repeating from the west edge across the die and running its
+full height. The top-12 layout has 64 such reservations, 131.072 um of its
+393.984 um width. In the top's LEF, M1 to M6, M8 and M9 are obstructed over
+the whole outline, and M7 everywhere but on the reserved tracks, where the
+chip may route north to south. In top-12, 32 M6-M7 via pads reach 11 nm
+into a reserved track, and the LEF obstructs them too. The chip routes no
+other signal over the block.
+
+3 Power mesh and IR drop
+========================
+
+The chip feeds ``VDD`` and ``VSS`` at its bumps, one bump of each rail every
+50 um over the whole outline. Each bump position has two M9 straps of
+2 um, 5.2 um apart under the pad, and the M8 straps repeat every 10 um for
+each rail, so that no current runs more than 5 um along an M7 strap. The
+block's IR analysis places its sources at the bumps.
+
+The static IR drop limit of 3% per rail is the block's own, measured from
+the bumps down. The top's mesh takes 2.0% of it and each partition 1.0%,
+since their drops add. The chip's drop above the bumps is outside this
+budget. The analysis takes each ``fakeram_256x128`` at 3 mW and each
+``fakeregfile_128x64`` at 1.5 mW, with the logic at the activity of the
+bench's sustained workload. The table gives the results of the final
+layouts.
+
+===============  =====  ====================================  =====
+Level            Share  Result                                Run
+===============  =====  ====================================  =====
+``svd_top``      2.0%   ``VDD`` 2.107% (14.7 mV), fails       top-12
+``gather_bank``  1.0%   passes                                gb-27
+``decode_pack``  1.0%   passes                                dp-7
+===============  =====  ====================================  =====
+
+4 Clocks and resets
 ===================
 
 The table gives the clocks and resets that the chip must supply.
@@ -68,72 +103,152 @@ registers end with ``apb_pslverr`` during it. ``apb_rst_n`` alone leaves
 decoding running. The effects are given in the interface specification,
 section 6.2. The block needs no reset sequencing between the two.
 
-The block's Liberty gives its clock insertion delay at ``clk``. The port
-budgets count from the mean arrival of ``clk`` at the registers behind the
-ports, so the chip's clock tree balances to that point.
+The Liberty views are written with the clocks propagated and no source
+latency, so each clock-to-output arc and each setup and hold check contains
+the level's own clock insertion delay from its ``clk`` pin. Each view also
+gives the shortest and longest clock path from that pin to a register. The
+chip's tree balances to the ``clk`` pin of ``svd_top``. The table gives the
+rising paths of the views of record (gb-27, dp-7 and top-12).
 
-3 Port budgets and environment
+===============  ===================  ===================  ===================
+Level            slow (ps)            typical (ps)         fast (ps)
+===============  ===================  ===================  ===================
+``gather_bank``  176.7 to 328.0       133.9 to 268.0       109.9 to 234.4
+``decode_pack``  226.6 to 367.0       177.8 to 305.2       149.5 to 270.1
+``svd_top``      805.1 to 1,611.3     696.2 to 1,361.1     739.0 to 1,220.4
+===============  ===================  ===================  ===================
+
+The top's spread of about 800 ps at the slow corner is that of top-12's
+trees, which detour round ``decode_pack``, and is one cause of its timing
+misses.
+
+5 Port budgets and environment
 ==============================
 
-The port budgets are those of the interface specification, section 1.2. The
-block's own timing assumes that each input is driven by a
-``BUFx2_ASAP7_75t_R`` and that each output drives 4 fF. The outside logic must
-stay within its share of each budget, including its routing to the block's
-pins. Every stream input is captured next to its pin and every stream output
-leaves from a register.
-
-4 Placement, pins and the M7 reservation
-========================================
-
-The pins lie on the edges that the table gives.
-
-=====  ==================================================  =====================
-Edge   Pins                                                Layers
-=====  ==================================================  =====================
-south  ``view_*``, ``data_*``, ``offs_*``                   M5, centre
-north  ``dma_*``, ``clk``, ``rst_n``                       M5, centre
-west   ``apb_p*``, ``apb_clk``, ``apb_rst_n``              M4 and M6, south end
-east   ``scan_*``                                          M4 and M6, south end
-=====  ==================================================  =====================
-
-The view and output streams come from the adjacent query engine on the south
-side, and the DMA stream from the far side of the die on the north side. A
-mirrored placement of the second instance swaps the west and east edges.
-
-A third of the M7 tracks over the whole outline is left to the chip's host
-buses. It is held as 32 of every 96 M7 tracks, repeating across the whole
-width of the block and running its full height. The LEF shows them
-as M7 obstructions that the block does not use, and the chip may route
-north-south on those tracks. The chip routes no other signal over the block.
-M8 and M9 carry the block's power mesh.
-
-5 Power hook-up and IR drop
-===========================
-
-``VDD`` and ``VSS`` are pins on the block's M9 straps. The chip feeds them at
-its bumps, one bump of each rail every 50 um over the whole outline. The
-block's IR analysis places its sources there.
-
-The static IR drop limit of 3% per rail is the block's own, measured from the
-bumps down. The top's mesh takes 2.0% of it and each partition 1.0%, since
-their drops add. The chip's drop above the bumps is outside this budget. The
-analysis takes each ``fakeram_256x128`` at 3 mW and each
-``fakeregfile_128x64`` at 1.5 mW (54 mW for the 20 macros), with the logic at
-the activity of the bench's sustained workload. The block's total power and
-the drop of each rail at each level are recorded in runs/.
+The port budgets are those of the interface specification, section 1.2.
+They count from the mean arrival of ``clk`` at the registers behind the
+ports, and the hand-off SDC names one such register as each port's
+reference pin. The block's own timing assumes that each input is driven by
+a ``BUFx2_ASAP7_75t_R`` and that each output drives 4 fF. The Liberty views
+carry no driving cell, so the chip's own drivers time the inputs. The
+outside logic must stay within its share of each budget, including its
+routing to the block's pins. Every stream input is captured next to its pin
+and every stream output leaves from a register.
 
 6 Scan
 ======
 
 Scan uses fifteen chains between ``scan_in[14:0]`` and ``scan_out[14:0]``.
-Shift runs with ``scan_en`` and ``scan_mode`` at 1 and both clocks at 100 MHz
-from the tester. In functional mode ``scan_en`` and ``scan_mode`` must be 0.
-Each chain stays within one clock domain (chain 2 is the ``apb_clk`` chain),
-and each chain inverts as its description gives. In ``scan_mode`` both reset
-synchronizers are bypassed, so ``rst_n`` and ``apb_rst_n`` act directly.
+Shift runs with ``scan_en`` and ``scan_mode`` at 1 and both clocks at
+100 MHz from the tester. In functional mode ``scan_en`` and ``scan_mode``
+must be 0. Each chain stays within one clock domain, and every hop inverts,
+as the chain description of each level gives. In ``scan_mode`` both reset
+synchronizers are bypassed, so ``rst_n`` and ``apb_rst_n`` act directly. The
+table gives the chains of the final layouts.
 
-7 Software programming sequence
-===============================
+========  ================  ===========  ===========
+Chains    Level             Clock        Length
+========  ================  ===========  ===========
+0, 1      ``svd_top``       ``clk``      1,598 each
+2         ``svd_top``       ``apb_clk``  68
+3 to 6    ``gather_bank``   ``clk``      1,813 each
+7 to 14   ``decode_pack``   ``clk``      2,017 to 2,018
+========  ================  ===========  ===========
+
+7 Hand-off views
+================
+
+``make handoff`` writes the views of both revisions from their final
+databases, under ``build/flow/handoff/A`` and ``build/flow/handoff/B``, one
+folder per level. They are not committed. Revision A is taken from the
+flow's final databases, and revision B from those of its ECO. ``decode_pack``
+has no revision B change, so revision B carries revision A's files for it,
+and revision B's top is timed and streamed with the bank's revision B views.
+The table lists the files of each level.
+
+=========================  ========================================================
+File                       Content
+=========================  ========================================================
+``LEVEL.gds``              Final layout. The top's holds its partitions' layouts
+``LEVEL.lef``              Abstract. The top's leaves the reserved M7 tracks open
+``LEVEL_CORNER.lib``       Timing model of one corner, one OpenROAD session each
+``LEVEL.v``                Final netlist. The top's names the partitions as cells
+``LEVEL.spef``             Parasitics of the final layout
+``LEVEL.MODE.sdc``         Constraints of mode ``func`` or ``shift``
+``LEVEL.scan_chains.txt``  Chain description: clock, length, first and last flop
+=========================  ========================================================
+
+The timing models are written from the committed functional SDC without its
+driving cells, since ``write_timing_model`` folds a driver into every arc,
+with the scan controls left free, so that the models keep the shift arcs.
+Each corner is written in a session of its own, because with several
+corners loaded every view gets the slow corner's clock-to-output, which
+hides hold misses at the chip. The table gives the corners.
+
+========  ==========================  =======  ===========  =========================
+Corner    Cell libraries              Voltage  Temperature  Checks at the chip
+========  ==========================  =======  ===========  =========================
+slow      ASAP7 SS                    0.63 V   100 C        setup and hold
+typical   ASAP7 TT                    0.70 V   25 C         not timed by the block
+fast      ASAP7 FF                    0.77 V   0 C          hold
+========  ==========================  =======  ===========  =========================
+
+One SPEF serves every corner. The kit has a single set of extraction rules,
+and the flow extracts each final layout once with it. The sign-off extracts
+a file for each of its corners SS, TT and FF with the same rules, and they
+are identical. The corners differ only in their cell libraries, and the SPEF
+carries no corner-specific resistance or capacitance.
+
+Each SDC is the committed constraint file of its mode, read on the final
+layout with the tree built and written out again by ``write_sdc``. It
+therefore needs none of the implementation's scripts, and names each port
+budget's reference register. The functional SDC holds ``scan_en`` and
+``scan_mode`` at 0, and the shift SDC holds them at 1.
+
+8 Figures that rest on the macros' typical views
+================================================
+
+The kit's macro Liberty views are typical only (0.7 V, 25 C). The block's
+SDCs derate them by 10% at every corner. No Liberty arc of the block passes
+through a macro, because every port is registered, so the timing models
+do not rest on them. The figures below do, and are estimates:
+
+- the slack of every path into or out of a macro inside ``gather_bank`` and
+  ``decode_pack``, at every corner;
+- the hold margin of the macro inputs, for which the clock tree is built.
+
+The macros' power is not taken from their views. It is set at 3 mW and
+1.5 mW for each macro, so the static IR drop of every level is an estimate
+as well.
+
+9 Revisions A and B
+===================
+
+Revision B is revision A with the two late changes of the specification,
+section 9, applied as an ECO on the routed databases. The clock tree, the
+macros, the outer pins and the power grid are frozen, so both revisions
+have the same outline, pins and mesh, and their LEFs differ at most in
+obstructions. Their GDS, netlists, SPEF and Liberty views differ. The
+table gives what differs at the ports and registers.
+
+==================================  ===========================  ==========================================
+Item                                Revision A                   Revision B
+==================================  ===========================  ==========================================
+``ID``                              ``32'h5356_0001``            ``32'h5356_0002``
+``STATUS.MALFORMED`` (bit 9)        reads 0, writes ignored      set by a malformed view, cleared by
+                                                                 writing 1
+``BUF_COUNT0``, ``BUF_COUNT1``      stored, not used             bound the buffer index of a long view
+Long view over 32,768 bytes         undefined data bytes         taken as length 0, sets ``MALFORMED``
+Oldest queued request of a bank     waits behind every request   served before any other request once it
+                                    for the held line pair       has been the oldest for 16 cycles
+==================================  ===========================  ==========================================
+
+The malformed-view rules and the fairness bound are given in the interface
+specification, sections 4 and 5.3. Software that supports both revisions
+reads ``ID`` first.
+
+10 Software programming sequence
+================================
 
 View batch *i* and DMA batch *i* use staging half *i* mod 2, and each half has
 its own base table and buffer count. A batch is run as follows.
@@ -157,36 +272,30 @@ A write to the table or buffer count of a FULL or IN_USE half ends with
 ``apb_pslverr`` and has no effect, so software should check the response. The
 table keeps its contents from batch to batch, so a half whose bases do not
 change needs no reload. Every view batch needs a DMA batch of at least one
-beat before it, since only a FULL half admits views. In revision A the buffer
-count is stored but unused, and a view longer than 32,768 bytes gives
-undefined data bytes.
+beat before it, since only a FULL half admits views.
 
-8 What is not verified
-======================
+11 What is not verified
+=======================
 
 The items below were not verified, or rest on estimates.
 
-- Macro timing rests on the kit's typical-only macro views, derated by 10%.
-  No slow or fast macro views exist, so the block's internal slack is an
-  estimate. The macro simulation models are the project's own.
+- Neither revision is signed off at the top. The misses of the final
+  layouts stand in the sign-off's pending list, and the README gives them.
+- Macro timing rests on the kit's typical-only macro views (section 8). The
+  macro simulation models are the project's own.
 - Static IR drop is analysed at the workload's activity. Dynamic drop and
   electromigration are not analysed.
-- Scan is checked by a shift simulation through every chain. No test patterns
-  are generated, and capture with ``scan_mode`` at 1 is not timed as a mode of
-  its own.
-- The clock-domain crossings are checked for their structure and delay bound.
-  No metastability failure rate is computed.
-- The 14-cycle request-to-packer latency is checked by the stage count of the
-  RTL. Only the 40-cycle view-to-data figure is measured by a run.
-- The fairness bound of revision B (16 and 32 cycles) is measured at the
-  top's ports by the bench and at one bank's ports by ``make
-  check-fairness``, on RTL only.
+- Scan is checked by a shift simulation through every chain. No test
+  patterns are generated, and capture with ``scan_mode`` at 1 is not timed
+  as a mode of its own.
+- The clock-domain crossings are checked for their structure and delay
+  bound. No metastability failure rate is computed.
+- The fairness bound of revision B (16 and 32 cycles) is measured by the
+  bench at the top's ports and by ``make check-fairness`` at one bank's
+  ports, on RTL only.
 - Timing is signed off at SS (setup and hold) and FF (hold). The typical
-  corner is not timed.
-- DRC and LVS accept no class of error beyond those that a stock block in the
-  kit shows. The flow's own LVS target does not run as installed.
-- The use of the reserved M7 tracks by the chip's buses is not checked beyond
-  the obstructions in the LEF.
-
-The README states whether each revision is signed off, and runs/ holds the
-figures of the final runs.
+  views are delivered but not timed.
+- The top's LVS does not complete on the build machine, and the partitions'
+  LVS and the flat timing check stand in for it.
+- The use of the reserved M7 tracks by the chip's buses is not checked
+  beyond the obstructions in the LEF.

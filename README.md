@@ -131,7 +131,7 @@ floorplan check with its deliberately wrong input.
 | `make views-LEVEL` | LEF and Liberty of a partition, one corner a session |
 | `make early-LEVEL` | `signoff run --early` on the placed database |
 | `make cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `final-LEVEL` | clock tree with scan stitching, global and detailed routing, threshold swaps on the routed paths that miss setup, fill, final report and GDS |
-| `make handoff` | GDS, netlist, SPEF and SDC of every level, and the partitions' LEF and Liberty per corner |
+| `make handoff`, `handoff-A`, `handoff-B` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode of every level, for revision A and B; `HANDOFF_LAYOUTS=existing` takes the final databases as they stand |
 | `make signoff` | every level to GDS, `signoff run` at every level, and the project's own checks (hours; outside CI) |
 | `make check-scan`, `check-four-state`, `check-flat-timing`, `check-final`, `check-latency` | the project's own checks: scan shift through every chain, four-state simulation, flat timing in sta, final-layout targets, conflict-free line latency at RTL and on the final netlists |
 | `make revb-sources` | revision B's RTL and bench: the patches of eco/ applied to a copy under build/revb |
