@@ -1021,7 +1021,9 @@ request has been the oldest. When it reaches 16 the oldest request wins over
 merges and younger requests. From then on the scheduler picks that request
 and no other, in the first cycle in which a return credit of its parity is
 free. The count restarts at 0 when the oldest request is picked, which the
-scheduler sees as a pick equal to the oldest entry's one-hot.
+scheduler sees as a pick equal to the oldest entry's one-hot. That pick
+settles late in the cycle, so it is registered, and the next oldest request
+counts from 0 in the cycle after the pick, as it would without the register.
 
 The age is the time that a request has spent as the oldest, which one counter
 can hold. While return credits are free, the oldest request is picked 16
@@ -1036,7 +1038,7 @@ its candidates enter, ahead of the parity winners, the merge search and the
 credit cases, which stay as in revision A. The oldest candidate is found,
 as in revision A, among all valid candidates. The mask leaves the oldest
 request the only one that the pick can see, so a merge with it serves it
-too. The change is 5 flip-flops, one mask gate for each of the 26
+too. The change is 6 flip-flops, one mask gate for each of the 26
 candidates, and the test whether the pick equals the oldest entry, which
 lets it be added to the routed bank by an ECO of about 80 cells (section
 9.3). Two

@@ -1,6 +1,6 @@
 diff -u a/rtl/gather_bank/gb_scheduler.sv b/rtl/gather_bank/gb_scheduler.sv
 --- a/rtl/gather_bank/gb_scheduler.sv	2026-12-26 09:00:33.650971264 +0000
-+++ b/rtl/gather_bank/gb_scheduler.sv	2026-12-26 09:00:48.090546961 +0000
++++ b/rtl/gather_bank/gb_scheduler.sv	2026-12-26 09:26:06.700741210 +0000
 @@ -46,6 +46,21 @@
    // Candidates
    // ==========================================================================
@@ -65,7 +65,7 @@ diff -u a/rtl/gather_bank/gb_scheduler.sv b/rtl/gather_bank/gb_scheduler.sv
    assign any_even      = |valid_even;
    assign any_odd       = |valid_odd;
    assign any_held      = |held_any;
-@@ -220,6 +228,29 @@
+@@ -220,6 +228,39 @@
    assign take_odd   = pick_valid && !take_even;
  
    // ==========================================================================
@@ -73,29 +73,39 @@ diff -u a/rtl/gather_bank/gb_scheduler.sv b/rtl/gather_bank/gb_scheduler.sv
 +  // ==========================================================================
 +
 +  // Counts the cycles for which the oldest request has been the oldest, up to
-+  // 16, and restarts when it is picked or no request is waiting
++  // 16, and restarts when it is picked or no request is waiting. The pick
++  // settles late in the cycle, so a pick of the oldest is registered first
++  // and the next oldest counts from 0 in the cycle after it.
 +  logic       any_request;
-+  logic       oldest_picked;
++  logic       picked_q;
 +  logic [4:0] age_q;
++  logic [4:0] age;
 +
-+  assign any_request   = |candidate_valid;
-+  assign oldest_picked = |(pick_onehot & oldest_any);
-+  assign aged          = age_q[4];
++  assign any_request = |candidate_valid;
++  assign age         = picked_q ? 5'd0 : age_q;
++  assign aged        = age[4];
++
++  always_ff @(posedge clk) begin
++    if (!rst_n)
++      picked_q <= 1'b0;
++    else
++      picked_q <= |(pick_onehot & oldest_any);
++  end
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n)
 +      age_q <= '0;
-+    else if (oldest_picked || !any_request)
++    else if (!any_request)
 +      age_q <= '0;
 +    else if (!aged)
-+      age_q <= age_q + 5'd1;
++      age_q <= age + 5'd1;
 +  end
 +
 +  // ==========================================================================
    // Held line tag
    // ==========================================================================
  
-@@ -286,7 +317,7 @@
+@@ -286,7 +327,7 @@
    logic [CANDIDATES-1:0] merge_candidate;
  
    assign credit_free     = (slot_odd & {CANDIDATES{credit_free_odd}}) | (~slot_odd & {CANDIDATES{credit_free_even}});
@@ -104,7 +114,7 @@ diff -u a/rtl/gather_bank/gb_scheduler.sv b/rtl/gather_bank/gb_scheduler.sv
    assign merge_candidate = eligible & line_held;
  
    logic [SLOT_BITS-1:0] onehot_slot;
-@@ -309,6 +340,10 @@
+@@ -309,6 +350,10 @@
          else $error("gather_bank pick of an ineligible entry");
        assert (pick_merge == (|merge_candidate))
          else $error("gather_bank merge select differs from merge candidates");

@@ -17,15 +17,23 @@ Revision A builds from ``rtl/`` as before.
 
 The bank fairness patch adds a 5-bit age counter to ``gb_scheduler``. It
 counts the cycles for which the oldest request has been the oldest and
-restarts when that request is picked or the queue is empty. At 16 the credit
-of the other parity is closed and the merge preference of the one-parity
-credit cases is dropped, so the credit case can pick only the oldest request.
-The override acts on the credit case rather than on ``pick_onehot``, because
-the read takes its fields from the parity winners and the queue frees the
-entry of the one-hot. An override of the one-hot alone would free one entry
-and read another. Revision A's comment that claimed otherwise, which the
-specification repeats in its section on bank fairness, is corrected by the
-patch.
+restarts when that request is picked or no request waits. At 16 the
+scheduler masks every candidate other than the oldest where the candidates
+enter it, so the parity winners, the merge search and the credit cases see
+only the oldest request and pick it as soon as a credit of its parity is
+free. The oldest is still found among all valid candidates. A pick settles
+late in the cycle, so the pick of the oldest is registered and the next
+oldest request counts from 0 in the cycle after it, which gives the same
+count as a restart in the cycle of the pick.
+
+A first version of the patch closed the other parity's credit and dropped
+the merge preference once the oldest request had aged, which changed the
+scheduler's internal logic. Matched against the routed bank, that version
+needed 4,561 new cells (the record of the revision B ECO, section 2), while
+the mask acts on the scheduler's inputs alone (the specification, section
+9.1). The two versions pick the same
+requests, except that an aged oldest request whose line the bank holds is
+now served as a merge rather than by a second read.
 
 The malformed views patch checks both views in the ingress stage that selects
 the base, against ``BUF_COUNT`` of the batch's half, and passes a malformed
@@ -159,16 +167,18 @@ reads revision A``.
 
 With the bench drawing the same strings in both revisions, ``signoff run
 signoff/LEVEL.revb.toml --only lock,design,bench,coverage,mutants`` passes
-every check at both levels. The table gives the figures of those runs.
-Revision A had 213 lines and 80 branches in the bank, and 1,172 lines and
-479 branches at the top, all covered.
+every check at both levels. The bank's configuration also runs the bank-level
+bench of section 6 as an extra bench, with seeds 1 to 3, which counts for
+coverage and mutants. The table gives the figures of those runs. Revision A
+had 213 lines and 80 branches in the bank, and 1,172 lines and 479 branches
+at the top, all covered.
 
-=============  =========  ========  ============  ================
-Level          Lines      Branches  Mutants, all  Mutants, control
-=============  =========  ========  ============  ================
-gather_bank    100%       100%      28 of 30      19 of 20
-svd_top        100%       100%      28 of 30      20 of 20
-=============  =========  ========  ============  ================
+=============  ===============  ==============  ============  ================
+Level          Lines            Branches        Mutants, all  Mutants, control
+=============  ===============  ==============  ============  ================
+gather_bank    225 of 225       88 of 88        29 of 30      20 of 20
+svd_top        100%             100%            28 of 30      20 of 20
+=============  ===============  ==============  ============  ================
 
 The top's two survivors are the two of revision A that the mutation record
 already describes, and its draw held no mutant of the malformed views logic.
@@ -185,57 +195,172 @@ malformed views counted in ``LONG_COUNT``                   caught by ``malforme
 clearing write wins over a malformed view in its cycle      survives
 ==========================================================  =============================================
 
-Two of the bank's three survivors lie in the age counter.
+5.1 Bank survivors
+------------------
 
-- ``oldest_picked`` stuck at 1 restarts the count in every cycle, so the
-  override never acts and the bank behaves as in revision A. Section 3 shows
-  why no run can tell the two apart at the ports.
-- ``any_valid`` stuck at 1 keeps the count when the queue empties, so the next
-  oldest request ages sooner. It changes only when a request is served, which
-  the interface leaves free within the bound.
+With the top-level bench alone, the bank's draw of the fairness patch left
+five survivors, three of them in control logic. None of them changes a line
+that reaches the ports, since the packer lets too few strings pass the
+oldest one (section 3). The bank-level bench now drives the cases at the
+bank's own ports, and its credit trials and its check of staging reads were
+added for these survivors (section 6). The table compares the run with the
+top-level bench alone and the run with both benches, on the same revision B
+sources (the patch with the registered pick of section 1).
 
-The third, ``stage_read`` stuck at 1, is in revision A's logic.
+=====================  ============  ================  ========================
+Benches                Mutants, all  Mutants, control  Survivors
+=====================  ============  ================  ========================
+top level only         28 of 30      17 of 20          15, 26, 93, 106, 107
+top and bank level     29 of 30      20 of 20          15
+=====================  ============  ================  ========================
+
+The sign-off's run with both benches printed::
+
+    PASS  mutants      2 of 2 items passed, 194 s
+            note: all: 93.3% by the design's own bench alone, which is what binds at a release
+            note: survivor 15 (all): build/revb/rtl/gather_bank/gb_scheduler.sv:305: u_scheduler.stage_read stuck at 1
+            note: control: 85.0% by the design's own bench alone, which is what binds at a release
+
+Its mutant table names the run that caught each of the four.
+
+======  =================================================  =========================
+Mutant  Change                                             Caught by
+======  =================================================  =========================
+26      bit 2 of ``age + 5'd1`` inverted                   ``gb_fairness_tb``, seed 3
+93      ``age[4]`` inverted as the condition of the count  ``gb_fairness_tb``, seed 3
+106     ``!credit_free_odd`` stuck at 0 in                 ``gb_fairness_tb``, seed 3
+        ``credit_even_only``
+107     ``any_held_odd`` stuck at 0 in ``pick_merge``      ``gb_fairness_tb``, seed 3
+======  =================================================  =========================
+
+The checks that catch them were each seen to fail once on a copy of
+revision B's RTL with a change made by hand and without assertions, as the
+sign-off simulates its mutants. The copies were made from the previous form
+of the patch, whose restart signal ``oldest_picked`` was not yet registered:
+``oldest_picked`` tied to ``1'b1`` (the fairness override never acts), and
+the terms of mutants 106 and 107 tied to ``1'b0``. With assertions the
+scheduler's own checks stop the last two first (``gather_bank aged oldest
+request not picked`` and ``gather_bank merge select differs from merge
+candidates``). Seed 1 printed these first failures, and seeds 2 and 3 failed
+in the same trials::
+
+    oldest_picked at 1:  BENCH FAIL at 711.0 ns: trial 0: slot 4 waited 160 cycles as the oldest request, limit 16
+    mutant 106:          BENCH FAIL at 2060.0 ns: trial 8: only 0 of 12 requests were picked with no credit of parity 1
+    mutant 106:          BENCH FAIL at 2060.0 ns: trial 8: slot 0 waited 70 cycles as the oldest request, limit 16
+    mutant 107:          BENCH FAIL at 2034.0 ns: trial 9: slot 5 picked in cycle 2006 for the held pair of line 177 read the staging macros (credits even 0, odd 5)
+
+Mutant 106 waits 70 cycles because the bench returns the withheld credits 64
+cycles after its last push. Mutant 107 made 18 reads for merges on seed 1,
+nine in each trial with even credits withheld.
+
+Survivor 15 stays. With ``stage_read`` stuck at 1 a merge loads the line
+registers from its half's macro outputs as if it had read them. The macro
+model holds its output until that macro's next access, and the last access
+of those macros is always the read of the held pair, because every read
+moves the held tag and the DMA writes a half only after its batch-end marker
+has cleared the tag. The merge therefore loads the same bytes, and no bench
+within the half protocol can tell the two apart.
+
+At a release only the design's own bench counts, and the bank's figures are
+then 28 of 30 and 17 of 20, both above the bars.
 
 6 Fairness check at the bank
 ============================
 
 Because the top's packer lets too few strings pass the oldest one (section
-3), the bound is also checked on ``gather_bank`` alone, whose request ports
-can be driven as hard as the queue allows. ``make check-fairness`` runs
-``flow/checks/fairness.sh``, which builds the bench ``tb/gb_fairness_tb.sv``
-with Verilator twice, on ``rtl/`` and on revision B's copy from ``make
-revb-sources``, and runs seeds 1 to 3 on each. It passes only when every
-revision A run fails on the bound itself and every revision B run passes.
+3), the bank's scheduling is also checked on ``gather_bank`` alone, whose
+request and credit ports can be driven as hard as the queue allows. The bench
+``tb/gb_fairness_tb.sv`` runs in two places.
+
+- ``make check-fairness`` runs ``flow/checks/fairness.sh``, which builds the
+  bench with Verilator twice, on ``rtl/`` and on revision B's copy from ``make
+  revb-sources``, and runs seeds 1 to 3 on each. It passes only when every
+  revision A run fails on the bound itself and every revision B run passes.
+- ``signoff/gather_bank.revb.toml`` names it as an extra bench with the same
+  seeds, so that coverage and mutants run it (section 5). Revision A's
+  configuration does not, since revision A fails it by design.
 
 The bench fills both staging halves through the DMA port with the pattern
-data of the top-level bench and then runs eight trials, alternating the half.
-A trial sends a read and a merge for one line (the stream line), 0 to 2 more
-requests for it, two requests for two other lines in one cycle (the pair),
-and then 160 stream requests, two a cycle while request credits allow. Every
-return gives its credit back at once. In trials 3 and 7 the stream also
-carries 18 requests for the line of the pair's first request. They are merges
+data of the top-level bench and then runs twelve trials, alternating the
+half. Each trial ends with a batch-end marker for its half. The table lists
+the trials.
+
+=========  ======  ==========================================================
+Trials     Kind    Requests
+=========  ======  ==========================================================
+0 to 2,    plain   A read and a merge for one line (the stream line), 0 to 2
+4 to 6             more requests for it, two requests for two other lines in
+                   one cycle (the pair), then 160 stream requests, two a
+                   cycle while request credits allow. Every credit goes back
+                   at once.
+3, 7       repeat  As plain, with 18 of the stream requests for the line of
+                   the pair's first request.
+8, 10      credit  Odd return credits withheld. Six odd reads take them all,
+                   then twelve even requests enter two a cycle, every second
+                   one for one line and the others for two further lines.
+9, 11      credit  As 8, with the parities exchanged.
+=========  ======  ==========================================================
+
+In the repeat trials the stream requests for the pair's first line are merges
 once that line is read, so they hold the second request back for its own 16
-cycles, which is the worst case of the bound. Each trial ends with a
-batch-end marker for its half.
+cycles, which is the worst case of the bound. In the credit trials the bank
+picks reads and merges while only one parity has a credit. The bench returns
+the withheld credits once every request has returned, or 64 cycles after its
+last push, so that a bank that stops picking still drains.
 
 Picks are timed at the ports. ``req_credit`` pulses in the cycle after each
 pick and the returns leave in pick order, so the *n*-th pulse times the pick
 of the *n*-th return, whose slot names the request. A request becomes the
 oldest in the first cycle in which it stands in the bank's input register or
 queue and every older request has been picked. Its wait runs from that cycle
-to its pick. The second request of two pushed in one cycle is counted from the
-cycle in which the pair became the oldest to the later of the two picks, less
-the cycle that serves the first, as the top-level run does by comparing
-against the same views without the stream. The bench also compares the data of
-every return, and rebuilds the bank's return-credit count from the ports to
-show that a credit of the waiting request's parity was free in every cycle. A
-trial whose stream held the pair's first request back less than 16 cycles
-fails, since it would have tested nothing.
+to its pick. The bench rebuilds the bank's return-credit count of each
+parity from the ports, and the bound is applied with these rules.
 
-A copy of the bench in a scratch folder also read the scheduler's
-``pick_slot`` and ``oldest_any`` in every cycle. In all six runs the picks and
+- A request that has been the oldest for 16 cycles must be picked in the
+  first cycle with a free credit of its parity, so cycles after the 16th
+  without such a credit are left out of its wait. In the credit trials no
+  request of the withheld parity is still queued when the other parity's
+  requests arrive, so each of these must be picked within 16 cycles as the
+  oldest.
+- The second request of two pushed in one cycle is counted from the cycle in
+  which the pair became the oldest to the later of the two picks, less the
+  cycle that serves the first, as the top-level run does by comparing against
+  the same views without the stream. The limit of 32 cycles holds while
+  return credits are free, so a pair that met a cycle without a credit of its
+  parity is not counted.
+- In the stream trials a waiting request that finds no credit of its parity
+  fails the trial, since every credit goes back at once there.
+
+A request for the line pair that the bank read last must be served as a merge
+from the line registers, with no staging read, and every other pick must read
+the staging macros in the next cycle. The bench replays the picks in order
+against the held pair and the markers, and compares the result with the
+cycles in which the macros were read. A merge and a second read of the held
+pair return the same bytes, and no port of the bank shows a read, so the
+reads are counted by a probe, ``tb/gb_staging_probe.sv``, which is bound to
+the macro model ``fakeram_256x128`` by module type and counts rising edges
+with chip enable set and write enable clear. A binding by type is needed
+because the sign-off flattens the bank before it inserts a mutant. A first
+version that read ``dut.u_sram_h0_s0.enable`` built on the RTL but not on the
+mutated netlist::
+
+    ERROR mutants      0 of 1 items passed, 110 s
+            error run: the bench does not build: %Error: build/revb/tb/gb_fairness_tb.sv:99:21: Can't find definition of 'u_sram_h0_s0' in dotted scope/variable: 'dut.u_sram_h0_s0'
+
+The bench also compares the data of every return. A trial fails when it
+misses its own premise: a stream that held the pair's first request back
+less than 16 cycles, a credit trial in which a request of the served parity
+was picked while the withheld parity still had a credit, or a credit trial
+with no merge picked under one parity's credit. The bench names the bank
+``dut``, takes its clock period from ``+period_ns`` and stops with a failure
+after 40,000 cycles. A run takes about 2,100 cycles and 0.03 s.
+
+Before the credit trials were added, a copy of the bench in a scratch folder
+also read the scheduler's ``pick_slot`` and ``oldest_any`` in every cycle. In
+all six runs the picks and
 the cycles as the oldest agreed with the port timing for every request. The
-copy is not kept, and the bench itself reads nothing inside the bank.
+copy is not kept. The bench itself reads nothing inside the bank but the
+probe's count.
 
 The table gives the worst waits of the three seeds on each revision.
 
@@ -243,15 +368,17 @@ The table gives the worst waits of the three seeds on each revision.
 RTL                 Oldest       Second       Trials      Trials      Result
                     wait         wait         over 16     over 32
 ==================  ===========  ===========  ==========  ==========  =========
-revision A          160 cycles   160 cycles   8 of 8      8 of 8      refused
-revision B          16 cycles    32 cycles    0 of 8      0 of 8      pass
+revision A          160 cycles   160 cycles   8 of 12     8 of 12     refused
+revision B          16 cycles    32 cycles    0 of 12     0 of 12     pass
 ==================  ===========  ===========  ==========  ==========  =========
 
 On revision A the oldest request waits as long as merges remain, one a
 cycle. That is 160 cycles, or 142 in the repeat trials, whose streams hold
 142 requests for the stream line. Revision B picks it after 16 cycles as the
-oldest in every trial, and in the repeat trials the second request 16 cycles
-after that. The check printed::
+oldest in every stream trial, and in the repeat trials the second request 16
+cycles after that. In the credit trials both revisions pick every request
+within 5 cycles as the oldest and make nine merges under one parity's credit,
+and no merge reads the staging macros. ``make check-fairness`` printed::
 
     BENCH FAIL at 711.0 ns: trial 0: slot 4 waited 160 cycles as the oldest request, limit 16
     BENCH FAIL at 711.0 ns: trial 0: slot 5 waited 160 cycles as the second of a pair, limit 32
@@ -269,12 +396,8 @@ therefore wait up to 17\ *k* + 16 cycles, where the specification's section on
 bank fairness gives 16(\ *k*\ +1). The two agree only when the cycle that
 serves each older request is left out.
 
-The script also refused ``rtl/`` given as revision B and revision B given
-as revision A. The age counter mutant of section 5 with ``oldest_picked``
-stuck at 1 was refused on every seed with the same 160-cycle waits as
-revision A. The second survivor, made here by removing the restart on an
-empty queue, passed, as expected of a change that can only serve a request
-sooner.
+With the present bench the script also refused ``rtl/`` given as revision B
+and revision B given as revision A.
 
 7 Not done
 ==========
@@ -283,16 +406,15 @@ sooner.
   entries of the revision B configurations point at databases that the ECO
   will write, and neither configuration has a ``[frozen]`` table yet.
 - The fairness run of the top-level bench was not seen to fail (section 3).
-  The bank-level check of section 6 fails on revision A.
-- The bank-level check returns every credit at once, so an oldest request that
-  waits for a return credit after its 16 cycles is not tested. No waiting
-  request has more than one older request ahead of it, and no batch-end marker
-  or reset arrives during a wait. It runs on RTL only and is not in ``make
-  signoff``'s list of checks.
+  The bank-level bench of section 6 fails on revision A.
+- The credit trials withhold the credits of a parity whose requests have all
+  been picked, so an oldest request that waits for a credit of its own parity
+  after its 16 cycles is not tested. No waiting request has more than one
+  older request ahead of it, and no batch-end marker or reset arrives during
+  a wait. The bank-level bench runs on RTL only, and it does not count at a
+  release.
 - ``STATUS.MALFORMED`` set and cleared in the same cycle was not tested, since
   the bench cannot place an APB write on a given core cycle, and the hand-made
   mutant for it survives.
-- The fairness age counter's two surviving mutants (section 5) still survive
-  the sign-off's bench, for the reason of section 3. The bank-level check
-  refuses the first of them (section 6), and the second can only serve a
-  request sooner, which no bound refuses.
+- Mutant 15 of the bank (``stage_read`` stuck at 1) survives for the reason
+  of section 5.1.

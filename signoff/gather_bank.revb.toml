@@ -25,10 +25,43 @@ what   = "unread_input"
 names  = ["scan_mode"]
 reason = "the common scan interface; the bank's reset is synchronized outside it and it has no test mux that the test mode selects"
 
+# ----------------------------------------------------------------------------
+# Bank-level bench
+# ----------------------------------------------------------------------------
+# The top-level packer lets only about eight strings pass the oldest one, so
+# merge streams and withheld return credits are driven at the bank's ports
+[[extra_bench]]
+top      = "gb_fairness_tb"
+files    = ["build/revb/tb/svd_tb_pkg.sv", "build/revb/tb/gb_staging_probe.sv",
+            "build/revb/tb/gb_fairness_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+
 [files]
 synth = "build/flow/gather_bank/revb/1_2_yosys.v"
 odb   = "build/flow/gather_bank/revb/6_final.odb"
 gds   = "build/flow/gather_bank/revb/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Revision B is an ECO on revision A's routed layout
+# ----------------------------------------------------------------------------
+# The clock tree, the macros, the outer pins and the outline stay as in
+# revision A. The new flip-flops join existing clock leaves, so they are the
+# only new sinks of the tree.
+[frozen]
+start  = "build/flow/gather_bank/results/asap7/gather_bank/base/6_final.odb"
+keep   = ["ports", "clock_tree", "pins", "pin_order", "outline"]
+except = ["u_scheduler/age_q*", "u_scheduler/picked_q"]
+reason = "revision B adds its flip-flops to existing clock leaves; nothing else of the tree changes"
+
+# At most 300 cells added or moved by the change, and no cell moved
+[[goal]]
+figure = "eco_cells"
+value  = "cells_added + cells_moved"
+max    = 300
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
 
 # ----------------------------------------------------------------------------
 # Port budgets

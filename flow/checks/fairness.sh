@@ -44,7 +44,7 @@ for revision in a b; do
     --Mdir "$out/$revision/obj" -o bench --top-module gb_fairness_tb \
     "$out/clock_gates.v" "$rtl"/common/svd_pkg.sv "$rtl"/common/svd_clock_gate.sv \
     "$rtl"/macros/svd_sram_sp_256x128.sv "$rtl"/macros/fakeram_256x128.v "$rtl"/gather_bank/*.sv \
-    "$root"/tb/svd_tb_pkg.sv "$root"/tb/gb_fairness_tb.sv \
+    "$root"/tb/svd_tb_pkg.sv "$root"/tb/gb_staging_probe.sv "$root"/tb/gb_fairness_tb.sv \
     > "$out/$revision/build.log" 2>&1 \
     || { tail -20 "$out/$revision/build.log"; fail "revision $revision: Verilator failed"; }
 done
