@@ -1036,12 +1036,15 @@ it can therefore wait up to 17\ *k* + 16 cycles. Once the count has
 reached 16, the scheduler masks every candidate other than the oldest where
 its candidates enter, ahead of the parity winners, the merge search and the
 credit cases, which stay as in revision A. The oldest candidate is found,
-as in revision A, among all valid candidates. The mask leaves the oldest
-request the only one that the pick can see, so a merge with it serves it
-too. The change is 6 flip-flops, one mask gate for each of the 26
-candidates, and the test whether the pick equals the oldest entry, which
-lets it be added to the routed bank by an ECO of about 80 cells (section
-9.3). Two
+as in revision A, among all valid candidates. An aged request has been the
+oldest, in one queue entry, for at least 15 cycles, so the mask takes the
+oldest of the previous cycle from 26 flip-flops, and the search for the
+oldest stays off the path into the pick. The mask leaves the oldest request
+the only one that the pick can see, so a merge with it serves it too. The
+change is 32 flip-flops, one mask gate for each of the 26 candidates, the
+count and the test whether the pick equals the oldest entry. It acts on the
+scheduler's inputs alone, so it can be added to the routed bank by an ECO of
+about 140 cells (section 9.3). Two
 runs measure the bounds of 16 and 32 cycles: the top-level bench's
 ``merges`` run in revision B, and ``make check-fairness``, which drives a
 merge stream at the ports of one bank and refuses revision A (160 cycles).

@@ -1,15 +1,19 @@
 diff -u a/rtl/gather_bank/gb_scheduler.sv b/rtl/gather_bank/gb_scheduler.sv
 --- a/rtl/gather_bank/gb_scheduler.sv	2026-12-26 09:00:33.650971264 +0000
-+++ b/rtl/gather_bank/gb_scheduler.sv	2026-12-26 09:26:06.700741210 +0000
-@@ -46,6 +46,21 @@
++++ b/rtl/gather_bank/gb_scheduler.sv	2026-12-26 10:22:42.636199754 +0000
+@@ -46,6 +46,29 @@
    // Candidates
    // ==========================================================================
  
 +  // Once the oldest request has waited 16 cycles as the oldest (aged), the
 +  // pick sees no other candidate, so that neither a merge nor a younger
 +  // request can pass it. The oldest is found among all valid candidates.
++  // An aged request has been the oldest, in one queue entry, for at least
++  // 15 cycles, so the last cycle's oldest names it, which keeps the search
++  // off the path into the pick.
 +  logic                  aged;
 +  logic [CANDIDATES-1:0] oldest_any;
++  logic [CANDIDATES-1:0] oldest_q;
 +  logic [CANDIDATES-1:0] candidate_open;
 +
 +  gb_oldest u_oldest_any (
@@ -18,12 +22,16 @@ diff -u a/rtl/gather_bank/gb_scheduler.sv b/rtl/gather_bank/gb_scheduler.sv
 +    .oldest          (oldest_any)
 +  );
 +
-+  assign candidate_open = candidate_valid & (oldest_any | {CANDIDATES{!aged}});
++  always_ff @(posedge clk) begin
++    oldest_q <= oldest_any;
++  end
++
++  assign candidate_open = candidate_valid & (oldest_q | {CANDIDATES{!aged}});
 +
    logic [CANDIDATES-1:0] line_held;
    logic [CANDIDATES-1:0] slot_odd;
    logic [CANDIDATES-1:0] valid_even;
-@@ -61,9 +76,9 @@
+@@ -61,9 +84,9 @@
                         && (candidate_line[i] == held_line_q);
    end
  
@@ -36,7 +44,7 @@ diff -u a/rtl/gather_bank/gb_scheduler.sv b/rtl/gather_bank/gb_scheduler.sv
    assign held_even  = valid_even & line_held;
    assign held_odd   = valid_odd & line_held;
  
-@@ -74,19 +89,12 @@
+@@ -74,19 +97,12 @@
    // The credit flags come late in the cycle, so the winner of every credit
    // case is found from queue state alone, and the flags only choose among
    // the three winners
@@ -56,7 +64,7 @@ diff -u a/rtl/gather_bank/gb_scheduler.sv b/rtl/gather_bank/gb_scheduler.sv
    gb_oldest u_oldest_even (
      .candidate       (valid_even),
      .candidate_older (candidate_older),
-@@ -133,7 +141,7 @@
+@@ -133,7 +149,7 @@
    logic [CANDIDATES-1:0] winner_odd;
    logic                  winner_both_even;
  
@@ -65,7 +73,7 @@ diff -u a/rtl/gather_bank/gb_scheduler.sv b/rtl/gather_bank/gb_scheduler.sv
    assign any_even      = |valid_even;
    assign any_odd       = |valid_odd;
    assign any_held      = |held_any;
-@@ -220,6 +228,39 @@
+@@ -220,6 +236,39 @@
    assign take_odd   = pick_valid && !take_even;
  
    // ==========================================================================
@@ -105,7 +113,7 @@ diff -u a/rtl/gather_bank/gb_scheduler.sv b/rtl/gather_bank/gb_scheduler.sv
    // Held line tag
    // ==========================================================================
  
-@@ -286,7 +327,7 @@
+@@ -286,7 +335,7 @@
    logic [CANDIDATES-1:0] merge_candidate;
  
    assign credit_free     = (slot_odd & {CANDIDATES{credit_free_odd}}) | (~slot_odd & {CANDIDATES{credit_free_even}});
@@ -114,7 +122,7 @@ diff -u a/rtl/gather_bank/gb_scheduler.sv b/rtl/gather_bank/gb_scheduler.sv
    assign merge_candidate = eligible & line_held;
  
    logic [SLOT_BITS-1:0] onehot_slot;
-@@ -309,6 +350,10 @@
+@@ -309,6 +358,10 @@
          else $error("gather_bank pick of an ineligible entry");
        assert (pick_merge == (|merge_candidate))
          else $error("gather_bank merge select differs from merge candidates");

@@ -17,20 +17,23 @@ export SDC_FILE                 = $(FLOW_DIR)/sdc/svd_top.func.sdc
 # ----------------------------------------------------------------------------
 # Partition views
 # ----------------------------------------------------------------------------
-VIEWS                           = $(PROJECT_ROOT)/build/flow/gather_bank/views \
+# Revision B's ECO reads the bank's revision B views and layout instead
+BANK_VIEWS                     ?= $(PROJECT_ROOT)/build/flow/gather_bank/views
+BANK_GDS                       ?= $(PROJECT_ROOT)/build/flow/gather_bank/results/asap7/gather_bank/base/6_final.gds
+VIEWS                           = $(BANK_VIEWS) \
                                   $(PROJECT_ROOT)/build/flow/decode_pack/views
-export ADDITIONAL_LEFS          = $(PROJECT_ROOT)/build/flow/gather_bank/views/gather_bank.lef \
+export ADDITIONAL_LEFS          = $(BANK_VIEWS)/gather_bank.lef \
                                   $(PROJECT_ROOT)/build/flow/decode_pack/views/decode_pack.lef
 # The top's GDS takes in each partition's final layout
-export ADDITIONAL_GDS           = $(PROJECT_ROOT)/build/flow/gather_bank/results/asap7/gather_bank/base/6_final.gds \
+export ADDITIONAL_GDS           = $(BANK_GDS) \
                                   $(PROJECT_ROOT)/build/flow/decode_pack/results/asap7/decode_pack/base/6_final.gds
-export ADDITIONAL_LIBS          = $(PROJECT_ROOT)/build/flow/gather_bank/views/gather_bank_slow.lib \
+export ADDITIONAL_LIBS          = $(BANK_VIEWS)/gather_bank_slow.lib \
                                   $(PROJECT_ROOT)/build/flow/decode_pack/views/decode_pack_slow.lib
 export SLOW_LIB_FILES           = $(WC_NLDM_LIB_FILES) \
-                                  $(PROJECT_ROOT)/build/flow/gather_bank/views/gather_bank_slow.lib \
+                                  $(BANK_VIEWS)/gather_bank_slow.lib \
                                   $(PROJECT_ROOT)/build/flow/decode_pack/views/decode_pack_slow.lib
 export FAST_LIB_FILES           = $(BC_NLDM_LIB_FILES) \
-                                  $(PROJECT_ROOT)/build/flow/gather_bank/views/gather_bank_fast.lib \
+                                  $(BANK_VIEWS)/gather_bank_fast.lib \
                                   $(PROJECT_ROOT)/build/flow/decode_pack/views/decode_pack_fast.lib
 
 # ----------------------------------------------------------------------------

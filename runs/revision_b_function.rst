@@ -21,10 +21,17 @@ restarts when that request is picked or no request waits. At 16 the
 scheduler masks every candidate other than the oldest where the candidates
 enter it, so the parity winners, the merge search and the credit cases see
 only the oldest request and pick it as soon as a credit of its parity is
-free. The oldest is still found among all valid candidates. A pick settles
-late in the cycle, so the pick of the oldest is registered and the next
-oldest request counts from 0 in the cycle after it, which gives the same
-count as a restart in the cycle of the pick.
+free. The oldest is still found among all valid candidates, and the mask
+takes the previous cycle's oldest from 26 flip-flops, since an aged request
+has stood in one queue entry for at least 15 cycles. A pick settles late in
+the cycle, so the pick of the oldest is registered and the next oldest
+request counts from 0 in the cycle after it, which gives the same count as a
+restart in the cycle of the pick. Both registers keep the search for the
+oldest and the pick off the scheduler's own paths. The first routed ECO,
+with the mask on the present cycle's oldest and the restart on the pick
+itself, missed setup by 1,089.4 ps at the restart register and 917.7 ps at
+the queue's valid registers, because it put the search for the oldest in
+front of the whole scheduler.
 
 A first version of the patch closed the other parity's credit and dropped
 the merge preference once the oldest request had aged, which changed the
@@ -176,7 +183,7 @@ at the top, all covered.
 =============  ===============  ==============  ============  ================
 Level          Lines            Branches        Mutants, all  Mutants, control
 =============  ===============  ==============  ============  ================
-gather_bank    225 of 225       88 of 88        29 of 30      20 of 20
+gather_bank    227 of 227       88 of 88        29 of 30      20 of 20
 svd_top        100%             100%            28 of 30      20 of 20
 =============  ===============  ==============  ============  ================
 
@@ -216,9 +223,9 @@ top and bank level     29 of 30      20 of 20          15
 
 The sign-off's run with both benches printed::
 
-    PASS  mutants      2 of 2 items passed, 194 s
+    PASS  mutants      2 of 2 items passed, 138 s
             note: all: 93.3% by the design's own bench alone, which is what binds at a release
-            note: survivor 15 (all): build/revb/rtl/gather_bank/gb_scheduler.sv:305: u_scheduler.stage_read stuck at 1
+            note: survivor 15 (all): build/revb/rtl/gather_bank/gb_scheduler.sv:313: u_scheduler.stage_read stuck at 1
             note: control: 85.0% by the design's own bench alone, which is what binds at a release
 
 Its mutant table names the run that caught each of the four.
@@ -226,11 +233,11 @@ Its mutant table names the run that caught each of the four.
 ======  =================================================  =========================
 Mutant  Change                                             Caught by
 ======  =================================================  =========================
-26      bit 2 of ``age + 5'd1`` inverted                   ``gb_fairness_tb``, seed 3
-93      ``age[4]`` inverted as the condition of the count  ``gb_fairness_tb``, seed 3
-106     ``!credit_free_odd`` stuck at 0 in                 ``gb_fairness_tb``, seed 3
+26      bit 2 of ``age + 5'd1`` inverted                   ``gb_fairness_tb``, seed 2
+93      ``age[4]`` inverted as the condition of the count  ``gb_fairness_tb``, seed 2
+106     ``!credit_free_odd`` stuck at 0 in                 ``gb_fairness_tb``, seed 2
         ``credit_even_only``
-107     ``any_held_odd`` stuck at 0 in ``pick_merge``      ``gb_fairness_tb``, seed 3
+107     ``any_held_odd`` stuck at 0 in ``pick_merge``      ``gb_fairness_tb``, seed 2
 ======  =================================================  =========================
 
 The checks that catch them were each seen to fail once on a copy of

@@ -41,6 +41,30 @@ gather_bank,setup_slack_ns,-0.056298
 gather_bank,synth_cells,16115
 gather_bank,timed_endpoints,8687
 gather_bank,wire_length_um,241627
+gather_bank.revb,bench_cycles,11401
+gather_bank.revb,bench_first_data_latency_cycles,24
+gather_bank.revb,bench_inline_views_per_kcycle,2000
+gather_bank.revb,bench_long_bytes_per_kcycle,32000
+gather_bank.revb,bench_long_random_bytes_per_kcycle,29859
+gather_bank.revb,bench_long_unbalanced_bytes_per_kcycle,30125
+gather_bank.revb,bench_long_window_end_ns,6997
+gather_bank.revb,bench_long_window_start_ns,2507
+gather_bank.revb,bench_merge_stream_first_delay_cycles,3
+gather_bank.revb,bench_merge_stream_second_delay_cycles,3
+gather_bank.revb,bench_view_admit_cycles,3
+gather_bank.revb,cell_area_um2,2391.72
+gather_bank.revb,core_area_um2,9970.85
+gather_bank.revb,die_area_um2,10408
+gather_bank.revb,eco_cells,137
+gather_bank.revb,excepted_endpoints,0
+gather_bank.revb,exceptions,4
+gather_bank.revb,hold_slack_ns,-0.054524
+gather_bank.revb,period_ns,1
+gather_bank.revb,power_mw,27.8567
+gather_bank.revb,setup_slack_ns,-0.524808
+gather_bank.revb,synth_cells,16289
+gather_bank.revb,timed_endpoints,8815
+gather_bank.revb,wire_length_um,257602
 svd_top,bench_cycles,11401
 svd_top,bench_first_data_latency_cycles,24
 svd_top,bench_inline_views_per_kcycle,2000

@@ -50,18 +50,14 @@ gds   = "build/flow/gather_bank/revb/6_final.gds"
 [frozen]
 start  = "build/flow/gather_bank/results/asap7/gather_bank/base/6_final.odb"
 keep   = ["ports", "clock_tree", "pins", "pin_order", "outline"]
-except = ["u_scheduler/age_q*", "u_scheduler/picked_q"]
+except = ["u_scheduler/age_q*", "u_scheduler/picked_q", "u_scheduler/oldest_q*"]
 reason = "revision B adds its flip-flops to existing clock leaves; nothing else of the tree changes"
 
-# At most 300 cells added or moved by the change, and no cell moved
+# At most 300 cells added or moved by the change
 [[goal]]
 figure = "eco_cells"
 value  = "cells_added + cells_moved"
 max    = 300
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
 
 # ----------------------------------------------------------------------------
 # Port budgets

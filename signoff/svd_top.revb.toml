@@ -892,6 +892,24 @@ odb   = "build/flow/svd_top/revb/6_final.odb"
 gds   = "build/flow/svd_top/revb/6_final.gds"
 
 # ----------------------------------------------------------------------------
+# Revision B is an ECO on revision A's routed layout
+# ----------------------------------------------------------------------------
+# The clock tree, the macros, the outer pins and the outline stay as in
+# revision A. The new flip-flops join existing clock leaves, so they are the
+# only new sinks of the tree.
+[frozen]
+start  = "build/flow/svd_top/results/asap7/svd_top/base/6_final.odb"
+keep   = ["ports", "clock_tree", "pins", "pin_order", "outline"]
+except = ["u_view_ingress/malformed", "u_reg_block/malformed_flag"]
+reason = "revision B adds its flip-flops to existing clock leaves; nothing else of the tree changes"
+
+# At most 300 cells added or moved by the change
+[[goal]]
+figure = "eco_cells"
+value  = "cells_added + cells_moved"
+max    = 300
+
+# ----------------------------------------------------------------------------
 # Port budgets beyond the specification's
 # ----------------------------------------------------------------------------
 # Clocks, resets and scan ports, and every port in shift mode, where the

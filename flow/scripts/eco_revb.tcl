@@ -113,74 +113,82 @@ proc group_sizes {master} {
 }
 
 # ----------------------------------------------------------------------------
-# Revision B netlist
+# Netlists read as BLIF: revision B (prefix r) and the patch (prefix b)
 # ----------------------------------------------------------------------------
-set inputs  {}
-set outputs {}
-set cells   {}
-set file [open $::env(ECO_BLIF)]
-while {[gets $file line] >= 0} {
-  set tokens [lsearch -all -inline -not -exact [split $line " "] ""]
-  switch -- [lindex $tokens 0] {
-    .inputs  { set inputs [lrange $tokens 1 end] }
-    .outputs { set outputs [lrange $tokens 1 end] }
-    .subckt {
-      set cell [llength $cells]
-      lappend cells $cell
-      set b_type($cell) [lindex $tokens 1]
-      set b_name($cell) ""
-      set b_pins($cell) {}
-      foreach connection [lrange $tokens 2 end] {
-        set split [string first "=" $connection]
-        lappend b_pins($cell) [string range $connection 0 [expr {$split - 1}]] \
-          [string range $connection [expr {$split + 1}] end]
+# Every cell keeps its instance path (.cname), buffers become aliases.
+proc read_blif {path prefix} {
+  upvar #0 ${prefix}_type type ${prefix}_name name ${prefix}_pins pins \
+    ${prefix}_master master ${prefix}_driver driver ${prefix}_alias alias \
+    ${prefix}_cells cells ${prefix}_inputs inputs ${prefix}_outputs outputs
+  set inputs  {}
+  set outputs {}
+  set cells   {}
+  set file [open $path]
+  while {[gets $file line] >= 0} {
+    set tokens [lsearch -all -inline -not -exact [split $line " "] ""]
+    switch -- [lindex $tokens 0] {
+      .inputs  { set inputs [lrange $tokens 1 end] }
+      .outputs { set outputs [lrange $tokens 1 end] }
+      .subckt {
+        set cell [llength $cells]
+        lappend cells $cell
+        set type($cell) [lindex $tokens 1]
+        set name($cell) ""
+        set pins($cell) {}
+        foreach connection [lrange $tokens 2 end] {
+          set split [string first "=" $connection]
+          lappend pins($cell) [string range $connection 0 [expr {$split - 1}]] \
+            [string range $connection [expr {$split + 1}] end]
+        }
       }
-    }
-    .cname { set b_name($cell) [lindex $tokens 1] }
-    .names {
-      gets $file row
-      if {[llength $tokens] != 3 || [string trim $row] ne "1 1"} {
-        error "eco_revb.tcl: unexpected logic in the netlist: $line / $row"
+      .cname { set name($cell) [lindex $tokens 1] }
+      .names {
+        gets $file row
+        if {[llength $tokens] != 3 || [string trim $row] ne "1 1"} {
+          error "eco_revb.tcl: unexpected logic in $path: $line / $row"
+        }
+        set alias([lindex $tokens 2]) [lindex $tokens 1]
       }
-      set alias([lindex $tokens 2]) [lindex $tokens 1]
     }
   }
-}
-close $file
+  close $file
 
-proc canon {net} {
-  while {[info exists ::alias($net)]} {
-    set net $::alias($net)
+  # Synthesis buffers carry no function
+  foreach cell $cells {
+    set m [$::db findMaster $type($cell)]
+    if {$m eq "NULL"} {
+      error "eco_revb.tcl: no master $type($cell) in the database"
+    }
+    set master($cell) $m
+    if {[is_buffer $m]} {
+      set alias([dict get $pins($cell) Y]) [dict get $pins($cell) A]
+    }
+  }
+  set cells [lmap cell $cells {expr {[is_buffer $master($cell)] ? [continue] : $cell}}]
+  foreach cell $cells {
+    set outs [lindex [master_pins $master($cell)] 1]
+    set list {}
+    foreach {pin net} $pins($cell) {
+      set net [canon $prefix $net]
+      lappend list $pin $net
+      if {$pin in $outs} {
+        set driver($net) [list $cell $pin]
+      }
+    }
+    set pins($cell) $list
+  }
+  set inputs  [lmap net $inputs {canon $prefix $net}]
+}
+
+proc canon {prefix net} {
+  upvar #0 ${prefix}_alias alias
+  while {[info exists alias($net)]} {
+    set net $alias($net)
   }
   return $net
 }
 
-# Synthesis buffers carry no function
-foreach cell $cells {
-  set master [$db findMaster $b_type($cell)]
-  if {$master eq "NULL"} {
-    error "eco_revb.tcl: no master $b_type($cell) in the database"
-  }
-  set b_master($cell) $master
-  if {[is_buffer $master]} {
-    set alias([dict get $b_pins($cell) Y]) [dict get $b_pins($cell) A]
-  }
-}
-set cells [lmap cell $cells {expr {[is_buffer $b_master($cell)] ? [continue] : $cell}}]
-
-foreach cell $cells {
-  set master $b_master($cell)
-  set outs [lindex [master_pins $master] 1]
-  set pins {}
-  foreach {pin net} $b_pins($cell) {
-    set net [canon $net]
-    lappend pins $pin $net
-    if {$pin in $outs} {
-      set b_driver($net) [list $cell $pin]
-    }
-  }
-  set b_pins($cell) $pins
-}
+read_blif $::env(ECO_BLIF) r
 
 # ----------------------------------------------------------------------------
 # Routed database
@@ -293,26 +301,27 @@ proc evaluate {master values} {
   return [$command {*}$values]
 }
 
-proc b_response {net} {
-  if {[info exists ::b_value($net)]} {
-    return $::b_value($net)
+
+proc r_response {net} {
+  if {[info exists ::r_value($net)]} {
+    return $::r_value($net)
   }
-  if {![info exists ::b_driver($net)]} {
+  if {![info exists ::r_driver($net)]} {
     set value [pattern port/[key_name $net]]
   } else {
-    lassign $::b_driver($net) cell pin
-    set master $::b_master($cell)
+    lassign $::r_driver($net) cell pin
+    set master $::r_master($cell)
     if {[is_anchor $master]} {
-      set value [pattern [key_name $::b_name($cell)]/$pin]
+      set value [pattern [key_name $::r_name($cell)]/$pin]
     } else {
       set values {}
       foreach input [master_inputs $master] {
-        lappend values [b_response [dict get $::b_pins($cell) $input]]
+        lappend values [r_response [dict get $::r_pins($cell) $input]]
       }
       set value [evaluate $master $values]
     }
   }
-  set ::b_value($net) $value
+  set ::r_value($net) $value
   return $value
 }
 
@@ -346,452 +355,124 @@ proc d_response {net} {
   return $value
 }
 
+
 # ----------------------------------------------------------------------------
-# Logic that revision B keeps
+# The patch
 # ----------------------------------------------------------------------------
-# Matching is structural, so that a kept function is proved and not only
-# sampled. Every net gets the token of its structure: the net itself at a
-# port, register or macro, and otherwise its gate's family over the tokens
-# of the gate's inputs. Buffers and pairs of inverters are transparent,
-# clones share a token, and constants are values. A revision B net whose
-# token a database net has needs no gate.
-proc signature {pairs} {
-  set groups [dict create]
-  foreach {pin token} $pairs {
-    dict lappend groups [pin_group $pin] $token
-  }
-  set parts {}
-  dict for {group tokens} $groups {
-    lappend parts [join [lsort $tokens] " "]
-  }
-  return [join [lsort $parts] "|"]
+# The level's recipe binds the patch module's inputs to database signals
+# and names the pins that read its outputs. The module is then synthesized
+# with only the outputs that some pin reads.
+source [file join [file dirname [info script]] eco_recipe.tcl]
+if {[llength $::env(ECO_RECIPE)] != 1} {
+  error "eco_revb.tcl: one recipe a level, not '$::env(ECO_RECIPE)'"
 }
-
-proc is_constant {value} {
-  return [regexp {^(const[01]|[A-Z0-9]+\(.*\))$} $value]
+source $::env(ECO_RECIPE)
+if {$eco_patch_file eq ""} {
+  error "eco_revb.tcl: $::env(ECO_RECIPE) names no patch module"
 }
+note "recipe $::env(ECO_RECIPE): [dict size $eco_bindings] inputs bound, [expr {[llength $eco_requirements] / 2}] pins rewired"
+eco_synthesize $::env(OBJECTS_DIR)/eco_patch.blif
+read_blif $::env(OBJECTS_DIR)/eco_patch.blif b
 
-proc structure {family pairs create} {
-  switch -- $family {
-    TIEHI { return const1 }
-    TIELO { return const0 }
+# Inputs of the patch are database nets, and every cell of the patch is new
+foreach input $b_inputs {
+  if {$input eq "clk"} continue
+  if {![dict exists $eco_bindings $input]} {
+    error "eco_revb.tcl: patch input $input is not bound"
   }
-  set first [lindex $pairs 1]
-  if {$family eq "INV" && [info exists ::inverse($first)]} {
-    return $::inverse($first)
-  }
-  set key "$family\([signature $pairs]\)"
-  set constant 1
-  foreach {pin value} $pairs {
-    if {![is_constant $value]} {
-      set constant 0
-    }
-  }
-  if {$constant} {
-    return $key
-  }
-  if {![info exists ::d_class($key)]} {
-    if {$create eq ""} {
-      return ""
-    }
-    set ::d_class($key) $create
-    if {$family eq "INV"} {
-      set ::inverse($create) $first
-    }
-  }
-  return $::d_class($key)
+  set f_net($input) [dict get $eco_bindings $input]
 }
-
-proc token {net} {
-  set net [source_net $net]
-  if {$net eq "" || $net eq "NULL"} {
-    return ""
+dict for {input net} $eco_bindings {
+  if {$input ni $b_inputs} {
+    note "bound input $input is not read by the patch"
   }
-  if {[info exists ::d_token($net)]} {
-    return $::d_token($net)
-  }
-  set driver [driver_iterm $net]
-  if {$driver eq "" || [is_anchor [[$driver getInst] getMaster]]} {
-    set value $net
-  } else {
-    set inst [$driver getInst]
-    set pairs {}
-    foreach pin [master_inputs [$inst getMaster]] {
-      lappend pairs $pin [token [[$inst findITerm $pin] getNet]]
-    }
-    set value [structure [family [[$inst getMaster] getName]] $pairs $net]
-  }
-  if {[is_constant $value] && ![info exists ::constant_net($value)]} {
-    set ::constant_net($value) $net
-  }
-  return [set ::d_token($net) $value]
 }
-
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND CLOCK}} continue
-  token $net
-}
-
 set new_anchors {}
-set matched {}
-foreach cell $cells {
-  set master $b_master($cell)
-  if {[is_anchor $master]} {
-    set key [key_name $b_name($cell)]
-    if {![info exists d_anchor($key)]} {
-      lappend new_anchors $cell
-      continue
-    }
-    set image($cell) $d_anchor($key)
-    foreach pin [lindex [master_pins $master] 1] {
-      set net [dict get $b_pins($cell) $pin]
-      set f_net($net) [[$d_anchor($key) findITerm $pin] getNet]
-      lappend matched $net
-    }
-    continue
-  }
-  set pending($cell) [llength [master_inputs $master]]
-  if {$pending($cell) == 0} {
-    set value [structure [family $b_type($cell)] {} ""]
-    set net [dict get $b_pins($cell) [master_output $master]]
-    set f_net($net) $value
-    set image($cell) tie
-    unset pending($cell)
-    lappend matched $net
-  }
-}
-foreach port $inputs {
-  set bterm [$block findBTerm $port]
-  if {$bterm eq "NULL"} {
-    error "eco_revb.tcl: revision B adds port $port, but the outer pins are frozen"
-  }
-  set f_net($port) [$bterm getNet]
-  lappend matched $port
-}
-
-foreach cell $cells {
-  foreach pin [master_inputs $b_master($cell)] {
-    lappend b_loads([dict get $b_pins($cell) $pin]) $cell
-  }
-}
-while {[llength $matched]} {
-  set next {}
-  foreach net $matched {
-    if {![info exists b_loads($net)]} continue
-    foreach cell $b_loads($net) {
-      if {![info exists pending($cell)] || [incr pending($cell) -1] > 0} continue
-      unset pending($cell)
-      set pairs {}
-      foreach pin [master_inputs $b_master($cell)] {
-        lappend pairs $pin $f_net([dict get $b_pins($cell) $pin])
-      }
-      if {"" in $pairs} continue
-      set value [structure [family $b_type($cell)] $pairs ""]
-      if {$value eq ""} continue
-      set out [dict get $b_pins($cell) [master_output $b_master($cell)]]
-      set f_net($out) $value
-      set image($cell) kept
-      lappend next $out
-    }
-  }
-  set matched $next
-}
-
-# Where synthesis decomposed a function afresh, a revision B net and the
-# database net with the same simulated response are compared exactly: both
-# cones are cut at nets that already match, and their truth tables over at
-# most 10 such nets must agree. Only a proven pair is matched.
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} continue
-  set source [source_net $net]
-  set value [d_response $source]
-  if {![info exists d_net_of($value)]} {
-    set d_net_of($value) $source
-  }
-}
-
-proc b_level {net} {
-  if {[info exists ::b_depth($net)]} {
-    return $::b_depth($net)
-  }
-  set level 0
-  if {[info exists ::b_driver($net)]} {
-    lassign $::b_driver($net) cell
-    if {![is_anchor $::b_master($cell)]} {
-      foreach pin [master_inputs $::b_master($cell)] {
-        set level [expr {max($level, [b_level [dict get $::b_pins($cell) $pin]] + 1)}]
-      }
-    }
-  }
-  return [set ::b_depth($net) $level]
-}
-
-# Cone of a revision B net down to matched nets: {leaf tokens} {cells}
-proc b_cone {net} {
-  set leaves [dict create]
-  set cells {}
-  set seen [dict create]
-  set queue [list $net]
-  while {[llength $queue]} {
-    set item [lindex $queue end]
-    set queue [lrange $queue 0 end-1]
-    if {[dict exists $seen $item]} continue
-    dict set seen $item 1
-    if {[info exists ::f_net($item)]} {
-      dict set leaves $::f_net($item) 1
-      continue
-    }
-    if {![info exists ::b_driver($item)]} {
-      return ""
-    }
-    lassign $::b_driver($item) cell
-    if {[is_anchor $::b_master($cell)]} {
-      return ""
-    }
-    lappend cells $cell
-    if {[llength $cells] > 40 || [dict size $leaves] > 10} {
-      return ""
-    }
-    foreach pin [master_inputs $::b_master($cell)] {
-      lappend queue [dict get $::b_pins($cell) $pin]
-    }
-  }
-  return [list [dict keys $leaves] $cells]
-}
-
-# Cone of a database net down to nets with the given tokens
-proc d_cone {net tokens} {
-  set cells {}
-  set seen [dict create]
-  set queue [list $net]
-  while {[llength $queue]} {
-    set item [lindex $queue end]
-    set queue [lrange $queue 0 end-1]
-    if {[dict exists $seen $item]} continue
-    dict set seen $item 1
-    if {[dict exists $tokens [token $item]]} continue
-    set driver [driver_iterm $item]
-    if {$driver eq "" || [is_anchor [[$driver getInst] getMaster]]} {
-      return ""
-    }
-    set inst [$driver getInst]
-    lappend cells $inst
-    if {[llength $cells] > 60} {
-      return ""
-    }
-    foreach pin [master_inputs [$inst getMaster]] {
-      lappend queue [[$inst findITerm $pin] getNet]
-    }
-  }
-  return $cells
-}
-
-# Truth tables over the leaves, each leaf a column of all 2^n rows
-proc truth {side net leaves} {
-  set rows [expr {1 << [llength $leaves]}]
-  set all [expr {(1 << $rows) - 1}]
-  set values [dict create]
-  set index 0
-  foreach leaf $leaves {
-    set column 0
-    for {set row 0} {$row < $rows} {incr row} {
-      if {($row >> $index) & 1} {
-        set column [expr {$column | (1 << $row)}]
-      }
-    }
-    dict set values $leaf $column
-    incr index
-  }
-  dict set values const0 0
-  dict set values const1 $all
-  return [evaluate_cone $side $net $values $all]
-}
-
-proc evaluate_cone {side net values all} {
-  set key [expr {$side eq "b" && [info exists ::f_net($net)] ? $::f_net($net) :
-                 ($side eq "d" ? [token $net] : "")}]
-  if {$key ne "" && [dict exists $values $key]} {
-    return [dict get $values $key]
-  }
-  if {$side eq "b"} {
-    lassign $::b_driver($net) cell
-    set master $::b_master($cell)
-    set inputs [lmap pin [master_inputs $master] {dict get $::b_pins($cell) $pin}]
-  } else {
-    set inst [[driver_iterm $net] getInst]
-    set master [$inst getMaster]
-    set inputs [lmap pin [master_inputs $master] {[$inst findITerm $pin] getNet}]
-  }
-  set operands [lmap input $inputs {evaluate_cone $side $input $values $all}]
-  set saved $::mask
-  set ::mask $all
-  set result [evaluate $master $operands]
-  set ::mask $saved
-  return $result
-}
-
-proc prove {net candidate} {
-  set cone [b_cone $net]
-  if {$cone eq ""} {
-    return 0
-  }
-  set leaves [lindex $cone 0]
-  set tokens [dict create]
-  foreach leaf $leaves {
-    dict set tokens $leaf 1
-  }
-  if {[d_cone $candidate $tokens] eq ""} {
-    return 0
-  }
-  return [expr {[truth b $net $leaves] == [truth d $candidate $leaves]}]
-}
-
-set proven 0
-set order [lsort -integer -index 1 [lmap net [array names b_driver] {list $net [b_level $net]}]]
-foreach item $order {
-  set net [lindex $item 0]
-  if {[info exists f_net($net)]} continue
-  lassign $b_driver($net) cell
-  if {[is_anchor $b_master($cell)]} continue
-  set value [b_response $net]
-  if {![info exists d_net_of($value)]} continue
-  set candidate $d_net_of($value)
-  if {[token $candidate] eq "" || ![prove $net $candidate]} continue
-  set f_net($net) [token $candidate]
-  set image($cell) kept
-  incr proven
-}
-note "proved $proven more revision B nets equal to database nets"
-
-# Database gates whose function revision B still has
-set needed [dict create]
-foreach net [array names f_net] {
-  dict set needed $f_net($net) 1
-}
-foreach net [array names d_token] {
-  set driver [driver_iterm $net]
-  if {$driver ne "" && ![is_anchor [[$driver getInst] getMaster]] &&
-      [dict exists $needed $d_token($net)]} {
-    set kept([$driver getInst]) 1
-  }
-}
-
-# ----------------------------------------------------------------------------
-# Logic that revision B changes
-# ----------------------------------------------------------------------------
-# Backward from every register, macro and output port, a changed function
-# reuses the database gate that drove the same pin where that gate has the
-# same family and a function that revision B no longer has. The rest
-# become new gates.
-set work {}
-foreach cell [array names image] {
-  if {![is_anchor $b_master($cell)]} continue
-  foreach pin [master_inputs $b_master($cell)] {
-    lappend work [list [dict get $b_pins($cell) $pin] [$image($cell) findITerm $pin]]
-  }
-}
-# The scan outputs pass gates that the back end adds, which the RTL ties
-# low, so they are left out as the sign-off leaves them out
-set outputs [lsearch -all -inline -not -glob $outputs scan_out*]
-foreach port $outputs {
-  lappend work [list [canon $port] [$block findBTerm $port]]
-}
-set deferred {}
-foreach cell $new_anchors {
+foreach cell $b_cells {
   set new($cell) 1
-  foreach pin [master_inputs $b_master($cell)] {
-    lappend deferred [dict get $b_pins($cell) $pin]
+  if {[is_anchor $b_master($cell)]} {
+    lappend new_anchors $cell
   }
 }
-
-proc align {cell inst} {
-  set free [dict create]
-  foreach pin [master_inputs [$inst getMaster]] {
-    dict lappend free [pin_group $pin] $pin
-  }
-  set map [dict create]
-  set later {}
-  foreach pin [master_inputs $::b_master($cell)] {
-    set wanted [b_response [dict get $::b_pins($cell) $pin]]
-    set group [pin_group $pin]
-    set found ""
-    foreach candidate [dict get $free $group] {
-      set net [[$inst findITerm $candidate] getNet]
-      if {$net ne "NULL" && [d_response $net] == $wanted} {
-        set found $candidate
-        break
-      }
+# Cones copied from revision B. Their leaves are the database's registers,
+# macros and ports of the same names.
+proc r_anchor_of {key} {
+  foreach cell $::r_cells {
+    if {[is_anchor $::r_master($cell)] && [key_name $::r_name($cell)] eq $key} {
+      return $cell
     }
-    if {$found eq ""} {
-      lappend later $pin
-      continue
-    }
-    dict set map $pin $found
-    dict set free $group [lsearch -all -inline -not -exact [dict get $free $group] $found]
   }
-  foreach pin $later {
-    set group [pin_group $pin]
-    dict set map $pin [lindex [dict get $free $group] 0]
-    dict set free $group [lrange [dict get $free $group] 1 end]
-  }
-  return $map
+  return ""
 }
+proc copy_cone {net} {
+  if {[info exists ::f_net(r:$net)] || [info exists ::copied_net($net)]} {
+    return r:$net
+  }
+  if {![info exists ::r_driver($net)]} {
+    set bterm [$::block findBTerm $net]
+    if {$bterm eq "NULL"} {
+      set bterm [$::block findBTerm [eco_escaped $net]]
+    }
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      error "eco_revb.tcl: the copied cone reads $net, which the database lacks"
+    }
+    set ::f_net(r:$net) [$bterm getNet]
+    return r:$net
+  }
+  lassign $::r_driver($net) cell pin
+  set master $::r_master($cell)
+  if {[is_anchor $master]} {
+    set key [key_name $::r_name($cell)]
+    if {![info exists ::d_anchor($key)]} {
+      error "eco_revb.tcl: the copied cone reads $key, which the database lacks"
+    }
+    set ::f_net(r:$net) [eco_pin_net $::d_anchor($key) $pin]
+    return r:$net
+  }
+  set ::copied_net($net) 1
+  set copy c[incr ::copies]
+  set ::b_type($copy)   $::r_type($cell)
+  set ::b_master($copy) $master
+  set ::b_name($copy)   ""
+  set pins {}
+  foreach {p n} $::r_pins($cell) {
+    if {$p eq [master_output $master]} {
+      lappend pins $p r:$n
+    } else {
+      lappend pins $p [copy_cone $n]
+    }
+  }
+  set ::b_pins($copy) $pins
+  set ::b_driver(r:$net) [list $copy [master_output $master]]
+  set ::new($copy) 1
+  return r:$net
+}
+set copies 0
+foreach {register pin} $eco_cones {
+  set cell [r_anchor_of $register]
+  if {$cell eq "" || ![dict exists $r_pins($cell) $pin]} {
+    error "eco_revb.tcl: revision B has no $register/$pin"
+  }
+  set root [copy_cone [dict get $r_pins($cell) $pin]]
+  lappend eco_requirements [[eco_inst $register] findITerm $pin] $root
+}
+note "copied $copies cells of revision B's logic in front of [expr {[llength $eco_cones] / 2}] pins"
 
 set requirements {}
-while {[llength $work]} {
-  set next {}
-  foreach item $work {
-    lassign $item net pin
-    lappend requirements $pin $net
-    if {[info exists f_net($net)]} continue
-    lassign $b_driver($net) cell
-    if {[info exists image($cell)] || [info exists new($cell)]} continue
-
-    set inst ""
-    if {[$pin getNet] ne "NULL"} {
-      set driver [driver_iterm [source_net [$pin getNet]]]
-      if {$driver ne ""} {
-        set inst [$driver getInst]
-      }
-    }
-    if {$inst ne "" && ![is_anchor [$inst getMaster]] && ![info exists kept($inst)] &&
-        ![info exists reused($inst)] &&
-        [family [[$inst getMaster] getName]] eq [family $b_type($cell)] &&
-        [group_sizes [$inst getMaster]] eq [group_sizes $b_master($cell)]} {
-      set image($cell) $inst
-      set reused($inst) $cell
-      dict for {b_pin d_pin} [align $cell $inst] {
-        lappend next [list [dict get $b_pins($cell) $b_pin] [$inst findITerm $d_pin]]
-      }
-    } else {
-      set new($cell) 1
-      foreach b_pin [master_inputs $b_master($cell)] {
-        lappend deferred [dict get $b_pins($cell) $b_pin]
-      }
-    }
+foreach {pin output} $eco_requirements {
+  set net [canon b $output]
+  if {![info exists b_driver($net)] && ![info exists f_net($net)]} {
+    error "eco_revb.tcl: patch output $output has no driver"
   }
-  set work $next
+  lappend requirements $pin $net
 }
-while {[llength $deferred]} {
-  set next {}
-  foreach net $deferred {
-    if {[info exists f_net($net)]} continue
-    lassign $b_driver($net) cell
-    if {[info exists image($cell)] || [info exists new($cell)]} continue
-    set new($cell) 1
-    foreach b_pin [master_inputs $b_master($cell)] {
-      lappend next [dict get $b_pins($cell) $b_pin]
-    }
-  }
-  set deferred $next
-}
-note "kept [array size kept] gates, reused [array size reused] for a changed function"
-note "adds [array size new] cells, [llength $new_anchors] of them flip-flops"
+set patch_cells [array size new]
+note "adds $patch_cells cells, [llength $new_anchors] of them flip-flops"
 
 # A patch over the limit stops here, ahead of an hour of routing, unless
 # it is forced through to see the rest of the stage
-if {[array size new] > $::env(ECO_LIMIT) && !$::env(ECO_FORCE)} {
-  error "eco_revb.tcl: the patch adds [array size new] cells, over the limit of $::env(ECO_LIMIT)"
+if {$patch_cells > $::env(ECO_LIMIT) && !$::env(ECO_FORCE)} {
+  error "eco_revb.tcl: the patch adds $patch_cells cells, over the limit of $::env(ECO_LIMIT)"
 }
 
 # ----------------------------------------------------------------------------
@@ -813,7 +494,7 @@ proc new_name {kind} {
   return eco_revb_${kind}_[incr ::serial]
 }
 
-foreach cell [lsort -integer [array names new]] {
+foreach cell [lsort -dictionary [array names new]] {
   set master $b_master($cell)
   set name [new_name cell]
   if {[is_anchor $master]} {
@@ -821,7 +502,14 @@ foreach cell [lsort -integer [array names new]] {
       error "eco_revb.tcl: no scan flop for the new register $b_name($cell) ($b_type($cell))"
     }
     set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
-    set name $b_name($cell)
+    set register [key_name $b_name($cell)]
+    if {![dict exists $eco_flops $register]} {
+      error "eco_revb.tcl: the recipe names no flip-flop for the patch register $register"
+    }
+    # Bit indexes inside a hierarchical name are escaped, as the database
+    # keeps its own registers
+    set name [eco_escaped [lindex [dict get $eco_flops $register] 0]]
+    set neighbour_of($cell) [lindex [dict get $eco_flops $register] 1]
   }
   set inst [odb::dbInst_create $block $master $name]
   set created($cell) $inst
@@ -841,8 +529,7 @@ proc realize {net} {
     if {[info exists ::created($cell)]} {
       set ::realized($net) [odb::dbNet_create $::block [new_name net]]
     } else {
-      set inst $::image($cell)
-      set ::realized($net) [[$inst findITerm [master_output [$inst getMaster]]] getNet]
+      error "eco_revb.tcl: patch net $net has no cell"
     }
   }
   return $::realized($net)
@@ -879,6 +566,10 @@ proc attach {pin net} {
 
 # Where every load of a database net needs the same new function, the new
 # gate drives that net in place of its old driver, and its buffers stay
+set bound_sources [dict create]
+foreach input [array names f_net] {
+  dict set bound_sources [source_net $f_net($input)] 1
+}
 set wanted [dict create]
 foreach {pin net} $requirements {
   dict lappend wanted $net $pin
@@ -893,10 +584,11 @@ dict for {net pins} $wanted {
   }]]
   if {[llength $sources] != 1 || [lindex $sources 0] eq ""} continue
   set source [lindex $sources 0]
+  if {[dict exists $bound_sources $source]} continue
   set driver [driver_iterm $source]
   if {$driver eq ""} continue
   set old [$driver getInst]
-  if {[is_anchor [$old getMaster]] || [info exists kept($old)] || [info exists reused($old)]} continue
+  if {[is_anchor [$old getMaster]]} continue
   if {[lsort [leaf_loads $source]] ne $pins} continue
   $driver disconnect
   lappend dead_insts $old
@@ -925,7 +617,6 @@ dict for {net pins} $wanted {
     set current [$pin getNet]
     if {$current ne "NULL" && $target ni {const0 const1} &&
         [source_net $current] eq [source_net $target]} continue
-    if {$current ne "NULL" && [info exists f_net($net)] && [token $current] eq $f_net($net)} continue
     if {[string match *dbBTerm* $pin]} {
       error "eco_revb.tcl: output port [$pin getName] changes its driver"
     }
@@ -935,74 +626,67 @@ dict for {net pins} $wanted {
 }
 note "rewired $rewired pins of database cells"
 
+
 # ----------------------------------------------------------------------------
 # Check by simulation
 # ----------------------------------------------------------------------------
 # Every register, macro and output port of the patched database must now
-# respond as revision B does
+# respond as revision B's synthesized netlist does, on the same patterns at
+# the ports, registers and macro outputs. A match proves nothing; the
+# sign-off's equivalence check proves the result.
+foreach inst [$block getInsts] {
+  if {[is_anchor [$inst getMaster]]} {
+    set d_anchor([key_name [$inst getName]]) $inst
+  }
+}
 array unset d_value
 set mismatches 0
-foreach cell [array names image] {
-  if {![is_anchor $b_master($cell)]} continue
-  foreach pin [master_inputs $b_master($cell)] {
-    set net [[$image($cell) findITerm $pin] getNet]
-    set wanted_value [b_response [dict get $b_pins($cell) $pin]]
-    if {$net eq "NULL" || [d_response $net] != $wanted_value} {
+set compared 0
+foreach cell $r_cells {
+  if {![is_anchor $r_master($cell)]} continue
+  set key [key_name $r_name($cell)]
+  if {![info exists d_anchor($key)]} {
+    incr mismatches
+    note "revision B register or macro missing from the database: $key"
+    continue
+  }
+  set inst $d_anchor($key)
+  foreach pin [master_inputs $r_master($cell)] {
+    if {![dict exists $r_pins($cell) $pin]} continue
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    incr compared
+    if {$net eq "NULL" || [d_response $net] != [r_response [dict get $r_pins($cell) $pin]]} {
       incr mismatches
-      note "differs from revision B: [$image($cell) getName]/$pin"
+      if {$mismatches <= 40} {
+        note "differs from revision B: [$inst getName]/$pin"
+      }
     }
   }
 }
-foreach cell $new_flops {
-  set net [[$created($cell) findITerm D] getNet]
-  if {[d_response $net] != [b_response [dict get $b_pins($cell) D]]} {
-    incr mismatches
-    note "differs from revision B: [$created($cell) getName]/D"
-  }
-}
-foreach port $outputs {
-  if {[d_response [[$block findBTerm $port] getNet]] != [b_response [canon $port]]} {
+foreach port [lsearch -all -inline -not -glob $r_outputs scan_out*] {
+  incr compared
+  if {[d_response [[$block findBTerm $port] getNet]] != [r_response [canon r $port]]} {
     incr mismatches
     note "differs from revision B: port $port"
   }
 }
 if {$mismatches} {
-  error "eco_revb.tcl: $mismatches endpoints differ from revision B after the patch"
+  error "eco_revb.tcl: $mismatches of $compared endpoints differ from revision B after the patch"
 }
-note "every register, macro and port responds as revision B"
+note "all $compared register, macro and port inputs respond as revision B"
+
+# A trial of a recipe can stop here, before placement and routing
+if {[info exists ::env(ECO_CHECK_ONLY)] && $::env(ECO_CHECK_ONLY)} {
+  close $report
+  exit 0
+}
+
 
 # ----------------------------------------------------------------------------
 # New flip-flops
 # ----------------------------------------------------------------------------
-# Root of a flop's clock: the clock gate or port behind its leaf buffers
-proc clock_root {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return port/[$bterm getName]
-      }
-    }
-    set driver [driver_iterm $net]
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      return gate/[key_name [$inst getName]]
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return ""
-}
-
-proc b_clock_root {net} {
-  if {![info exists ::b_driver($net)]} {
-    return port/$net
-  }
-  lassign $::b_driver($net) cell
-  return gate/[key_name $::b_name($cell)]
-}
-
 # Successor of a flop in its chain: the scan input that its output reaches
 proc chain_next {inst} {
   foreach load [leaf_loads [[$inst findITerm QN] getNet]] {
@@ -1049,15 +733,6 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 
-foreach inst $new_insts {
-  set fresh($inst) 1
-}
-set flops_of [dict create]
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]] || [info exists fresh($inst)]} continue
-  dict lappend flops_of [clock_root [[$inst findITerm CLK] getNet]] $inst
-}
-
 set chains {}
 set file [open $base_dir/scan_chains.txt]
 while {[gets $file line] >= 0} {
@@ -1076,25 +751,12 @@ foreach chain $chains {
 set scan_enable [[$block findBTerm scan_en] getNet]
 foreach cell $new_flops {
   set flop $created($cell)
-  set root [b_clock_root [dict get $b_pins($cell) CLK]]
-  if {![dict exists $flops_of $root]} {
-    error "eco_revb.tcl: no register on clock $root for [$flop getName]"
-  }
 
-  # Nearest register of the same clock gate that is not the end of a chain
-  lassign [$flop getLocation] x y
-  set best ""
-  foreach other [dict get $flops_of $root] {
-    if {[chain_next $other] eq ""} continue
-    lassign [$other getLocation] ox oy
-    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $other
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "eco_revb.tcl: no chain neighbour for [$flop getName]"
+  # The register that the recipe names gives the clock leaf and the place
+  # in its chain
+  set best $neighbour_of($cell)
+  if {[chain_next $best] eq ""} {
+    error "eco_revb.tcl: [$best getName] ends its chain, so [$flop getName] cannot follow it"
   }
   $flop setLocation {*}[$best getLocation]
 
@@ -1139,7 +801,6 @@ foreach chain $chains {
   puts $file $chain
 }
 close $file
-
 # ----------------------------------------------------------------------------
 # Sweep
 # ----------------------------------------------------------------------------
@@ -1284,6 +945,16 @@ dict for {net value} $free_nets {
     dict set reached [$iterm getInst] 1
   }
 }
+# The resizer stops (ODB-0372) when a move on a free cell touches a held
+# net, so every net of a free cell stays free as well
+dict for {inst value} $reached {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set free_nets $net 1
+    }
+  }
+}
 set held_insts {}
 set held_nets  {}
 foreach inst [$block getInsts] {
@@ -1306,28 +977,55 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 global_route -start_incremental
 
-# A net of the patch can end on a held cell, where the resizer stops with
-# an error (RSZ-3006), so each repair goes as far as it can
-foreach command [list repair_design \
-                   "repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_gate_cloning" \
-                   "repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)"] {
-  if {[catch {{*}$command} message]} {
-    note "[lindex $command 0] stopped: $message"
-  }
+# Slew, load and wire length of the patch's own nets, then the size of its
+# cells on the paths that miss, with its neighbours held. Buffers are left
+# to repair_design, since a buffer in front of a held load stops the
+# resizer (RSZ-3006). The patch's cells come from Yosys at their smallest
+# drive, and without this their routed wires read 400 ps slews.
+if {[catch {repair_design -max_wire_length $::env(ECO_MAX_WIRE_UM)} message]} {
+  note "repair_design stopped: $message"
 }
-# Resized cells may move too, since their neighbours are locked
+if {[catch {repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning \
+              -skip_pin_swap -skip_buffer_removal} message]} {
+  note "repair_timing stopped: $message"
+}
+
+# Setup is left to the threshold swaps after extraction (eco_timing.tcl),
+# since placement estimates read every path of the routed database hundreds
+# of picoseconds worse than its parasitics. Hold stays as the routed database
+# had it, since its repair would buffer revision A's own misses.
+foreach inst $held_insts {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+set held_insts {}
+set held_nets  {}
+
+# Cells that repair added or gave another footprint are placed again
+set swapped 0
 foreach inst [$block getInsts] {
-  if {![dict exists $before_repair $inst] ||
-      [dict get $before_repair $inst] ne [[$inst getMaster] getName]} {
+  if {![dict exists $before_repair $inst]} {
     set is_new($inst) 1
-    lappend new_insts $inst
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL"} {
-        lappend touched_nets [$iterm getNet]
-      }
+  } elseif {[dict get $before_repair $inst] ne [[$inst getMaster] getName]} {
+    set old_master [$db findMaster [dict get $before_repair $inst]]
+    if {[$old_master getWidth] == [[$inst getMaster] getWidth] && ![info exists is_new($inst)]} {
+      incr swapped
+      continue
+    }
+    set is_new($inst) 1
+  } else {
+    continue
+  }
+  lappend new_insts $inst
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend touched_nets [$iterm getNet]
     }
   }
 }
+note "repair swapped the threshold of $swapped cells in place"
 lock_old
 detailed_placement
 unlock_old
