@@ -51,6 +51,18 @@ proc faster {name} {
   return ""
 }
 
+# The clock tree's cells keep their flavour, so that its latencies stay as
+# built
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set swaps {}
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
@@ -63,7 +75,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       set iterm [sta::sta_to_db_pin $pin]
       if {$iterm eq "NULL" || $iterm eq ""} continue
       set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock]} continue
+      if {[[$inst getMaster] isBlock] || [drives_clock $inst]} continue
       set new [faster [[$inst getMaster] getName]]
       if {$new eq ""} continue
       if {![dict exists $swaps [$inst getName]]} {
