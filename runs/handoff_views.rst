@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. handoff_views.rst : hand-off views of revision A
+.. handoff_views.rst : hand-off views of revisions A and B
 .. ===========================================================================
 
 =============================================
-Hand-off views of revision A (top-12)
+Hand-off views of revisions A and B
 =============================================
 
 1 Run
@@ -247,17 +247,37 @@ functional SDC holds 2,054 port delays, each with its reference register,
 and both modes keep the crossings' ``set_max_delay`` and
 ``set_false_path -hold`` pairs.
 
-6 Not run
+6 Revision B
+============
+
+Revision B's views were written once the ECO had built the bank's and the
+top's revision B databases (runs/revision_b_eco.rst), by the command below,
+in 4 minutes on three cores. ``decode_pack`` is copied from revision A.
+
+::
+
+    make handoff-B HANDOFF_LAYOUTS=existing NUM_CORES=3 CPU_SET=12-14
+
+The excerpt check passed. The abstracts keep revision A's outlines and pin
+counts (462, 1,314 and 1,033 signal pins), and the top's GDS was merged with
+the bank's revision B layout. The table gives the rising clock-to-output
+arc at the smallest load and the slow corner, as the excerpt script wrote it
+for each revision.
+
+===============  ===============  ==============  ==============
+Level            Pin              Revision A      Revision B
+===============  ===============  ==============  ==============
+``gather_bank``  ``ret_valid``    427.9 ps        432.1 ps
+``decode_pack``  ``data_tvalid``  545.1 ps        545.1 ps
+``svd_top``      ``data_tvalid``  1,491.8 ps      1,491.9 ps
+===============  ===============  ==============  ==============
+
+The bank's arc moved by 4.2 ps with the resizing and the threshold swaps of
+its ECO.
+
+7 Not run
 =========
 
-- Revision B. Its databases were not yet built, so ``make handoff-B`` was
-  only resolved. ``make -n handoff-B`` lists every level's flow from
-  synthesis, the revision B sources, the ECO of the bank and the top and
-  then the hand-off. With ``HANDOFF_LAYOUTS=existing`` it lists the
-  hand-off alone, on empty files placed under ``build/flow/LEVEL/revb`` for
-  the test, with the top timed on the bank's revision B views and its GDS
-  merged with the bank's revision B GDS. Without them it stops with
-  ``No rule to make target 'build/flow/gather_bank/revb/6_final.odb'``.
 - The hand-off from a clean checkout (``HANDOFF_LAYOUTS=flow``), which
   rebuilds every level, was resolved by ``make -n`` and not run.
 - No check compares the timing models with the layouts. The sign-off does
