@@ -57,3 +57,25 @@ cores and the top after them, the whole would take about 7 h (estimate),
 above the 6 h goal. The top's global route is the largest saving left: 25
 rounds end at about the same overflow as 50 (top-14), and the committed
 scripts run 25.
+
+3 Revision B and the hand-off
+=============================
+
+Revision B adds these steps to ``make signoff``. The table gives each as it
+ran once, on pinned cores beside other runs.
+
+=========================================  =======  ========
+Step                                       Threads  Time
+=========================================  =======  ========
+bank ECO on gb-27, to its count            4        38 min
+bank revision B views, three corners       8        5 min
+top ECO on top-12, to its count            8        35 min
+``make handoff-A`` (gb-27, dp-7, top-12)   4        8 min
+``make handoff-B``                         3        4 min
+``signoff run`` of the bank, revision B    3        17 min
+``signoff run --release`` of decode_pack   3        42 min
+=========================================  =======  ========
+
+With the two ECOs and revision B's runs, a whole ``make signoff`` would take
+about 8 h (estimate), so it was not run within one session, and its wall
+time is not measured.

@@ -12,219 +12,235 @@ Revision B ECO on the routed databases
 Revision B (bank fairness and malformed views, specification, section 9) is
 applied to each level's final routed database by ``make eco-revb-LEVEL``
 (``flow/eco_revb.mk``, ``flow/scripts/eco_revb.tcl``). The stage writes to
-``build/flow/LEVEL/revb/`` and never into the level's own results. It runs
-the following steps.
+``build/flow/LEVEL/revb/`` and never into the level's own results. Each
+change is a recipe and a patch module in ``eco/``.
 
-1. The patched copy of the RTL from ``make revb-sources`` is synthesized by
-   the flow's own synthesis (``do-yosys`` with the level's settings and the
-   synthesis cell list). Its ``1_2_yosys.v`` is the level's revision B
-   ``files.synth``.
-2. Yosys flattens that netlist to BLIF, in which every cell keeps its
-   instance path.
-3. ``eco_revb.tcl`` reads the routed database and matches the two netlists.
-   Registers, clock gates, macros and ports match by name. Every other net
-   gets the token of its structure (a gate's family over its inputs'
-   tokens), with buffers and inverter pairs transparent, clones merged and
-   the inputs of one pin group interchangeable. A revision B net whose
-   token the database has needs no gate. Where synthesis decomposed a
-   function afresh, a net and the database net with the same simulated
-   response are matched only if their truth tables over at most 10 matched
-   nets agree.
-4. Backward from every register, macro and output port, a function that
-   the database lacks reuses the gate of the same family that drove that
-   pin, if no kept logic needs it, and is otherwise copied from revision B.
-   Pins of kept cells are moved to their new functions, and cells that drive
-   nothing are swept.
-5. The patch is simulated on 4,096 random patterns and must give revision
-   B's response at every register, macro and port. A patch of more than
-   ``ECO_REVB_LIMIT`` (300) cells stops here unless ``ECO_REVB_FORCE=1``.
-6. Each new flip-flop becomes the ``SDFH`` twin of its synthesized flop,
-   takes the clock leaf net of the nearest register behind the same clock
-   gate or port, and is linked into that register's chain directly after
-   it. ``scan_chains.txt`` is written with the longer chain.
-7. New cells are placed at the mean of their neighbours and legalized with
-   every other cell locked. The wires of every net whose pins changed are
-   destroyed and routed again by an incremental global route. Repair runs
-   with every net outside the patch, and every cell that no patch net
-   reaches, held by dont_touch. Detailed routing stops after iteration
-   ``ECO_REVB_DROUTE_ITER_LEVEL``, the fill is placed again and the
-   parasitics are extracted.
-8. The database, DEF, netlist, SDC and SPEF (one file per corner) are
-   written, the flow's ``do-gds`` merges the GDS, and
-   ``flow/scripts/eco_count.tcl`` compares the result with the routed
-   database. It counts cells added, removed, moved and resized, leaves fill,
-   taps and decaps out, and fails when more than 300 are added or moved.
+===========  ===============================  =============================
+Level        Recipe                           Patch module
+===========  ===============================  =============================
+gather_bank  ``eco/bank_fairness.eco.tcl``    ``eco/bank_fairness.eco.v``
+svd_top      ``eco/malformed_views.eco.tcl``  ``eco/malformed_views.eco.v``
+===========  ===============================  =============================
 
-The base database is ``ECO_REVB_BASE_LEVEL``, by default the level's
-``6_final.odb``. Given on the command line, it replaces the dependence on
-the level's final stage, and the stage keys on its content. The trial runs
-below used copies in a scratch folder, with ``ECO_REVB_HOME`` set there.
+The patch module holds only the logic that the change adds: the age
+counter and the candidate mask in the bank, and the malformed-view check,
+the cleared lengths, the long-view count and ``STATUS.MALFORMED`` at the
+top. The recipe binds each of its inputs to a signal of the routed database,
+found by instance path, pin or net name (the output of a register, the data
+input of a register, a port, or a net that the kept module boundaries name),
+and says which database pins read its outputs. A query that finds nothing
+stops the stage. The stage then runs these steps.
 
-2 Trial on the present databases
-================================
+1. The patched RTL is synthesized by the flow's own synthesis. Its netlist
+   is revision B's ``files.synth`` and, flattened, the reference of step 4.
+2. The patch module is synthesized by Yosys with only the outputs that some
+   pin reads, mapped to the kit's LVT cells. The ID constant's read path in
+   the APB port, whose state machine synthesis recodes, is copied from
+   revision B's netlist instead (``eco_copy_cone``).
+3. The patch's cells are created, its inputs joined to the bound nets, and
+   the named pins moved to its outputs. A substitution of a module's input
+   follows its net through buffers and inverters and moves only the loads
+   under the module's instance path, never a scan input.
+4. Every register, macro and output port of the patched database is
+   simulated against revision B's netlist on 4,096 patterns at the ports,
+   registers and macro outputs. One difference stops the stage.
+5. New flip-flops become scan flip-flops on the clock leaf of the register
+   that the recipe names, directly after it in its chain.
+6. Cells that drive nothing are swept. The new cells are placed with every
+   other cell locked, the changed nets are routed incrementally, and
+   ``repair_design`` works on the patch's own nets with their neighbours
+   held. Detailed routing stops after ``ECO_REVB_DROUTE_ITER_LEVEL``, and
+   the parasitics are extracted.
+7. Setup is repaired by the threshold swaps of the routed flow
+   (``eco_timing.tcl``, ``eco_apply.tcl``), which keep every cell's
+   footprint, place and wires. Hold stays as the routed database had it.
+8. ``flow/scripts/eco_count.tcl`` compares the result with the routed
+   database, counts cells added, removed, moved and resized, and fails above
+   300 added or moved.
 
-The stage ran on copies of the bank's routed database (gb-27, with 22,115
-routing markers from three rounds of detailed routing) and the top's
-(top-12, 3,336 markers). Revision B was synthesized from the patched copy
-of the RTL in 30 s for the bank and 24 s for the top. The top used the
-bank's revision A views, as ``svd_top.mk`` names them.
+2 Patches
+=========
 
-The patch that the stage found is listed below. Kept gates are database
-gates whose function revision B still has, and reused gates are database
-gates given a changed function with new inputs.
+The table gives each level's patch as the stage found it. Rewired pins are
+database pins moved to a patch output, and swept cells are database cells
+that drove only those pins.
 
-===========  ==========  ============  =========  =========  =========  =======
-Level        Kept gates  Reused gates  New cells  New flops  Rewired    Swept
-===========  ==========  ============  =========  =========  =========  =======
-gather_bank  6,031       1,572         4,561      5          not run    not run
-svd_top      11,054      235           935        2          82 pins    910
-===========  ==========  ============  =========  =========  =========  =======
+===========  =========  ==========  ===========  ==============  =======
+Level        Module     Copied      Flip-flops   Rewired pins    Swept
+             cells      cells
+===========  =========  ==========  ===========  ==============  =======
+gather_bank  135        0           32           112             7
+svd_top      137        38          2            65              42
+===========  =========  ==========  ===========  ==============  =======
 
-Both patches are over the 300 cells that the requirements allow at each
-level. The bank's run stopped there, 3.5 minutes in, as the stage does:
+In the bank, each of the 26 candidate valid signals reaches the scheduler
+through a mask gate, and the age counter, the registered pick and last
+cycle's oldest add 32 flip-flops. The recipe moves every load of a candidate
+valid register under ``u_scheduler/``, outside ``u_scheduler/u_oldest_any/``,
+to the mask's output of the load's polarity. At the top, 64 of the cells
+clear the two length fields, and one tie cell holds the 32 length bits that
+revision B never sets (a length above 16 bits is always malformed).
 
-::
+3 Bank
+======
 
-    eco_revb: adds 4561 cells, 5 of them flip-flops
-    Error: eco_revb.tcl, 795 eco_revb.tcl: the patch adds 4561 cells, over the limit of 300
+The stage ran on the bank's routed database gb-27 (22,115 routing markers
+after three rounds of detailed routing) in 38 minutes on four threads, 30 of
+them in detailed routing. Setup is at SS and hold at FF from the sign-off
+run of each database.
 
-The top was forced on (``ECO_REVB_FORCE=1``) to try the rest of the stage.
-Its new flip-flops joined existing clock leaves and chains as the table
-shows.
+=====================================  ===============  =================
+Figure                                 gb-27            revision B
+=====================================  ===============  =================
+Cells added, removed, moved            none             135, 7, 2
+Cells resized in place                 none             213
+Routing markers                        22,115           25,500
+Setup, SS                              -56.3 ps         -524.8 ps
+Hold, FF                               -54.4 ps         -54.5 ps
+Slew, SS                               260 pins over    401 pins over
+Equivalence with the synthesized RTL   pass             pass (6 of 6)
+=====================================  ===============  =================
 
-==================================  ============================  =====  =======================================
-Flip-flop                           Clock leaf net                Chain  After
-==================================  ============================  =====  =======================================
-``u_reg_block/malformed_flag``      ``clknet_leaf_2_clk_regs``    1      ``u_reg_block/ack_rdata[7]``
-``u_view_ingress/malformed``        ``clknet_leaf_86_clk_regs``   0      ``u_view_ingress/long_increment[1]``
-==================================  ============================  =====  =======================================
+The count line reads::
 
-3 Why the patches are large
-===========================
+    eco_count: 135 added, 7 removed, 2 moved, 213 resized in place
+    eco_count: PASS, 137 cells added or moved, within the limit of 300
 
-The flow maps with ABC, which decomposes each module afresh when any of its
-logic changes. Revision B's scheduler, view ingress and register block
-therefore share few gates with the routed database, although most of their
-functions are unchanged. Matched structurally, the unchanged functions that
-are decomposed differently have to be copied, and the copies make up most
-of both patches. The age counter itself is 5 flip-flops and about 60 gates.
+Two database cells moved by one site, because the resizer grew them and the
+legalizer placed them again.
 
-Two ways to shrink the patch were tried on the analysis alone and dropped.
+The worst setup path runs from ``u_scheduler/oldest_q[1]`` through its mask
+gate, the scheduler and the pick to ``u_scheduler/picked_q``. The new
+flip-flops were placed on top of the register that gives them their clock
+leaf, so ``oldest_q[1]`` drives 46 fF across the scheduler (398 ps of slew,
+185 ps of wire), and ``repair_design`` buffered none of the patch's long
+nets, since it stopped at a net whose loads it held (RSZ-3006). The slew
+misses at the patch's own pins (``eco_revb_cell_10/A`` at 0.724 ns) come from
+the same nets. The sign-off's frozen check found three clock buffers that
+the threshold swaps had given another flavour; the swaps now skip every cell
+that drives a clock net.
 
-- Matching nets by their response to 4,096 random patterns cut the top's
-  patch to 139 cells and the bank's to 1,574. The sign-off equivalence
-  check refused the top's result on 37 registers (the malformed flag, the
-  view lengths, ``long_increment`` and the ID and STATUS read bits). Random
-  patterns almost never hold a buffer index below the loaded count, so the
-  malformed condition looked like an existing signal. Only pairs that
-  agree structurally, or whose truth tables over at most 10 matched nets
-  agree, are matched now.
-- Synthesizing both revisions without ABC gave netlists that differ by
-  about 100 cells in the bank, the size of the RTL change. Their signals
-  (``winner_even``, ``winner_odd``) still did not map onto the routed
-  database, where ABC had folded most of them into the field multiplexers,
-  and the copied cones came to about 6,000 cells.
+A trial with both causes mended (new flip-flops placed among their own
+logic, and only nets that the patch drives left free for the resizer) is in
+section 6.
 
-A patch within the limit needs matching that proves equality over wide
-cones (a SAT sweep of both netlists), or the scheduler synthesized with its
-hierarchy and the changed expressions kept apart, so that the new gates
-attach to signals that exist in the routed database.
+4 Top
+=====
 
-4 Top, forced through the stage
-===============================
+The stage ran on the top's routed database top-12 (3,336 routing markers
+after two rounds) with the bank's revision B views, in 35 minutes on eight
+threads, 29 of them in detailed routing (17.9 GiB at most). Its paths through
+the patch do not bind: the worst paths are top-12's own (section 3 of the
+record of the top's second route). Setup is at SS and hold at SS and FF from
+the sign-off run of each database.
 
-The top's patch was placed with every other cell locked (936 cells, at most
-12.6 um from their first places). Repair then held every net outside the
-patch and every cell that no patch net reaches. It resized 5 cells and
-added 25 buffers for slew and load, worked on the 63 setup endpoints that
-it found and added 43 hold buffers. The hold repair ended at the worst
-endpoint of the routed database (``u_dma_ingress/bank_row[7]``, -124.0 ps
-at placement estimates), which lies outside the patch.
+=====================================  ===============  =================
+Figure                                 top-12           revision B
+=====================================  ===============  =================
+Cells added, removed, moved            none             176, 42, 0
+Cells resized in place                 none             86
+Routing markers                        3,336            3,771
+Setup, SS                              -1,182.6 ps      -1,191.9 ps
+Hold, SS and FF                        -346.5, -285.3   -346.4, -285.3
+Equivalence with the synthesized RTL   pass             pass (6 of 6)
+Frozen ports, pins, tree, outline      not judged       pass (6 of 6)
+=====================================  ===============  =================
 
-The first forced run held every cell outside the patch, so repair stopped
-at once (RSZ-3006, a patch net ending on a held cell). It routed two rounds
-of detailed routing and stopped at extraction, because the script was
-edited while OpenROAD still read it.
-Its marker counts are in the table below. The second run routed one round
-(``ECO_REVB_DROUTE_ITER_svd_top=0``) to finish within the session.
+The count line reads::
 
-The table gives the figures of the routed database before the ECO and of
-the second run after it, with setup at the slow corner and hold at both
-corners from the extracted parasitics.
+    eco_count: 176 added, 42 removed, 0 moved, 86 resized in place
+    eco_count: PASS, 176 cells added or moved, within the limit of 300
 
-=====================================  =============  =============
-Figure                                 Before         After
-=====================================  =============  =============
-Setup, SS                              -1,182.6 ps    -1,179.4 ps
-Hold, SS                               -346.5 ps      -346.5 ps
-Setup, FF                              -782.4 ps      -780.3 ps
-Hold, FF                               -285.3 ps      -285.3 ps
-Routing markers, first run, 2 rounds   3,336          5,406
-Routing markers, second run, 1 round   3,336          13,699
-Cells added, moved (``eco_count``)     0              1,004, 5
-Stage time, second run                 none           37 min
-=====================================  =============  =============
+The 176 are the patch's 175 cells and one buffer from ``repair_design``.
+The 42 removed cells are the old logic of the long-view count and of the two
+``apb_prdata`` bits, which the patch replaces. Top-12's setup figure of
+-1,182.6 ps was timed on the bank's revision A views. On revision B's, the
+stage's own timing read -1,192.9 ps before the patch and -1,191.8 ps after
+it, so the change of views, not the patch, moves the figure.
 
-The worst paths are those of the routed database (the crossing between
-the west and east halves, and hold at ``u_dma_ingress``), which the ECO
-leaves held. The second run's detailed routing took 32 of the 37 minutes
-and up to 15.6 GiB on four threads. Its count line reads:
+The sign-off's macro check refuses the bank's revision B abstract at the
+top, with 12 differences in the threshold implant obstructions (LVTN to
+SLVTP). The top's database still carries the abstract of revision A's bank,
+which the threshold swaps of the bank's ECO changed.
 
-::
-
-    eco_count: 1004 added, 910 removed, 5 moved, 42 resized in place
-    eco_count: FAIL, 1009 cells added or moved, over the limit of 300
-
-The 1,004 added cells are the 935 of the patch, one tie cell, 25 repair
-buffers and 43 hold buffers. The 910 removed cells are those swept.
 
 5 Checks
 ========
 
+The simulation of step 4 was seen to fail. The first recipe of the top
+decoded the APB port's idle state by its register alone, while synthesis
+also tests the waiting state's bit there, and the stage stopped::
+
+    eco_revb: differs from revision B: u_apb_port/apb_prdata\[0\]$_SDFFE_PN0P_/D
+    eco_revb: differs from revision B: u_apb_port/apb_prdata\[1\]$_SDFFE_PN0P_/D
+    Error: eco_revb.tcl, 611 eco_revb.tcl: 2 of 6069 endpoints differ from revision B after the patch
+
+The recipe now copies those two registers' logic from revision B's netlist.
+
 The count script was seen to fail on a bad input. A copy of the bank's
 routed database with 301 cells shifted by one site each was compared with
-the original:
-
-::
+the original::
 
     eco_count: 0 added, 0 removed, 301 moved, 0 resized in place
     eco_count: FAIL, 301 cells added or moved, over the limit of 300
 
 It exits with 1 there, and with 0 on two equal databases.
 
-The sign-off's equivalence check passed on the top's revision B database,
-with a copy of ``signoff/svd_top.revb.toml`` whose files point at the
-trial's outputs and whose ``gather_bank`` macro points at the bank's
-revision A views:
+The sign-off's equivalence check proves each revision B database against
+revision B's synthesized RTL, and its frozen check compares it with the
+revision A database (``[frozen]`` in each revision B configuration: ports,
+clock tree with the new flip-flops excepted, pins, pin order and outline),
+and the goal ``eco_cells`` bounds the added and moved cells at 300.
 
-::
+The scan shift simulation (``flow/checks/scan_shift.sh``) passed on both
+revision B netlists: the bank's chain of 1,845 flip-flops (32 more than
+gb-27's), and at the top all 15 chains, 0 and 1 at 1,599 flip-flops (one
+more each), with the bank's revision B netlist and decode_pack's revision A
+netlist as partitions. ``make check-scan-revb`` runs the three.
 
-    PASS  equiv        6 of 6 items passed, 16 s
-            note: compared only with scan_en = 0, scan_mode = 0
+6 Trial with the patch placed among its logic
+=============================================
 
-The scan shift simulation (``flow/checks/scan_shift.sh``) passed on the
-top's revision B netlist, with the partitions' revision A netlists, which
-passed their own shift first. Chains 0 and 1 are one flop longer (1,599).
-The stage wrote their description with the flop names re-quoted, which the
-trace refused (``SCAN FAIL svd_top: 2 chain errors``). The script now edits
-the length in the text. The trial's file was rewritten the same way by
-hand before the passing run, and the fixed line has not yet run in the
-stage.
+A trial of the two fixes of section 3 (new flip-flops placed among their
+own logic, and only the nets that the patch drives left free for the
+resizer) runs the stage on a copy of the bank's inputs. Its first run was
+lost after detailed routing, because its script was edited while OpenROAD
+still read it (STA-0341). Before routing, ``repair_design`` buffered 20 long
+patch nets with 28 buffers, and the sizing left -60.3 ps at placement
+estimates, against -55.8 ps for the shipped database, whose routed setup
+then read -586.1 ps. The routed figures of the trial are not yet known.
 
-6 Not done
-==========
+7 Earlier forms
+===============
 
-- Neither level meets the limit of 300 cells, so revision B is not ready
-  to sign off at either level. The bank's stage stops before placement.
-- The bank has no revision B database, so its routing markers, timing,
-  equivalence and scan were not measured after the ECO. Its routed database
-  read -56.3 ps of setup at SS and -54.4 ps of hold at FF before.
-- The top ran on the bank's revision A views and GDS. The views step on the
-  bank's revision B database, which ``signoff/svd_top.revb.toml`` expects,
-  does not exist yet.
-- ``make check-scan`` takes the levels' own results, so the shift script
-  was run on the trial's netlist directly.
-- Only the equivalence check of the sign-off was run. Neither revision B
-  configuration has a ``[frozen]`` table yet.
-- The top's detailed routing ran one round in the second run, and its
-  markers rose from 3,336 to 13,699.
+The stage first matched revision B's whole synthesized netlist against the
+routed database, structurally and by truth tables over at most 10 nets, and
+copied every function it did not find. The flow's synthesis decomposes each
+changed module afresh, so that stage found 4,561 new cells in the bank and
+935 at the top. Matching by random patterns alone cut them to 1,574 and 139,
+but the sign-off's equivalence check refused the top's result on 37
+registers. The recipes replaced it.
+
+The bank's fairness change went through three forms before the present one.
+The table gives the routed result of each, with setup at SS from the stage's
+own extraction before the threshold swaps.
+
+====================================================  ==========  ===========
+Form                                                  Cells       Setup, SS
+====================================================  ==========  ===========
+other parity's credit closed, merges dropped          4,561       not routed
+mask on the present cycle's oldest, registered pick   83          -1,089.4 ps
+mask on last cycle's oldest, registered pick          135         -586.1 ps
+====================================================  ==========  ===========
+
+The second form put the search for the oldest (``u_oldest_any``) in front of
+every other search of the scheduler. The third keeps it off that path.
+
+8 Open
+======
+
+- The bank's revision B misses setup by 524.8 ps on the patch's own paths,
+  and its slew and load misses grew from 260 to 401 pins. Its routing,
+  DRC, LVS, hold and clock misses are those of gb-27.
+- Hold is not repaired by the stage, so revision A's hold misses stand.
+

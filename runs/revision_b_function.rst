@@ -28,10 +28,9 @@ the cycle, so the pick of the oldest is registered and the next oldest
 request counts from 0 in the cycle after it, which gives the same count as a
 restart in the cycle of the pick. Both registers keep the search for the
 oldest and the pick off the scheduler's own paths. The first routed ECO,
-with the mask on the present cycle's oldest and the restart on the pick
-itself, missed setup by 1,089.4 ps at the restart register and 917.7 ps at
-the queue's valid registers, because it put the search for the oldest in
-front of the whole scheduler.
+with the mask on the present cycle's oldest, missed setup by 1,089.4 ps at
+the registered pick and 917.7 ps at the queue's valid registers, because it
+put the search for the oldest in front of the whole scheduler.
 
 A first version of the patch closed the other parity's credit and dropped
 the merge preference once the oldest request had aged, which changed the

@@ -87,3 +87,28 @@ svd_top,setup_slack_ns,-1.18257
 svd_top,synth_cells,17095
 svd_top,timed_endpoints,18383
 svd_top,wire_length_um,502308
+svd_top.revb,bench_cycles,11401
+svd_top.revb,bench_first_data_latency_cycles,24
+svd_top.revb,bench_inline_views_per_kcycle,2000
+svd_top.revb,bench_long_bytes_per_kcycle,32000
+svd_top.revb,bench_long_random_bytes_per_kcycle,29859
+svd_top.revb,bench_long_unbalanced_bytes_per_kcycle,30125
+svd_top.revb,bench_long_window_end_ns,6997
+svd_top.revb,bench_long_window_start_ns,2507
+svd_top.revb,bench_merge_stream_first_delay_cycles,3
+svd_top.revb,bench_merge_stream_second_delay_cycles,3
+svd_top.revb,bench_view_admit_cycles,3
+svd_top.revb,cell_area_um2,2926.38
+svd_top.revb,core_area_um2,106004
+svd_top.revb,die_area_um2,107439
+svd_top.revb,eco_cells,176
+svd_top.revb,excepted_endpoints,8700
+svd_top.revb,exceptions,16
+svd_top.revb,hold_slack_ns,-0.346379
+svd_top.revb,max_delays_ns,1
+svd_top.revb,period_ns,1
+svd_top.revb,power_mw,178.122
+svd_top.revb,setup_slack_ns,-1.19192
+svd_top.revb,synth_cells,17169
+svd_top.revb,timed_endpoints,18328
+svd_top.revb,wire_length_um,506598

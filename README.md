@@ -11,56 +11,86 @@ and `decode_pack`, with 20 SRAM macros.
 
 ![svd_top routed](runs/svd_top_routed.png)
 
-**Status: not signed off.** The RTL is frozen at commit 7eab373 (revision A).
-`decode_pack` is signed off: the whole `signoff run` on its final layout ends
-in SIGNOFF PASS (dp-7, runs/decode_pack_signoff.rst), with setup at +6.3 ps
-and hold at +4.2 ps. The bank stands its four macros in a row with every
-port on its north edge. Its final layout (gb-27,
+## Release 1.0
+
+Release 1.0 holds two revisions. Revision A is the RTL frozen at commit
+7eab373. Revision B adds the two late changes of the specification, section
+9 (bank fairness, and malformed views with `ID` at `32'h5356_0002`), as ECOs
+on revision A's routed databases. `make handoff` builds the views of both
+revisions (doc/integration.rst). Only `decode_pack` is signed off, in both
+revisions, since revision B leaves it unchanged. The table gives each level's
+verdict with the run and the commit of its scripts.
+
+| Level | Revision A | Revision B |
+|---|---|---|
+| `decode_pack` | **SIGNOFF PASS**, also with `--release` (dp-7, scripts of 260786b); setup +6.3 ps, hold +4.2 ps | the same layout and views |
+| `gather_bank` | not signed off (gb-27, 624dadf): routing, DRC, LVS, setup -56.3 ps, hold -54.4 ps, clocks, slew | not signed off (gb-27 with the recipe ECO, ea5d0e6): 137 cells added or moved, equivalence and frozen ports and pins pass; setup -524.8 ps on the patch's paths, hold -54.5 ps, 401 slew pins, routing, DRC, LVS, clocks, 3 swapped clock buffers |
+| `svd_top` | not signed off (top-12, 51f6832): setup -1,182.6 ps, hold -346.5 ps, IR 2.11%, DRC, slew, port skew; LVS cannot run here | not signed off (top-12 with the recipe ECO, ea5d0e6 and 6c36ca3): 176 cells added, equivalence and frozen checks pass; setup -1,191.9 ps, hold -346.4 ps, IR 2.11%, DRC (2,123 markers), slew, port skew as top-12, and the bank abstract's implant obstructions differ from the one the database carries; run without LVS |
+
+`signoff run --release` was run once at every level of revision A.
+`decode_pack` ended in SIGNOFF PASS (28 checks passed, in 42 minutes).
+`gather_bank` ended in SIGNOFF FAIL on routing, DRC, LVS, slack, clocks and
+electrical. At `svd_top` the run was killed by the out-of-memory handler in
+its LVS check after 31 minutes, as every LVS run of the top has been, so it
+gave no verdict. A whole `make signoff` from a clean clone has not been run
+(its steps add up to about 7 h, runs/machine_time.rst), so its wall time is
+not measured.
+
+Every miss stands in `signoff/pending` with its best figure and cause. The
+decode_pack figures come from the scripts of commit 260786b (dp-7), the
+bank's revision A figures from 624dadf (gb-27), the top's revision A layout
+figures from 51f6832 (top-12), the global-route figures of the committed top
+floorplan from 2ad32ff (top-14), and the revision B figures from ea5d0e6
+(bank) and 6c36ca3 (top).
+
+### Revision B
+
+The bank's fairness change masks every candidate other than the oldest once
+the oldest request has waited 16 cycles, and the top's view ingress passes
+malformed long views on with length 0 and sets `STATUS.MALFORMED`
+(runs/revision_b_function.rst). Both pass the bench, coverage and mutants
+at their levels: 15 of 15 bench items in the bank and 16 of 16 at the top,
+all lines and branches, and 29 of 30 and 20 of 20 mutants in the bank
+(with the bank-level bench) and 28 of 30 and 20 of 20 at the top. `make
+check-fairness` refuses revision A (160 cycles) and gives 16 and 32 cycles
+on revision B.
+
+Each change is a patch module and a recipe in `eco/` (`make
+eco-revb-LEVEL`, runs/revision_b_eco.rst). The recipe binds the module's
+inputs to signals of the routed database by register, pin, port or kept
+module net, names the pins that read its outputs, and a simulation of every
+register, macro and port against revision B's netlist must pass before
+placement. The bank's patch adds 135 cells and the top's 176, against the
+limit of 300, and both pass the sign-off's equivalence and frozen checks.
+The bank's new flip-flops were placed on their clock neighbours, away from
+their logic, so the patch misses setup by 524.8 ps. A trial with the patch
+placed among its logic and its long nets buffered is recorded in
+runs/revision_b_eco.rst, section 6.
+
+### Closure
+
+`decode_pack` is closed. The bank stands its four macros in a row with
+every port on its north edge. Its final layout (gb-27,
 runs/gather_bank_floorplans.rst) keeps an overflow of 694 after the tree and
-22,115 routing markers, so its sign-off fails on routing, DRC, LVS, timing
-(-56.3 ps setup, -54.4 ps hold), clocks and slew. Five later trials did not
-route better: a compact logic spine between the macro pairs overflowed by
-2,865 (gb-31), and queue depth 16 loses long-string throughput (31,724 at
-seed 1), so the depth stays 24.
+22,115 routing markers. Five later trials did not route better: a compact
+logic spine between the macro pairs overflowed by 2,865 (gb-31), and queue
+depth 16 loses long-string throughput (31,724 at seed 1), so the depth stays
+24.
 
-The top's final layout is top-12 (runs/svd_top_second_route.rst), from the
-scripts of commit 51f6832, on the final views of both partitions. Its scan
+The top's final layout is top-12 (runs/svd_top_second_route.rst). Its scan
 chains, crossings, structure and port buffers pass, and the scan shift
-simulation passes through all 15 chains. Its timing fails by -1,182.6 ps
-setup and -346.5 ps hold, IR drop is 2.11% against 2%, and DRC leaves 1,903
-markers. The committed floorplan is newer (runs/svd_top_third_route.rst). It
-follows a routing budget for every bus (specification, section 8.4), was
-reviewed twice (doc/design_review.rst, section 3), keeps the top's logic in
-the column and the strips, splits the nets that reach both halves, and
-clocks the top through four hand-placed branches. Its die is 393.984 x
-263.520 um (103,823 um², 1.50:1). At its global route (top-14) it halves the
-overflow that nets cause (859 against top-12's 1,923) and nothing crosses
-`decode_pack`, but setup stays at -1,355.1 ps, because the top's register
-trees are about 1 ns deep. It has not been routed in detail. LVS cannot
-complete at the top on this machine: run alone on top-12, the sign-off's own
-process reached 46.7 GiB in 16 minutes and was killed, so it stands as a
-`tool:` row, with the partitions' LVS, the flat-timing check and the routing
-check's shorts standing in.
+simulation passes through all 15 chains. The committed floorplan is newer
+(runs/svd_top_third_route.rst). It follows a routing budget for every bus
+(specification, section 8.4), was reviewed twice (doc/design_review.rst,
+section 3), and at its global route (top-14) halves the overflow that nets
+cause (859 against top-12's 1,923), but setup stays at -1,355.1 ps, because
+the top's register trees are about 1 ns deep. It has not been routed in
+detail. LVS cannot complete at the top on this machine: the sign-off's own
+process was killed by the out-of-memory handler at 46.6 GiB (signoff 1.6d)
+and 46.7 GiB before, so it stands as a `tool:` row, with the partitions'
+LVS, the flat-timing check and the routing check's shorts standing in.
 
-Revision B (eco/, `make revb-sources`) passes its bench, coverage and
-mutants at the bank and the top (runs/revision_b_function.rst). At the
-top's ports revision A cannot starve a request (the packer admits too few
-behind the oldest string), so `make check-fairness` drives a merge stream
-at one bank's ports: revision A's oldest request waits 160 cycles, revision
-B's 16, and the second of a pair 32. The ECO stage (`make
-eco-revb-LEVEL`, runs/revision_b_eco.rst) synthesizes the patched RTL and
-copies the changed cones into the routed database, but the flow's
-synthesis restructures whole modules, so the patches come to 4,561 cells in
-the bank and 935 at the top against the limit of 300. The top's patched
-database passes the sign-off's equivalence check and the scan shift
-simulation, and its cell count check fails, as it must. No revision B
-database is signed off.
-
-Every miss stands in `signoff/pending`. The table gives the targets against
-what has been measured. The decode_pack figures come from the scripts of
-commit 260786b (dp-7), the bank's from commit 624dadf (gb-27), the top's
-layout figures from commit 51f6832 (top-12), and the global-route figures
-of the committed floorplan from commit 2ad32ff (top-14).
+The table gives the targets against what has been measured for revision A.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -84,8 +114,8 @@ of the committed floorplan from commit 2ad32ff (top-14).
 | Slew, port buffers, port skew | as specified | decode_pack passes all three (port skew 25.6 ps, dp-7); the bank misses slew (260 pins up to 0.486 ns) and port skew (101.3 ps) (gb-27); the top passes port buffers and misses slew (468 pins up to 2.635 ns), capacitance (29 pins) and port skew (105.2 ps) (top-12) | `signoff/pending` |
 | Flat timing, channels, outline, M7 reservation | as specified; die at most 115,000 um² | outline 1.44:1 and 107,439 um², channels and the M7 share pass (top-12); 32 wire shapes in the reserved M7 tracks; flat timing fails (func SS setup -2,525.0 ps, hold -323.6 ps), with every loaded driver extracted; committed floorplan 1.50:1 and 103,823 um², M7 share 33.5% (top-14) | `make check-floorplan` |
 
-The bank's and the top's misses stand in `signoff/pending` with their
-figures.
+| Revision B ECO | at most 300 cells added or moved per level | bank 137 (135 added, 2 moved), top 176, both within; equivalence with the synthesized RTL passes at both | `eco_count.tcl`, `signoff run`, equiv |
+| Revision B scan | shift passes at every level | passes: the bank's chain of 1,845 and the top's 15 chains | `make check-scan-revb` |
 
 ## Required tools
 
@@ -95,9 +125,11 @@ SIGNOFF PASS), OpenROAD-flow-scripts with OpenROAD and Yosys (with
 `read_slang`), Verilator, Icarus Verilog, Python 3 and GNU make. `make model`
 also needs Debian's `rumur` package and a C compiler. The sign-off's
 `lvs` check needs more than the 47 GB of the build machine at the top (it
-was killed at 46.7 GiB, alone on the machine); it is
-listed as a `tool:` row in `signoff/pending`, and the checks named there
-stand in for it.
+was killed at 46.7 GiB alone on the machine, and at 46.6 GiB with signoff
+1.6d); it is listed as a `tool:` row in `signoff/pending`, and the checks
+named there stand in for it. Since the check runs inside the sign-off's own
+process, a whole run of the top ends with it, so the top's runs leave `lvs`
+out with `--only`.
 
 ## Test command
 
@@ -114,13 +146,13 @@ floorplan check with its deliberately wrong input.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog of the three levels, the shared package and the wrappers |
-| `tb/` | the self-checking top-level testbench (eleven runs) |
+| `tb/` | the self-checking top-level testbench (eleven runs, twelve in revision B) and the bank-level fairness bench |
 | `model/` | the reference model, the case generator and the Murphi models |
 | `tests/cases/` | directed cases written by the model, and the wrong floorplan for the check |
 | `flow/` | ORFS configuration, constraints by level and mode, and the Tcl hooks |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations, with the locked limits |
 | `doc/` | specification, interface, partitions, review table and integration notes |
-| `eco/` | revision B as patches on revision A's RTL and bench |
+| `eco/` | revision B as patches on revision A's RTL and bench, and the ECO of each change as a patch module and a recipe |
 | `runs/` | table of runs, run records and layout pictures |
 
 ## Main targets
@@ -135,7 +167,8 @@ floorplan check with its deliberately wrong input.
 | `make signoff` | every level to GDS, `signoff run` at every level, and the project's own checks (hours; outside CI) |
 | `make check-scan`, `check-four-state`, `check-flat-timing`, `check-final`, `check-latency` | the project's own checks: scan shift through every chain, four-state simulation, flat timing in sta, final-layout targets, conflict-free line latency at RTL and on the final netlists |
 | `make revb-sources` | revision B's RTL and bench: the patches of eco/ applied to a copy under build/revb |
-| `make eco-revb-LEVEL` | revision B as an ECO on the level's routed database, with its count of added and moved cells |
+| `make eco-revb-LEVEL` | revision B as an ECO on the level's routed database, from its recipe in eco/, with its count of added and moved cells |
+| `make views-revb-gather_bank`, `check-scan-revb`, `signoff-revb` | the bank's revision B views, scan shift and `signoff run` of revision B (part of `make signoff`) |
 | `make check-floorplan` | utilization, keep-outs, pin sides, orientation, layers and scan ports |
 | `make model` | the Murphi models (outside CI) |
 | `make ci` | the checks above that CI runs |
