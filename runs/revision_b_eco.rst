@@ -203,12 +203,30 @@ netlist as partitions. ``make check-scan-revb`` runs the three.
 
 A trial of the two fixes of section 3 (new flip-flops placed among their
 own logic, and only the nets that the patch drives left free for the
-resizer) runs the stage on a copy of the bank's inputs. Its first run was
-lost after detailed routing, because its script was edited while OpenROAD
-still read it (STA-0341). Before routing, ``repair_design`` buffered 20 long
-patch nets with 28 buffers, and the sizing left -60.3 ps at placement
-estimates, against -55.8 ps for the shipped database, whose routed setup
-then read -586.1 ps. The routed figures of the trial are not yet known.
+resizer) ran the stage on a copy of the bank's inputs, up to the stage's own
+extraction and without the threshold swaps. Its first run was lost after
+detailed routing, because its script was edited while OpenROAD still read it
+(STA-0341), and the second ran on a copy of the script. ``repair_design``
+buffered 20 long patch nets with 28 buffers. The table compares it with the
+shipped database at the same point of the stage.
+
+=====================================  ==============  =====================
+Figure, before the threshold swaps     Shipped         Trial
+=====================================  ==============  =====================
+Setup, SS                              -586.1 ps       -471.2 ps
+Worst setup endpoint                   ``picked_q``    ``entry_valid[12]``
+Hold, FF                               -54.5 ps        -167.0 ps
+Worst hold endpoint                    gb-27's own     ``oldest_q[13]``
+Routing markers                        25,500          25,269
+=====================================  ==============  =====================
+
+The patch's own paths no longer bind setup, but the new flip-flops now sit
+far from the clock leaves of the registers that the recipe names, and the
+long clock wires to them break hold by up to 167 ps. The trial was not
+taken. Its fixes need the new flip-flops to take the nearest clock leaf of
+the same clock instead (the recipe naming the clock and the stage choosing
+the leaf), which has not been tried. The present script still places the
+flip-flops on their named neighbours.
 
 7 Earlier forms
 ===============

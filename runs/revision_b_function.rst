@@ -137,10 +137,12 @@ not been seen to fail.
 
 The age counter counts every cycle as the oldest, also those spent waiting
 for a return credit, so the override does act in normal traffic. In the
-workload run bank 0's oldest request stood at age 16 in 778 of about 11,200
-cycles. There it can only hold back the other parity, and on revision A's
-draws the fairness patch alone moves the workload figure by at most 21 bytes
-per 1,000 cycles (section 2).
+workload run of the first form of the patch, bank 0's oldest request stood
+at age 16 in 778 of about 11,200 cycles, and on revision A's draws that form
+alone moved the workload figure by at most 21 bytes per 1,000 cycles (section
+2). The present form holds back every other request of the bank while the
+oldest waits for its credit, and its workload run still gives 32,000 bytes
+per 1,000 cycles at seed 1.
 
 4 Malformed views run
 =====================

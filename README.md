@@ -24,7 +24,7 @@ verdict with the run and the commit of its scripts.
 | Level | Revision A | Revision B |
 |---|---|---|
 | `decode_pack` | **SIGNOFF PASS**, also with `--release` (dp-7, scripts of 260786b); setup +6.3 ps, hold +4.2 ps | the same layout and views |
-| `gather_bank` | not signed off (gb-27, 624dadf): routing, DRC, LVS, setup -56.3 ps, hold -54.4 ps, clocks, slew | not signed off (gb-27 with the recipe ECO, ea5d0e6): 137 cells added or moved, equivalence and frozen ports and pins pass; setup -524.8 ps on the patch's paths, hold -54.5 ps, 401 slew pins, routing, DRC, LVS, clocks, 3 swapped clock buffers |
+| `gather_bank` | not signed off (gb-27, 624dadf): routing, DRC, LVS, setup -56.3 ps, hold -54.4 ps, clocks, slew | not signed off (gb-27 with the recipe ECO, ea5d0e6): 137 cells added or moved, equivalence and the frozen ports, pins and outline pass; setup -524.8 ps on the patch's paths, hold -54.5 ps, 401 slew pins, routing, DRC, LVS, clocks, 3 swapped clock buffers |
 | `svd_top` | not signed off (top-12, 51f6832): setup -1,182.6 ps, hold -346.5 ps, IR 2.11%, DRC, slew, port skew; LVS cannot run here | not signed off (top-12 with the recipe ECO, ea5d0e6 and 6c36ca3): 176 cells added, equivalence and frozen checks pass; setup -1,191.9 ps, hold -346.4 ps, IR 2.11%, DRC (2,123 markers), slew, port skew as top-12, and the bank abstract's implant obstructions differ from the one the database carries; run without LVS |
 
 `signoff run --release` was run once at every level of revision A.
@@ -33,8 +33,8 @@ verdict with the run and the commit of its scripts.
 electrical. At `svd_top` the run was killed by the out-of-memory handler in
 its LVS check after 31 minutes, as every LVS run of the top has been, so it
 gave no verdict. A whole `make signoff` from a clean clone has not been run
-(its steps add up to about 7 h, runs/machine_time.rst), so its wall time is
-not measured.
+(with revision B its steps add up to about 8 h, runs/machine_time.rst), so
+its wall time is not measured.
 
 Every miss stands in `signoff/pending` with its best figure and cause. The
 decode_pack figures come from the scripts of commit 260786b (dp-7), the
@@ -61,11 +61,15 @@ inputs to signals of the routed database by register, pin, port or kept
 module net, names the pins that read its outputs, and a simulation of every
 register, macro and port against revision B's netlist must pass before
 placement. The bank's patch adds 135 cells and the top's 176, against the
-limit of 300, and both pass the sign-off's equivalence and frozen checks.
+limit of 300, and both pass the sign-off's equivalence check. The top
+passes its frozen check, and the bank's fails on three clock buffers that the
+threshold swaps after routing changed (the swaps now skip the clock tree).
 The bank's new flip-flops were placed on their clock neighbours, away from
 their logic, so the patch misses setup by 524.8 ps. A trial with the patch
-placed among its logic and its long nets buffered is recorded in
-runs/revision_b_eco.rst, section 6.
+placed among its logic and its long nets buffered (runs/revision_b_eco.rst,
+section 6) moved setup from -586.1 to -471.2 ps before the threshold swaps,
+but the new flip-flops' long clock wires broke hold by 167 ps, so it was not
+taken.
 
 ### Closure
 
