@@ -106,8 +106,8 @@ The count line reads::
     eco_count: 135 added, 7 removed, 2 moved, 213 resized in place
     eco_count: PASS, 137 cells added or moved, within the limit of 300
 
-Two database cells moved by one site, because the resizer grew them and the
-legalizer placed them again.
+Two database cells moved, one by a site and one by two rows, because the
+resizer grew them and the legalizer placed them again.
 
 The worst setup path runs from ``u_scheduler/oldest_q[1]`` through its mask
 gate, the scheduler and the pick to ``u_scheduler/picked_q``. The new
