@@ -129,7 +129,13 @@ section 6.
 
 The stage ran on the top's routed database top-12 (3,336 routing markers
 after two rounds) with the bank's revision B views, in 35 minutes on eight
-threads, 29 of them in detailed routing (17.9 GiB at most). Its paths through
+threads, 29 of them in detailed routing (17.9 GiB at most). The stage's
+script was edited for the trial of section 6 while this run went on. The
+run shows the committed form: its two flip-flops sit one row from their
+named neighbours, and its ``repair_design`` stopped at RSZ-3006 as the
+bank's did. Its threshold swaps started after the clock tree's cells had
+been left out of them (commit 6c36ca3), and the frozen check finds the tree
+unchanged. Its paths through
 the patch do not bind: the worst paths are top-12's own (section 3 of the
 record of the top's second route). Setup is at SS and hold at SS and FF from
 the sign-off run of each database.
