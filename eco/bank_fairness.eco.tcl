@@ -31,15 +31,15 @@ for {set i 0} {$i < $candidates} {incr i} {
     u_scheduler/ u_scheduler/u_oldest_any/
 }
 
-# The age counter and the registered pick are clocked and chained with the
-# held line's valid flag
+# The age counter and the registered pick run on the clock of the held
+# line's valid flag
 for {set bit 0} {$bit < 5} {incr bit} {
   eco_flop "age_q\[$bit\]" "u_scheduler/age_q\[$bit\]" u_scheduler/held_valid_q
 }
 eco_flop picked_q u_scheduler/picked_q u_scheduler/held_valid_q
 
-# Last cycle's oldest candidates sit beside the scheduler's own read issue
-# registers, which run every cycle, spread over their clock leaves
+# Last cycle's oldest candidates run on the clock of the scheduler's own
+# read issue registers, which run every cycle
 set neighbours {}
 foreach {name bits} {read_row_even 8 read_row_odd 8 stage_offset 4 stage_slot 6} {
   for {set bit 0} {$bit < $bits} {incr bit} {

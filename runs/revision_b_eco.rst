@@ -44,8 +44,10 @@ stops the stage. The stage then runs these steps.
 4. Every register, macro and output port of the patched database is
    simulated against revision B's netlist on 4,096 patterns at the ports,
    registers and macro outputs. One difference stops the stage.
-5. New flip-flops become scan flip-flops on the clock leaf of the register
-   that the recipe names, directly after it in its chain.
+5. New flip-flops become scan flip-flops on the clock of the register that
+   the recipe names. The committed stage gives each the clock leaf and the
+   chain place of the nearest register on that clock; the shipped databases
+   took the named register's own (section 6).
 6. Cells that drive nothing are swept. The new cells are placed with every
    other cell locked, the changed nets are routed incrementally, and
    ``repair_design`` works on the patch's own nets with their neighbours
@@ -120,9 +122,7 @@ the same nets. The sign-off's frozen check found three clock buffers that
 the threshold swaps had given another flavour; the swaps now skip every cell
 that drives a clock net.
 
-A trial with both causes mended (new flip-flops placed among their own
-logic, and only nets that the patch drives left free for the resizer) is in
-section 6.
+Two trials with both causes mended are in section 6.
 
 4 Top
 =====
@@ -204,35 +204,38 @@ gb-27's), and at the top all 15 chains, 0 and 1 at 1,599 flip-flops (one
 more each), with the bank's revision B netlist and decode_pack's revision A
 netlist as partitions. ``make check-scan-revb`` runs the three.
 
-6 Trial with the patch placed among its logic
-=============================================
+6 Trials with the patch placed among its logic
+==============================================
 
-A trial of the two fixes of section 3 (new flip-flops placed among their
-own logic, and only the nets that the patch drives left free for the
-resizer) ran the stage on a copy of the bank's inputs, up to the stage's own
-extraction and without the threshold swaps. Its first run was lost after
-detailed routing, because its script was edited while OpenROAD still read it
-(STA-0341), and the second ran on a copy of the script. ``repair_design``
-buffered 20 long patch nets with 28 buffers. The table compares it with the
-shipped database at the same point of the stage.
+Two trials of the fixes of section 3 ran the stage on a copy of the bank's
+inputs, up to the stage's own extraction and without the threshold swaps.
+The first placed the new flip-flops among their own logic and left only the
+nets that the patch drives free for the resizer, so ``repair_design``
+buffered 20 long patch nets with 28 buffers. Its first run was lost after
+detailed routing, because its script was edited while OpenROAD still read
+it (STA-0341), and it ran again on a copy of the script. The flip-flops then
+sat far from the clock leaves of their named registers, and the long clock
+wires broke hold. The second trial also gave each new flip-flop the clock
+leaf and chain place of the nearest register on the named register's clock.
+The table compares both with the shipped database at the same point of the
+stage.
 
-=====================================  ==============  =====================
-Figure, before the threshold swaps     Shipped         Trial
-=====================================  ==============  =====================
-Setup, SS                              -586.1 ps       -471.2 ps
-Worst setup endpoint                   ``picked_q``    ``entry_valid[12]``
-Hold, FF                               -54.5 ps        -167.0 ps
-Worst hold endpoint                    gb-27's own     ``oldest_q[13]``
-Routing markers                        25,500          25,269
-=====================================  ==============  =====================
+=====================================  ==============  ===================  ==================
+Figure, before the threshold swaps     Shipped         First trial          Second trial
+=====================================  ==============  ===================  ==================
+Setup, SS                              -586.1 ps       -471.2 ps            -375.1 ps
+Worst setup endpoint                   ``picked_q``    ``entry_valid[12]``  ``picked_q``
+Hold, FF                               -54.5 ps        -167.0 ps            -67.3 ps
+Worst hold endpoint                    gb-27's own     ``oldest_q[13]``     ``req_addr_q[4]/SI``
+Routing markers                        25,500          25,269               23,403
+=====================================  ==============  ===================  ==================
 
-The patch's own paths no longer bind setup, but the new flip-flops now sit
-far from the clock leaves of the registers that the recipe names, and the
-long clock wires to them break hold by up to 167 ps. The trial was not
-taken. Its fixes need the new flip-flops to take the nearest clock leaf of
-the same clock instead (the recipe naming the clock and the stage choosing
-the leaf), which has not been tried. The present script still places the
-flip-flops on their named neighbours.
+The committed stage is the second trial's (``flow/scripts/eco_revb.tcl``),
+while the shipped revision B databases and their sign-off runs come from
+commits ea5d0e6 and 6c36ca3, since the sign-off of a new bank and the top
+above it did not fit in the session. The second trial's worst hold is a scan
+shift path whose chain now passes the new flip-flops at other places, and
+setup still misses on the pick of the oldest.
 
 7 Earlier forms
 ===============
@@ -265,6 +268,7 @@ every other search of the scheduler. The third keeps it off that path.
 
 - The bank's revision B misses setup by 524.8 ps on the patch's own paths,
   and its slew and load misses grew from 260 to 401 pins. Its routing,
-  DRC, LVS, hold and clock misses are those of gb-27.
+  DRC, LVS, hold and clock misses are those of gb-27. The committed stage
+  (section 6) reads -375.1 ps before the swaps and has not been signed off.
 - Hold is not repaired by the stage, so revision A's hold misses stand.
 

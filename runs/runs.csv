@@ -58,3 +58,4 @@ gb-27-revb1,gather_bank,revision B ECO (mask on the present oldest; stage's own 
 gb-27-revb,gather_bank,revision B ECO (final),-524.8,not kept,-54.5,not run,2248 markers,2391.7,135 added (137 added or moved),not kept,not kept,revision_b_eco.rst
 top-12-revb,svd_top,revision B ECO (final),-1191.9,not kept,-285.3,not run,not kept,not kept,176 added,,not kept,revision_b_eco.rst
 gb-27-revb-t1,gather_bank,revision B ECO trial (flops among their logic; stage's own extraction),-471.2,not kept,-167.0,not run,not run,not kept,135 patch cells and 28 buffers (not counted),,not kept,revision_b_eco.rst
+gb-27-revb-t2,gather_bank,revision B ECO trial (nearest clock leaf; stage's own extraction),-375.1,not kept,-67.3,not run,not run,not kept,135 patch cells and buffers (not counted),,not kept,revision_b_eco.rst

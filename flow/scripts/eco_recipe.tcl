@@ -193,8 +193,9 @@ proc eco_copy_cone {register pin} {
   lappend ::eco_cones $register $pin
 }
 
-# A register of the patch becomes a flip-flop of the given name, on the
-# clock leaf and in the scan chain of the given register, directly after it
+# A register of the patch becomes a flip-flop of the given name on the clock
+# of the given register. The stage puts it on the leaf, and in the chain
+# directly after, the nearest register of that clock.
 proc eco_flop {register name neighbour} {
   dict set ::eco_flops $register [list $name [eco_inst $neighbour]]
 }

@@ -748,17 +748,63 @@ foreach chain $chains {
   dict set chain_of_last [key_name [lindex $chain 4]] [lindex $chain 0]
 }
 
+# Root of a flop's clock: the clock gate or port behind its leaf buffers
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return port/[$bterm getName]
+      }
+    }
+    set driver [driver_iterm $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return gate/[key_name [$inst getName]]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+foreach inst $new_insts {
+  set fresh($inst) 1
+}
+set flops_of [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [info exists fresh($inst)]} continue
+  dict lappend flops_of [clock_root [[$inst findITerm CLK] getNet]] $inst
+}
+
 set scan_enable [[$block findBTerm scan_en] getNet]
 foreach cell $new_flops {
   set flop $created($cell)
 
-  # The register that the recipe names gives the clock leaf and the place
-  # in its chain
-  set best $neighbour_of($cell)
-  if {[chain_next $best] eq ""} {
-    error "eco_revb.tcl: [$best getName] ends its chain, so [$flop getName] cannot follow it"
+  # The register that the recipe names gives the clock. The flop takes the
+  # leaf and the chain place of the nearest register on that clock, so that
+  # its clock wire stays short.
+  set named $neighbour_of($cell)
+  set root [clock_root [[$named findITerm CLK] getNet]]
+  if {$root eq ""} {
+    error "eco_revb.tcl: no clock root behind [$named getName]"
   }
-  $flop setLocation {*}[$best getLocation]
+  lassign [$flop getLocation] x y
+  set best ""
+  foreach other [dict get $flops_of $root] {
+    if {[chain_next $other] eq ""} continue
+    lassign [$other getLocation] ox oy
+    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "eco_revb.tcl: no register on the clock of [$named getName] for [$flop getName]"
+  }
+  # The flop keeps the place among its own logic that it was given above
 
   # Chain of the neighbour, found by walking to its last flop
   set walk $best
@@ -925,34 +971,21 @@ global_route -end_incremental -allow_congestion
 # Every net outside the patch is held with dont_touch, and so is every
 # cell that no patch net reaches, so repair sizes and buffers only the new
 # gates, the nets that they drive or read and the cells on those nets
+# Only nets that a new cell drives are free, with the cells on them, so that
+# a buffer never lands in front of a held load (RSZ-3006)
 set free_nets [dict create]
 foreach inst [array names is_new] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "SIGNAL"} {
       dict set free_nets $net 1
     }
-  }
-}
-foreach net [lsort -unique $touched_nets] {
-  if {![info exists destroyed_net($net)] && [$net getSigType] eq "SIGNAL"} {
-    dict set free_nets $net 1
   }
 }
 set reached [dict create]
 dict for {net value} $free_nets {
   foreach iterm [$net getITerms] {
     dict set reached [$iterm getInst] 1
-  }
-}
-# The resizer stops (ODB-0372) when a move on a free cell touches a held
-# net, so every net of a free cell stays free as well
-dict for {inst value} $reached {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set free_nets $net 1
-    }
   }
 }
 set held_insts {}

@@ -65,11 +65,13 @@ limit of 300, and both pass the sign-off's equivalence check. The top
 passes its frozen check, and the bank's fails on three clock buffers that the
 threshold swaps after routing changed (the swaps now skip the clock tree).
 The bank's new flip-flops were placed on their clock neighbours, away from
-their logic, so the patch misses setup by 524.8 ps. A trial with the patch
-placed among its logic and its long nets buffered (runs/revision_b_eco.rst,
-section 6) moved setup from -586.1 to -471.2 ps before the threshold swaps,
-but the new flip-flops' long clock wires broke hold by 167 ps, so it was not
-taken.
+their logic, so the patch misses setup by 524.8 ps. Two trials placed the
+patch among its logic, buffered its long nets and, in the second, gave each
+new flip-flop the nearest clock leaf (runs/revision_b_eco.rst, section 6).
+The second moved setup from -586.1 to -375.1 ps before the threshold swaps,
+with hold at -67.3 ps on a scan path. Its stage is the committed one, but
+it came too late in the session for the sign-off of a new bank and the top
+above it, so the shipped databases are the first ECO's.
 
 ### Closure
 
