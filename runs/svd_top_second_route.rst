@@ -146,6 +146,20 @@ layout with signoff 1.6d, beside about 1.5 GB of bench simulations, was killed
 by the same handler at a resident size of 46.6 GiB after 16 minutes 56
 seconds.
 
+The fourth run (signoff 1.6d, top-12's final layout, nothing else on the
+machine) was given swap files as it grew, 88 GB in all on top of the 47 GB of
+memory, so that the out-of-memory handler would not stop it at the old
+point. It passed that point after 20 minutes and was still growing by one
+to two gigabytes a minute, at about 94% of one core, when the handler killed
+it after 64 minutes. The kernel's line and the timing summary read::
+
+    Out of memory: Killed process 25869 (python3) total-vm:153289724kB, anon-rss:46969440kB
+    Elapsed (wall clock) time (h:mm:ss or m:ss): 1:04:14
+    Maximum resident set size (kbytes): 48847064
+
+The top's LVS therefore needs more than about 135 GB in the sign-off's
+process, and the ``tool:`` row stays.
+
 5 Open
 ======
 

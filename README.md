@@ -91,10 +91,12 @@ simulation passes through all 15 chains. The committed floorplan is newer
 section 3), and at its global route (top-14) halves the overflow that nets
 cause (859 against top-12's 1,923), but setup stays at -1,355.1 ps, because
 the top's register trees are about 1 ns deep. It has not been routed in
-detail. LVS cannot complete at the top on this machine: the sign-off's own
-process was killed by the out-of-memory handler at 46.6 GiB (signoff 1.6d)
-and 46.7 GiB before, so it stands as a `tool:` row, with the partitions'
-LVS, the flat-timing check and the routing check's shorts standing in.
+detail. LVS cannot complete at the top on this machine. Its last run
+(signoff 1.6d), alone on the machine with 88 GB of swap added to the 47 GB of
+memory, was killed by the out-of-memory handler after 64 minutes at a virtual
+size of 153 GB (runs/svd_top_second_route.rst, section 4). It stands as a
+`tool:` row, with the partitions' LVS, the flat-timing check and the routing
+check's shorts standing in.
 
 The table gives the targets against what has been measured for revision A.
 
@@ -130,10 +132,10 @@ the `signoff` command (the project's sign-off, which is the only judge of
 SIGNOFF PASS), OpenROAD-flow-scripts with OpenROAD and Yosys (with
 `read_slang`), Verilator, Icarus Verilog, Python 3 and GNU make. `make model`
 also needs Debian's `rumur` package and a C compiler. The sign-off's
-`lvs` check needs more than the 47 GB of the build machine at the top (it
-was killed at 46.7 GiB alone on the machine, and at 46.6 GiB with signoff
-1.6d); it is listed as a `tool:` row in `signoff/pending`, and the checks
-named there stand in for it. Since the check runs inside the sign-off's own
+`lvs` check needs more memory than the build machine has at the top (with
+signoff 1.6d it was killed at 46.6 GiB without swap, and after 64 minutes at
+153 GB with 88 GB of swap); it is listed as a `tool:` row in
+`signoff/pending`, and the checks named there stand in for it. Since the check runs inside the sign-off's own
 process, a whole run of the top ends with it, so the top's runs leave `lvs`
 out with `--only`.
 
