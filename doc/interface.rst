@@ -354,6 +354,12 @@ during a core reset.
 ``STATUS`` and the counters show an event at the ports at most 8 ``clk``
 cycles after the beat that caused it has transferred.
 
+A write to a ``clk``-domain register takes effect in the ``clk`` cycle in
+which a read with the same timing against ``apb_clk`` samples the register.
+An event that such a read would not yet show is therefore not cleared by the
+write, and an event that it would show is. This is the cycle that section
+5.3 calls the cycle of the clearing write.
+
 6 Clocks and resets
 ===================
 

@@ -1,7 +1,7 @@
 diff -u a/tb/svd_tb.sv b/tb/svd_tb.sv
 --- a/tb/svd_tb.sv
 +++ b/tb/svd_tb.sv
-@@ -530,6 +530,8 @@
+@@ -523,6 +523,8 @@
        set_phase(h, phase[h]);
      end
      two = tkeep == 32'hFFFF_FFFF;
@@ -10,7 +10,7 @@ diff -u a/tb/svd_tb.sv b/tb/svd_tb.sv
      sb.view_transfer(tdata, two, tlast);
      if (sb.fault != "") begin
        fail(sb.fault);
-@@ -1084,8 +1086,6 @@
+@@ -1075,8 +1077,6 @@
                           sb.base[register_half(addr)][word[7:2]]));
        KIND_COUNTER: begin
          high = counter_value(word);
@@ -19,7 +19,7 @@ diff -u a/tb/svd_tb.sv b/tb/svd_tb.sv
          if (r.rdata < low[31:0] || r.rdata > high[31:0])
            fail($sformatf("counter %03h reads %0d, expected %0d to %0d", word, r.rdata, low, high));
        end
-@@ -1592,10 +1592,7 @@
+@@ -1590,10 +1590,7 @@
        if (phase[h] == PH_RELEASING && value[2*h +: 2] == STATE_FREE)
          set_phase(h, PH_FREE);
      read_expect(REG_VIEW_COUNT, sb.view_count[31:0]);
@@ -31,7 +31,7 @@ diff -u a/tb/svd_tb.sv b/tb/svd_tb.sv
      read_expect(REG_BATCH_COUNT, sb.batch_count[31:0]);
      read_expect(REG_DMA_COUNT, sb.dma_count[31:0]);
      read_expect(REG_DATA_COUNT, sb.data_count[31:0]);
-@@ -1642,6 +1639,8 @@
+@@ -1640,6 +1637,8 @@
        for (int unsigned m = 0; m < reader.plans[n].table_index.size(); m++)
          if (!reader.plans[n].table_count[m])
            gen_base[(gen_batches - 1) % 2][reader.plans[n].table_index[m]] = reader.plans[n].table_value[m][14:0];
@@ -40,7 +40,7 @@ diff -u a/tb/svd_tb.sv b/tb/svd_tb.sv
        gen_extent[(gen_batches - 1) % 2] = HALF_BYTES;
      end
      drain();
-@@ -1685,6 +1684,7 @@
+@@ -1683,6 +1682,7 @@
        "random":     test_random();
        "halves":     test_halves();
        "merges":     test_merges();
@@ -48,7 +48,7 @@ diff -u a/tb/svd_tb.sv b/tb/svd_tb.sv
        "apb":        test_apb();
        "reset_core": test_reset_core();
        "reset_apb":  test_reset_apb();
-@@ -2461,6 +2461,111 @@
+@@ -2362,6 +2362,271 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -59,9 +59,10 @@ diff -u a/tb/svd_tb.sv b/tb/svd_tb.sv
 +  // buffer counts of 0, 4, 10 and 100, and two last batches of well-formed
 +  // views after which STATUS.MALFORMED is still set. MALFORMED then clears only by
 +  // a write of 1 to bit 9, which leaves DMA_OVERFLOW, and the reverse. View A
-+  // alone with a malformed view in the unused half sets nothing. In mixed
-+  // traffic the bit outlasts an APB reset, and a core reset in mid-traffic
-+  // clears it until the next malformed view.
++  // alone with a malformed view in the unused half sets nothing. A clearing
++  // write then meets a malformed view in its own cycle and the cycles around
++  // it. In mixed traffic the bit outlasts an APB reset, and a core reset in
++  // mid-traffic clears it until the next malformed view.
 +  task automatic test_malformed();
 +    batch_plan    p;
 +    view_beat_t   beat;
@@ -120,6 +121,9 @@ diff -u a/tb/svd_tb.sv b/tb/svd_tb.sv
 +    idle(100);
 +    read_expect(REG_STATUS, {14'd0, sb.dma_batches[0], sb.view_batches[0], 16'd0});
 +
++    // Clearing write against a malformed view, cycle by cycle
++    sticky_sweep();
++
 +    // Mixed traffic, an APB reset, then a core reset in mid-traffic
 +    for (int round = 0; round < 2; round++) begin
 +      for (int b = 0; b < 4; b++) begin
@@ -154,6 +158,162 @@ diff -u a/tb/svd_tb.sv b/tb/svd_tb.sv
 +        check_quiet();
 +      end
 +    end
++  endtask
++
++  // --------------------------------------------------------------------------
++  // Clearing write and malformed view in one cycle
++  // --------------------------------------------------------------------------
++  // The interface specification (section 5.4) gives no clk cycle in which an
++  // APB access to STATUS takes effect. The cycle of a clearing write is
++  // therefore taken as the cycle in which a read of STATUS with the same
++  // timing against apb_clk samples the flag. A malformed view that this read
++  // does not see yet must leave MALFORMED at 1 after the write (section 3.2),
++  // and one that it sees must be cleared by it.
++  localparam int SWEEP_FIRST = -2;
++  localparam int SWEEP_LAST  = 3;
++
++  realtime clk_edge_time = 0.0;
++
++  always @(posedge clk)
++    clk_edge_time = $realtime;
++
++  // Number of the first clk edge after the given time, as cycle counts it
++  function automatic longint unsigned clk_edge_after(realtime when);
++    longint when_ps;
++    longint half_ps;
++    when_ps = longint'(when * 1000.0);
++    half_ps = longint'(period_ns * 500.0);
++    return longint'((when_ps - half_ps) / (2 * half_ps) + 2);
++  endfunction
++
++  // One access to STATUS, a read or a write of bit 9, with a one-beat batch
++  // whose view A is malformed. The view transfers at clk edge first + offset,
++  // where first is the first clk edge after the apb_clk edge that takes the
++  // access in its setup phase. Returns bit 9 as the read returned it, or as
++  // a later read finds it after the write.
++  task automatic sticky_trial(input bit write, input int offset, input bit expected, output bit flag);
++    batch_plan       p;
++    logic [127:0]    views [$];
++    logic [31:0]     value;
++    bit              err;
++    int              guard;
++    realtime         take_time;
++    realtime         take_seen;
++    longint unsigned first_edge;
++    longint unsigned target;
++    longint unsigned start_cycle;
++    longint unsigned ready_cycle;
++    longint unsigned transfers;
++    string           kind;
++
++    // Flag clear and the next half FULL, its view held back
++    kind = write ? "write" : "read";
++    if (sb.malformed)
++      write_expect(REG_STATUS, 32'h0000_0200, 0);
++    view_hold = 1;
++    p = new_plan();
++    plan_dma(p, 1);
++    views.delete();
++    views.push_back(malformed_view());
++    plan_views(p, views, 100);
++    submit(p);
++    guard = 0;
++    while (!(dma_plans.size() == 0 && dma_q.size() == 0 && !dma_presenting && view_tready) && guard < 2000) begin
++      @(posedge clk);
++      guard++;
++    end
++    if (!view_tready)
++      fail("bench: view_tready stayed 0 before the timed STATUS access");
++    idle(4);
++    transfers = view_transfers;
++
++    // Timed access, and the view released to meet it
++    fork
++      if (write)
++        reg_write(REG_STATUS, 32'h0000_0200, err);
++      else
++        reg_read(REG_STATUS, value, err);
++      begin
++        @(posedge apb_psel);
++        start_cycle = cycle;
++        take_time = $realtime - APB_SKEW_NS + 2.0 * APB_HALF_NS;
++        target = clk_edge_after(take_time) + longint'(offset);
++        fork
++          begin
++            while (cycle + 2 < target)
++              @(negedge clk);
++            view_hold = 0;
++            @(negedge clk);
++            view_hold = 1;
++            @(negedge clk);
++          end
++          begin
++            @(posedge apb_clk);
++            take_seen = $realtime;
++            @(negedge clk);
++            while (clk_edge_time <= take_seen)
++              @(negedge clk);
++            first_edge = cycle;
++          end
++          begin
++            @(posedge apb_pready);
++            ready_cycle = cycle;
++          end
++        join
++      end
++    join
++    view_hold = 0;
++
++    // The trial's own premises
++    if (err)
++      fail($sformatf("timed STATUS %s completed with apb_pslverr", kind));
++    if (view_transfers != transfers + 1 || last_view_transfer_cycle != target)
++      fail($sformatf("bench: malformed view did not transfer at cycle %0d", target));
++    if (int'(target - first_edge) != offset)
++      fail($sformatf("bench: view at offset %0d from the access, intended %0d", int'(target - first_edge), offset));
++
++    if (!write) begin
++      flag = value[9];
++    end else begin
++      sb.malformed = expected;
++      sticky_change_cycle = cycle;
++      drain();
++      idle(REGISTER_LAG_CYCLES + 4);
++      reg_read(REG_STATUS, value, err);
++      flag = value[9];
++    end
++    $display("NOTE MALFORMED %s: access from cycle %0d, first clk edge %0d, view at %0d (offset %0d), pready at %0d, bit 9 %0d",
++             kind, start_cycle, first_edge, target, offset, ready_cycle, flag);
++    drain();
++  endtask
++
++  // The view's arrival swept over cycles around the access. In the cycle of
++  // the write and after it the view must survive the clear.
++  task automatic sticky_sweep();
++    bit seen [SWEEP_LAST - SWEEP_FIRST + 1];
++    bit left;
++    int meet;
++    drain();
++    meet = SWEEP_LAST + 1;
++    for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++) begin
++      sticky_trial(0, offset, 0, seen[offset - SWEEP_FIRST]);
++      if (!seen[offset - SWEEP_FIRST] && meet > SWEEP_LAST)
++        meet = offset;
++      if (seen[offset - SWEEP_FIRST] && meet <= SWEEP_LAST)
++        fail($sformatf("read of STATUS sees a malformed view at offset %0d but not at %0d", offset, meet));
++      sticky_trial(1, offset, !seen[offset - SWEEP_FIRST], left);
++      if (left != !seen[offset - SWEEP_FIRST])
++        fail($sformatf("clearing write with the malformed view at offset %0d leaves MALFORMED at %0d, expected %0d",
++                       offset, left, !seen[offset - SWEEP_FIRST]));
++    end
++    if (!seen[0] || meet > SWEEP_LAST)
++      fail($sformatf("bench: the sweep from offset %0d to %0d misses the cycle of the STATUS access", SWEEP_FIRST, SWEEP_LAST));
++    else
++      $display("NOTE MALFORMED: the STATUS access takes its cycle with the view at offset %0d", meet);
++    if (sb.malformed)
++      write_expect(REG_STATUS, 32'h0000_0200, 0);
++    idle(100);
++    read_expect(REG_STATUS, {14'd0, sb.dma_batches[0], sb.view_batches[0], 16'd0});
 +  endtask
 +
 +  // --------------------------------------------------------------------------

@@ -170,6 +170,9 @@ A copy of revision B that also flags view B of a one-view beat fails the run:
 On revision A the run stops with ``test malformed needs revision B, and ID
 reads revision A``.
 
+The run ends with a sweep of a clearing write against a malformed view, from
+two cycles before the write's cycle to two after it (section 5.2).
+
 5 Coverage and mutants on revision B
 ====================================
 
@@ -200,7 +203,7 @@ bit 8 of the write clears ``MALFORMED``                     caught by ``malforme
 index compared with ``>`` instead of ``>=``                 caught by ``malformed`` and ``long``
 view B length limit at 32,767                               caught by ``malformed`` and ``long``
 malformed views counted in ``LONG_COUNT``                   caught by ``malformed``, ``long``, ``random``
-clearing write wins over a malformed view in its cycle      survives
+clearing write wins over a malformed view in its cycle      caught by ``malformed`` (section 5.2)
 ==========================================================  =============================================
 
 5.1 Bank survivors
@@ -271,6 +274,61 @@ within the half protocol can tell the two apart.
 
 At a release only the design's own bench counts, and the bank's figures are
 then 28 of 30 and 17 of 20, both above the bars.
+
+5.2 Clearing write against a malformed view
+-------------------------------------------
+
+The interface specification defines a view's transfer at the ports (section
+1.1), and until this run it did not give the ``clk`` cycle in which an APB
+write to ``STATUS`` takes effect. Any design in which a clearing write acted
+somewhere inside the access then met it, so the hand-made mutant could not
+be told apart from a correct design whose write acts one cycle later.
+Section 5.4 now states the cycle: the one in which a read with the same
+timing against ``apb_clk`` samples the register. A malformed view that such
+a read does not yet see must survive the write (section 3.2), and a view
+that it sees must be cleared.
+
+The run sends twelve one-beat batches, each holding one malformed view. In
+each batch the view transfers at a set clk edge relative to the first clk
+edge after the ``apb_clk`` edge that takes the access in its setup phase
+(offset 0 below). Each offset is run once with a read and once with a
+clearing write, followed by a read of ``STATUS``. On revision B at seed 1,
+``apb_psel`` rises 10 cycles before offset 0 and ``apb_pready`` 29 to 30
+cycles after it. The read sees a view up to offset 0, so the view at
+offset 1 falls in the write's cycle. The revision B RTL agrees with this.
+Its synchronizer sets ``take`` 2 cycles after offset 0. At the next edge the
+flag register takes the clear, and in a read the read data register takes
+the flag. A view sets the flag 2 cycles after its transfer. The same
+offset was found for seeds 1 to 8 from zero, random and all-ones starts, and
+on the synthesized and final revision B netlists of ``svd_top``.
+
+The mutant makes the clearing write win in the flag's update
+(``malformed_flag <= (malformed || malformed_flag) && !malformed_clear``) in
+a copy of revision B's RTL. The table gives bit 9 after each write on both
+RTLs.
+
+======  ======================  =========  ========  ==========  ==========
+Offset  View against the write  Read sees  Expected  Revision B  Mutant
+======  ======================  =========  ========  ==========  ==========
+-2      3 cycles before         1          0         0, pass     0, pass
+-1      2 cycles before         1          0         0, pass     0, pass
+0       1 cycle before          1          0         0, pass     0, pass
+1       same cycle              0          1         1, pass     0, fail
+2       1 cycle after           0          1         1, pass     1, pass
+3       2 cycles after          0          1         1, pass     1, pass
+======  ======================  =========  ========  ==========  ==========
+
+On the mutant the run fails at offset 1 for seeds 1 to 8 from every start.
+Seed 1 printed::
+
+    BENCH FAIL at 15890.4 ns: STATUS.MALFORMED is 0, expected 1
+    BENCH FAIL at 15890.5 ns: clearing write with the malformed view at offset 1 leaves MALFORMED at 0, expected 1
+    BENCH FAIL: 2 errors in test malformed
+
+``signoff run signoff/svd_top.revb.toml --only lock,design,bench`` passes 16
+of 16 bench items with the new check. The check holds the design to the rule
+of section 5.4, which was written from the revision B RTL when the sweep was
+added, not before it.
 
 6 Fairness check at the bank
 ============================
@@ -421,8 +479,9 @@ and revision B given as revision A.
   older request ahead of it, and no batch-end marker or reset arrives during
   a wait. The bank-level bench runs on RTL only, and it does not count at a
   release.
-- ``STATUS.MALFORMED`` set and cleared in the same cycle was not tested, since
-  the bench cannot place an APB write on a given core cycle, and the hand-made
-  mutant for it survives.
+- The sweep of section 5.2 rests on the rule of the interface specification,
+  section 5.4, that a write takes effect in the cycle in which a read with the
+  same timing samples the register. The rule was written down for this run,
+  from the revision B RTL, which the sweep finds to meet it.
 - Mutant 15 of the bank (``stage_read`` stuck at 1) survives for the reason
   of section 5.1.
