@@ -10,13 +10,15 @@
 #
 # The top takes the partition views and GDS that svd_top.mk names, which are
 # revision A's. Its revision B on the bank's revision B views needs a views
-# step on build/flow/gather_bank/revb first.
+# step on build/flow/gather_bank/revb first. The top's ECO also gives the
+# bank master in its database the abstract of the bank's revision B LEF,
+# since the bank's ECO changes its obstructions.
 ECO_REVB_LEVELS    := gather_bank svd_top
 ECO_REVB_HOME      ?= $(BUILD)
 ECO_REVB_LIMIT     ?= 300
 ECO_REVB_FORCE     ?= 0
 eco_revb_dir        = $(ECO_REVB_HOME)/$(1)/revb
-eco_revb_inputs     = flow/eco_revb.mk flow/scripts/eco_revb.tcl flow/scripts/eco_recipe.tcl \
+eco_revb_inputs     = flow/eco_revb.mk flow/scripts/eco_revb.tcl flow/scripts/eco_recipe.tcl flow/scripts/eco_masters.tcl \
                       flow/scripts/eco_revb_write.tcl flow/scripts/eco_timing.tcl flow/scripts/eco_apply.tcl \
                       flow/scripts/eco_count.tcl $(ECO_REVB_RECIPE_$(1)) $(ECO_REVB_RECIPE_$(1):.tcl=.v)
 
@@ -72,7 +74,8 @@ $(revb_views_stamp): $(call eco_revb_dir,gather_bank)/stamps/eco.$(eco_revb_key_
 # The top reads the bank's revision B views.
 eco_revb_level_vars_gather_bank :=
 eco_revb_level_vars_svd_top     := BANK_VIEWS=$(abspath $(revb_views_dir)) \
-                                   BANK_GDS=$(abspath $(call eco_revb_dir,gather_bank))/6_final.gds
+                                   BANK_GDS=$(abspath $(call eco_revb_dir,gather_bank))/6_final.gds \
+                                   ECO_BLOCK_LEFS=$(abspath $(revb_views_dir))/gather_bank.lef
 eco_revb_orfs = $(call orfs,$(1)) FLOW_VARIANT=revb $(eco_revb_level_vars_$(1)) \
                   RESULTS_DIR=$(abspath $(call eco_revb_dir,$(1))) \
                   LOG_DIR=$(abspath $(call eco_revb_dir,$(1)))/logs \

@@ -27,6 +27,14 @@ proc note {message} {
   flush $::report
 }
 
+# Partition abstracts of this revision
+source [file join [file dirname [info script]] eco_masters.tcl]
+if {[env_var_exists_and_non_empty ECO_BLOCK_LEFS]} {
+  foreach line [refresh_block_masters $::env(ECO_BLOCK_LEFS) $::env(OBJECTS_DIR)/eco_masters] {
+    note "block master from its present LEF: $line"
+  }
+}
+
 proc report_corners {label} {
   foreach corner $::env(CORNERS) {
     foreach kind {max min} {
