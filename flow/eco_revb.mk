@@ -12,7 +12,7 @@
 # revision A's. Its revision B on the bank's revision B views needs a views
 # step on build/flow/gather_bank/revb first. The top's ECO also gives the
 # bank master in its database the abstract of the bank's revision B LEF,
-# since the bank's ECO changes its obstructions.
+# since the bank's ECO can change its obstructions.
 ECO_REVB_LEVELS    := gather_bank svd_top
 ECO_REVB_HOME      ?= $(BUILD)
 ECO_REVB_LIMIT     ?= 300

@@ -424,7 +424,15 @@ proc copy_cone {net} {
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
       error "eco_revb.tcl: the copied cone reads $net, which the database lacks"
     }
-    set ::f_net(r:$net) [$bterm getNet]
+    # Logic reads an input port behind its port buffer, as the flow left it
+    set port_net [$bterm getNet]
+    foreach iterm [$port_net getITerms] {
+      if {![$iterm isOutputSignal] && [is_buffer [[$iterm getInst] getMaster]]} {
+        set port_net [[[$iterm getInst] findITerm Y] getNet]
+        break
+      }
+    }
+    set ::f_net(r:$net) $port_net
     return r:$net
   }
   lassign $::r_driver($net) cell pin
