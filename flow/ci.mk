@@ -5,9 +5,9 @@
 SIGNOFF_JOBS   ?= 4
 CI_OUT         := build/signoff/ci
 
-.PHONY: ci ci-bench ci-mutants ci-early ci-floorplan synth-svd_top-ci
+.PHONY: ci ci-bench ci-bench-revb ci-mutants ci-early ci-floorplan synth-svd_top-ci
 
-ci: ci-bench ci-mutants ci-early ci-place ci-floorplan check-latency-rtl
+ci: ci-bench ci-bench-revb ci-mutants ci-early ci-place ci-floorplan check-latency-rtl
 
 # ----------------------------------------------------------------------------
 # Function
@@ -18,6 +18,13 @@ ci-bench:
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) \
 	    --out $(CI_OUT)/bench-$$level || exit 1; \
+	done
+
+# Revision B's bench on its patched copy of the sources
+ci-bench-revb: revb-sources
+	for config in gather_bank.revb svd_top.revb; do \
+	  signoff run signoff/$$config.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	    --out $(CI_OUT)/bench-$$config || exit 1; \
 	done
 
 # The top's draw covers the modules of every level
