@@ -250,9 +250,11 @@ and both modes keep the crossings' ``set_max_delay`` and
 6 Revision B
 ============
 
-Revision B's views were written once the ECO had built the bank's and the
-top's revision B databases (runs/revision_b_eco.rst), by the command below,
-in 4 minutes on three cores. ``decode_pack`` is copied from revision A.
+Revision B's views were written from the bank's and the top's revision B
+databases of the committed ECO stage (gb-27-revb2 and top-12-revb2,
+runs/revision_b_eco.rst), by the command below, in about 6 minutes on three
+cores, the top's once more after its port fix (section 4 of the ECO
+record). ``decode_pack`` is copied from revision A.
 
 ::
 
@@ -267,13 +269,15 @@ for each revision.
 ===============  ===============  ==============  ==============
 Level            Pin              Revision A      Revision B
 ===============  ===============  ==============  ==============
-``gather_bank``  ``ret_valid``    427.9 ps        432.1 ps
+``gather_bank``  ``ret_valid``    427.9 ps        428.7 ps
 ``decode_pack``  ``data_tvalid``  545.1 ps        545.1 ps
-``svd_top``      ``data_tvalid``  1,491.8 ps      1,491.9 ps
+``svd_top``      ``data_tvalid``  1,491.8 ps      1,493.0 ps
 ===============  ===============  ==============  ==============
 
-The bank's arc moved by 4.2 ps with the resizing and the threshold swaps of
-its ECO.
+The bank's arc moved by 0.8 ps with the resizing and the threshold swaps of
+its ECO, and the top's by 1.2 ps. The first form of the ECO, which placed
+the bank's new flip-flops on their clock neighbours, had moved the bank's
+arc by 4.2 ps.
 
 7 Not run
 =========

@@ -67,12 +67,13 @@ ran once, on pinned cores beside other runs.
 =========================================  =======  ========
 Step                                       Threads  Time
 =========================================  =======  ========
-bank ECO on gb-27, to its count            4        38 min
-bank revision B views, three corners       8        5 min
-top ECO on top-12, to its count            8        35 min
+bank ECO on gb-27, to its count            8        19 min
+bank revision B views, three corners       8        1 min
+top ECO on top-12, to its count            8        32 min
 ``make handoff-A`` (gb-27, dp-7, top-12)   4        8 min
-``make handoff-B``                         3        4 min
-``signoff run`` of the bank, revision B    3        17 min
+``make handoff-B``                         3        6 min
+``signoff run`` of the bank, revision B    4        12 min
+``signoff run`` of the top, no ``lvs``     14       31 min
 ``signoff run --release`` of decode_pack   3        42 min
 =========================================  =======  ========
 

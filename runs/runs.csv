@@ -55,7 +55,9 @@ top-14,svd_top,grt,-1355.1,not kept,-338.2,859 in the report (13840 in the final
 top-15,svd_top,cts (partitions held apart during the tree),not kept,not kept,not kept,not run,not run,not kept,not kept,,not kept,svd_top_third_route.rst
 top-16,svd_top,cts (-delay_buffer_derate 0),not kept,not kept,not kept,not run,not run,not kept,not kept,,not kept,svd_top_third_route.rst
 gb-27-revb1,gather_bank,revision B ECO (mask on the present oldest; stage's own extraction),-1089.4,-79090.4,-55.3,not run,not run,not kept,83 added,,not kept,revision_b_eco.rst
-gb-27-revb,gather_bank,revision B ECO (final),-524.8,not kept,-54.5,not run,2248 markers,2391.7,135 added (137 added or moved),not kept,not kept,revision_b_eco.rst
-top-12-revb,svd_top,revision B ECO (final),-1191.9,not kept,-285.3,not run,not kept,not kept,176 added,,not kept,revision_b_eco.rst
+gb-27-revb,gather_bank,revision B ECO (first shipped form; replaced by gb-27-revb2),-524.8,not kept,-54.5,not run,2248 markers,2391.7,135 added (137 added or moved),not kept,not kept,revision_b_eco.rst
+top-12-revb,svd_top,revision B ECO (first shipped form; replaced by top-12-revb2),-1191.9,not kept,-285.3,not run,not kept,not kept,176 added,,not kept,revision_b_eco.rst
 gb-27-revb-t1,gather_bank,revision B ECO trial (flops among their logic; stage's own extraction),-471.2,not kept,-167.0,not run,not run,not kept,135 patch cells and 28 buffers (not counted),,not kept,revision_b_eco.rst
 gb-27-revb-t2,gather_bank,revision B ECO trial (nearest clock leaf; stage's own extraction),-375.1,not kept,-67.3,not run,not run,not kept,135 patch cells and buffers (not counted),,not kept,revision_b_eco.rst
+gb-27-revb2,gather_bank,revision B ECO (final; committed stage),-282.0,-22380,-64.4,not run,2046 markers,2391.1,136 added (136 added or moved),not kept,not kept,revision_b_eco.rst
+top-12-revb2,svd_top,revision B ECO (final; committed stage),-1190.5,-36760,-284.8,not run,1931 markers,not kept,182 added,,not kept,revision_b_eco.rst

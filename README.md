@@ -24,8 +24,8 @@ verdict with the run and the commit of its scripts.
 | Level | Revision A | Revision B |
 |---|---|---|
 | `decode_pack` | **SIGNOFF PASS**, also with `--release` (dp-7, scripts of 260786b); setup +6.3 ps, hold +4.2 ps | the same layout and views |
-| `gather_bank` | not signed off (gb-27, 624dadf): routing, DRC, LVS, setup -56.3 ps, hold -54.4 ps, clocks, slew | not signed off (gb-27 with the recipe ECO, ea5d0e6): 137 cells added or moved, equivalence and the frozen ports, pins and outline pass; setup -524.8 ps on the patch's paths, hold -54.5 ps, 401 slew pins, routing, DRC, LVS, clocks, 3 swapped clock buffers |
-| `svd_top` | not signed off (top-12, 51f6832): setup -1,182.6 ps, hold -346.5 ps, IR 2.11%, DRC, slew, port skew; LVS cannot run here | not signed off (top-12 with the recipe ECO, ea5d0e6 and 6c36ca3): 176 cells added, equivalence and frozen checks pass; setup -1,191.9 ps, hold -346.4 ps, IR 2.11%, DRC (2,123 markers), slew, port skew as top-12, and the bank abstract's implant obstructions differ from the one the database carries; run without LVS |
+| `gather_bank` | not signed off (gb-27, 624dadf): routing, DRC, LVS, setup -56.3 ps, hold -54.4 ps, clocks, slew | not signed off (gb-27-revb2, gb-27 with the recipe ECO of 96cea8d): 136 cells added, equivalence and the frozen ports, pins, clock tree and outline pass; setup -282.0 ps on the registered pick of the oldest, hold -64.4 ps, 405 slew pins, routing (22,471 markers), DRC, LVS, clocks |
+| `svd_top` | not signed off (top-12, 51f6832): setup -1,182.6 ps, hold -346.5 ps, IR 2.11%, DRC, slew, port skew; LVS cannot run here | not signed off (top-12-revb2, top-12 with the recipe ECO of the present scripts): 182 cells added; equivalence, frozen, macro and port-buffer checks pass; setup -1,190.5 ps, hold -345.9 ps, IR 2.11%, DRC (1,931 markers), slew, port skew as top-12; run without LVS |
 
 `signoff run --release` was run once at every level of revision A.
 `decode_pack` ended in SIGNOFF PASS (28 checks passed, in 42 minutes).
@@ -40,8 +40,10 @@ Every miss stands in `signoff/pending` with its best figure and cause. The
 decode_pack figures come from the scripts of commit 260786b (dp-7), the
 bank's revision A figures from 624dadf (gb-27), the top's revision A layout
 figures from 51f6832 (top-12), the global-route figures of the committed top
-floorplan from 2ad32ff (top-14), and the revision B figures from ea5d0e6
-(bank) and 6c36ca3 (top).
+floorplan from 2ad32ff (top-14), and the revision B figures from the ECO
+stage of 96cea8d (bank, gb-27-revb2) and of the commit that records the
+top's run (top-12-revb2), which differs from 96cea8d only in how copied
+logic reads an input port.
 
 ### Revision B
 
@@ -60,18 +62,17 @@ eco-revb-LEVEL`, runs/revision_b_eco.rst). The recipe binds the module's
 inputs to signals of the routed database by register, pin, port or kept
 module net, names the pins that read its outputs, and a simulation of every
 register, macro and port against revision B's netlist must pass before
-placement. The bank's patch adds 135 cells and the top's 176, against the
-limit of 300, and both pass the sign-off's equivalence check. The top
-passes its frozen check, and the bank's fails on three clock buffers that the
-threshold swaps after routing changed (the swaps now skip the clock tree).
-The bank's new flip-flops were placed on their clock neighbours, away from
-their logic, so the patch misses setup by 524.8 ps. Two trials placed the
-patch among its logic, buffered its long nets and, in the second, gave each
-new flip-flop the nearest clock leaf (runs/revision_b_eco.rst, section 6).
-The second moved setup from -586.1 to -375.1 ps before the threshold swaps,
-with hold at -67.3 ps on a scan path. Its stage is the committed one, but
-it came too late in the session for the sign-off of a new bank and the top
-above it, so the shipped databases are the first ECO's.
+placement. The bank's patch adds 136 cells and the top's 182, against the
+limit of 300, and both pass the sign-off's equivalence and frozen checks.
+Each new flip-flop takes the clock leaf and scan-chain place of the nearest
+register on its named register's clock, and only the nets that the patch
+drives are free for the resizer. The bank still misses setup by 282.0 ps,
+on the registered pick of the oldest, which the patch puts behind the whole
+of the scheduler's search, and its other misses are gb-27's. The top's ECO
+first gives the bank master in its database the bank's revision B abstract,
+and its misses are top-12's. A clearing write to `STATUS` and a malformed
+view in the same cycle now have a test, which catches the hand-made mutant
+that once survived (runs/revision_b_function.rst, section 5.2).
 
 ### Closure
 
@@ -121,8 +122,7 @@ The table gives the targets against what has been measured for revision A.
 | Routing, IR drop, DRC, LVS | as specified | decode_pack passes all four (DRC on 61 of 304 windows, dp-7); the bank passes IR drop and fails the other three on its routing markers (gb-27); the top fails routing, IR drop (2.11% against 2%) and DRC (1,903 markers), and its LVS cannot complete on this machine, which a `tool:` row records (top-12) | runs/signoff.csv |
 | Slew, port buffers, port skew | as specified | decode_pack passes all three (port skew 25.6 ps, dp-7); the bank misses slew (260 pins up to 0.486 ns) and port skew (101.3 ps) (gb-27); the top passes port buffers and misses slew (468 pins up to 2.635 ns), capacitance (29 pins) and port skew (105.2 ps) (top-12) | `signoff/pending` |
 | Flat timing, channels, outline, M7 reservation | as specified; die at most 115,000 um² | outline 1.44:1 and 107,439 um², channels and the M7 share pass (top-12); 32 wire shapes in the reserved M7 tracks; flat timing fails (func SS setup -2,525.0 ps, hold -323.6 ps), with every loaded driver extracted; committed floorplan 1.50:1 and 103,823 um², M7 share 33.5% (top-14) | `make check-floorplan` |
-
-| Revision B ECO | at most 300 cells added or moved per level | bank 137 (135 added, 2 moved), top 176, both within; equivalence with the synthesized RTL passes at both | `eco_count.tcl`, `signoff run`, equiv |
+| Revision B ECO | at most 300 cells added or moved per level | bank 136 (gb-27-revb2), top 182 (top-12-revb2), both within; equivalence with the synthesized RTL passes at both | `eco_count.tcl`, `signoff run`, equiv |
 | Revision B scan | shift passes at every level | passes: the bank's chain of 1,845 and the top's 15 chains | `make check-scan-revb` |
 
 ## Required tools
@@ -144,7 +144,8 @@ out with `--only`.
     make ci
 
 `.ci/run` calls it. It runs, at every level, `signoff run --only
-lock,design,bench,coverage` and `signoff run --early`, the mutation check at the top,
+lock,design,bench,coverage` and `signoff run --early`, revision B's bench at
+the bank and the top (`--only lock,design,bench`), the mutation check at the top,
 the latency check at RTL, the flow of `decode_pack` through global placement with its checks on
 unconstrained endpoints, unmatched constraints, macros and supplies, and the
 floorplan check with its deliberately wrong input.
