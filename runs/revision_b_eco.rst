@@ -137,7 +137,7 @@ gb-27's, with the worst now at the scan enable of the queue's clock gates
 
 The stage ran on the top's routed database top-12 (3,336 routing markers
 after two rounds) with the bank's revision B views of section 3, in 32
-minutes on eight threads (top-12-revb2, scripts of this record's commit).
+minutes on eight threads (top-12-revb2, scripts of 92ec48f).
 Before the patch, it replaces the bank master in the top's database by the
 bank's revision B abstract (``flow/scripts/eco_masters.tcl``): odb cannot
 edit a master's obstructions once read, so the LEF is read again as a

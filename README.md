@@ -25,7 +25,7 @@ verdict with the run and the commit of its scripts.
 |---|---|---|
 | `decode_pack` | **SIGNOFF PASS**, also with `--release` (dp-7, scripts of 260786b); setup +6.3 ps, hold +4.2 ps | the same layout and views |
 | `gather_bank` | not signed off (gb-27, 624dadf): routing, DRC, LVS, setup -56.3 ps, hold -54.4 ps, clocks, slew | not signed off (gb-27-revb2, gb-27 with the recipe ECO of 96cea8d): 136 cells added, equivalence and the frozen ports, pins, clock tree and outline pass; setup -282.0 ps on the registered pick of the oldest, hold -64.4 ps, 405 slew pins, routing (22,471 markers), DRC, LVS, clocks |
-| `svd_top` | not signed off (top-12, 51f6832): setup -1,182.6 ps, hold -346.5 ps, IR 2.11%, DRC, slew, port skew; LVS cannot run here | not signed off (top-12-revb2, top-12 with the recipe ECO of the present scripts): 182 cells added; equivalence, frozen, macro and port-buffer checks pass; setup -1,190.5 ps, hold -345.9 ps, IR 2.11%, DRC (1,931 markers), slew, port skew as top-12; run without LVS |
+| `svd_top` | not signed off (top-12, 51f6832): setup -1,182.6 ps, hold -346.5 ps, IR 2.11%, DRC, slew, port skew; LVS cannot run here | not signed off (top-12-revb2, top-12 with the recipe ECO of 92ec48f): 182 cells added; equivalence, frozen, macro and port-buffer checks pass; setup -1,190.5 ps, hold -345.9 ps, IR 2.11%, DRC (1,931 markers), slew, port skew as top-12; run without LVS |
 
 `signoff run --release` was run once at every level of revision A.
 `decode_pack` ended in SIGNOFF PASS (28 checks passed, in 42 minutes).
@@ -41,9 +41,8 @@ decode_pack figures come from the scripts of commit 260786b (dp-7), the
 bank's revision A figures from 624dadf (gb-27), the top's revision A layout
 figures from 51f6832 (top-12), the global-route figures of the committed top
 floorplan from 2ad32ff (top-14), and the revision B figures from the ECO
-stage of 96cea8d (bank, gb-27-revb2) and of the commit that records the
-top's run (top-12-revb2), which differs from 96cea8d only in how copied
-logic reads an input port.
+stage of 96cea8d (bank, gb-27-revb2) and 92ec48f (top, top-12-revb2), which
+differs from 96cea8d only in how copied logic reads an input port.
 
 ### Revision B
 
