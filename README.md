@@ -67,7 +67,8 @@ Each new flip-flop takes the clock leaf and scan-chain place of the nearest
 register on its named register's clock, and only the nets that the patch
 drives are free for the resizer. The bank still misses setup by 282.0 ps,
 on the registered pick of the oldest, which the patch puts behind the whole
-of the scheduler's search, and its other misses are gb-27's. The top's ECO
+of the scheduler's search, and its other misses are gb-27's, with hold
+10 ps worse (-64.4 ps on a scan link that the stage does not repair). The top's ECO
 first gives the bank master in its database the bank's revision B abstract,
 and its misses are top-12's. A clearing write to `STATUS` and a malformed
 view in the same cycle now have a test, which catches the hand-made mutant
