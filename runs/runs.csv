@@ -61,3 +61,6 @@ gb-27-revb-t1,gather_bank,revision B ECO trial (flops among their logic; stage's
 gb-27-revb-t2,gather_bank,revision B ECO trial (nearest clock leaf; stage's own extraction),-375.1,not kept,-67.3,not run,not run,not kept,135 patch cells and buffers (not counted),,not kept,revision_b_eco.rst
 gb-27-revb2,gather_bank,revision B ECO (final; committed stage),-282.0,-22380,-64.4,not run,2046 markers,2391.1,136 added (136 added or moved),not kept,not kept,revision_b_eco.rst
 top-12-revb2,svd_top,revision B ECO (final; committed stage),-1190.5,-36760,-284.8,not run,1931 markers,not kept,182 added,,not kept,revision_b_eco.rst
+gb-33,gather_bank,grt (shared searches; not kept),-314.6,not kept,-89.2,4305 after the tree,not run,not kept,not kept,52 (sized),not kept,gather_bank_floorplans.rst
+gb-34,gather_bank,grt (shared searches and growth 1.21; not kept),-221.3,not kept,-21.8,2793 after the tree,not run,not kept,not kept,52 (sized at growth 1.21),not kept,gather_bank_floorplans.rst
+gb-35,gather_bank,grt (growth 1.21; not kept),-187.2,not kept,-92.1,1333 after the tree,not run,not kept,not kept,52 (sized at growth 1.21),not kept,gather_bank_floorplans.rst
