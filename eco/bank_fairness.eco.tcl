@@ -26,10 +26,22 @@ for {set i 0} {$i < $candidates} {incr i} {
   }
   eco_bind "cand\[$i\]"        [eco_q $register]
   eco_bind "oldest_any\[$i\]"  [eco_net "u_scheduler/oldest_any\[$i\]"]
-  eco_bind "pick_onehot\[$i\]" [eco_net "pick_onehot\[$i\]"]
+  foreach class {valid_even valid_odd} {
+    eco_bind "$class\[$i\]" [eco_net "u_scheduler/$class\[$i\]"]
+  }
+  # A candidate of a class on the held line: the class's own held net, or
+  # the held net of both classes, which the patch masks with the class
+  foreach class {even odd} {
+    eco_bind "held_$class\[$i\]" [eco_net_first "u_scheduler/held_$class\[$i\]" \
+                                     "u_scheduler/held_any\[$i\]"]
+  }
   eco_substitute_loads [eco_qn $register] 0 "cand_open\[$i\]" "cand_open_n\[$i\]" \
     u_scheduler/ u_scheduler/u_oldest_any/
 }
+
+# The credit flags that the scheduler reads
+eco_bind free_even [eco_net credit_free_even]
+eco_bind free_odd  [eco_net credit_free_odd]
 
 # The age counter and the registered pick run on the clock of the held
 # line's valid flag

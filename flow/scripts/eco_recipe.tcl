@@ -88,6 +88,21 @@ proc eco_net {name} {
   return $net
 }
 
+# The first of several nets that carry the same signal, for a net that
+# buffering or renaming may have left without its name
+proc eco_net_first {args} {
+  foreach name $args {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$::block findNet [eco_escaped $name]]
+    }
+    if {$net ne "NULL"} {
+      return $net
+    }
+  }
+  eco_fail "none of the nets $args"
+}
+
 proc eco_port {name} {
   set bterm [$::block findBTerm $name]
   if {$bterm eq "NULL"} {
