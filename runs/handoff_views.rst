@@ -251,14 +251,17 @@ and both modes keep the crossings' ``set_max_delay`` and
 ============
 
 Revision B's views were written from the bank's and the top's revision B
-databases of the committed ECO stage (gb-27-revb2 and top-12-revb2,
-runs/revision_b_eco.rst), by the command below, in about 6 minutes on three
-cores, the top's once more after its port fix (section 4 of the ECO
-record). ``decode_pack`` is copied from revision A.
+databases of the committed ECO stage (gb-27-revb3 and top-12-revb3, scripts
+of 59e160a, runs/revision_b_eco.rst), by the command below, in about 7
+minutes on one core. ``decode_pack`` is copied from revision A. The two
+``ECO_REVB_BASE`` settings name the routed revision A databases, so that
+make takes them as they are.
 
 ::
 
-    make handoff-B HANDOFF_LAYOUTS=existing NUM_CORES=3 CPU_SET=12-14
+    make handoff-B HANDOFF_LAYOUTS=existing NUM_CORES=1 CPU_SET=14 \
+      ECO_REVB_BASE_gather_bank=build/flow/gather_bank/results/asap7/gather_bank/base/6_final.odb \
+      ECO_REVB_BASE_svd_top=build/flow/svd_top/results/asap7/svd_top/base/6_final.odb
 
 The excerpt check passed. The abstracts keep revision A's outlines and pin
 counts (462, 1,314 and 1,033 signal pins), and the top's GDS was merged with
@@ -269,15 +272,15 @@ for each revision.
 ===============  ===============  ==============  ==============
 Level            Pin              Revision A      Revision B
 ===============  ===============  ==============  ==============
-``gather_bank``  ``ret_valid``    427.9 ps        428.7 ps
+``gather_bank``  ``ret_valid``    427.9 ps        430.5 ps
 ``decode_pack``  ``data_tvalid``  545.1 ps        545.1 ps
 ``svd_top``      ``data_tvalid``  1,491.8 ps      1,493.0 ps
 ===============  ===============  ==============  ==============
 
-The bank's arc moved by 0.8 ps with the resizing and the threshold swaps of
-its ECO, and the top's by 1.2 ps. The first form of the ECO, which placed
-the bank's new flip-flops on their clock neighbours, had moved the bank's
-arc by 4.2 ps.
+The bank's arc moved by 2.6 ps with the resizing and the threshold swaps of
+its ECO (0.8 ps with the stage of 96cea8d), and the top's by 1.2 ps. The
+first form of the ECO, which placed the bank's new flip-flops on their
+clock neighbours, had moved the bank's arc by 4.2 ps.
 
 7 Not run
 =========

@@ -62,18 +62,20 @@ scripts run 25.
 =============================
 
 Revision B adds these steps to ``make signoff``. The table gives each as it
-ran once, on pinned cores beside other runs.
+last ran, on pinned cores beside other runs; the two ECOs, the bank's views,
+``make handoff-B`` and revision B's sign-off runs are those of gb-27-revb3
+and top-12-revb3.
 
 =========================================  =======  ========
 Step                                       Threads  Time
 =========================================  =======  ========
-bank ECO on gb-27, to its count            8        19 min
+bank ECO on gb-27, to its count            8        23 min
 bank revision B views, three corners       8        1 min
-top ECO on top-12, to its count            8        32 min
+top ECO on top-12, to its count            8        34 min
 ``make handoff-A`` (gb-27, dp-7, top-12)   4        8 min
-``make handoff-B``                         3        6 min
-``signoff run`` of the bank, revision B    4        12 min
-``signoff run`` of the top, no ``lvs``     14       31 min
+``make handoff-B``                         1        7 min
+``signoff run`` of the bank, revision B    4        13 min
+``signoff run`` of the top, no ``lvs``     14       29 min
 ``signoff run --release`` of decode_pack   3        42 min
 =========================================  =======  ========
 

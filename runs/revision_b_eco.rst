@@ -71,13 +71,14 @@ that drove only those pins.
 Level        Module     Copied      Flip-flops   Rewired pins    Swept
              cells      cells
 ===========  =========  ==========  ===========  ==============  =======
-gather_bank  135        0           32           112             7
+gather_bank  238        0           32           112             5
 svd_top      137        38          2            65              42
 ===========  =========  ==========  ===========  ==============  =======
 
 In the bank, each of the 26 candidate valid signals reaches the scheduler
 through a mask gate, and the age counter, the registered pick and last
-cycle's oldest add 32 flip-flops. The recipe moves every load of a candidate
+cycle's oldest add 32 flip-flops, and 103 of the cells find the pick of the
+oldest beside the scheduler's search (section 3). The recipe moves every load of a candidate
 valid register under ``u_scheduler/``, outside ``u_scheduler/u_oldest_any/``,
 to the mask's output of the load's polarity. At the top, 64 of the cells
 clear the two length fields, and one tie cell holds the 32 length bits that
@@ -87,57 +88,83 @@ revision B never sets (a length above 16 bits is always malformed).
 ======
 
 The stage ran on the bank's routed database gb-27 (22,115 routing markers
-after three rounds of detailed routing) in 19 minutes on eight threads
-(gb-27-revb2, scripts of 96cea8d). Each new flip-flop takes the clock leaf
-and chain place of the nearest register on its named register's clock, and
-only the nets that the patch drives are free for the resizer (section 6).
-The first shipped form (gb-27-revb, ea5d0e6) placed the new flip-flops on
-their clock neighbours. The table gives both, with setup at SS and hold at FF
-from the sign-off run of each database.
+after three rounds of detailed routing) in 23 minutes on eight threads
+(gb-27-revb3, scripts of 59e160a). Each new
+flip-flop takes the clock leaf and chain place of the nearest register on
+its named register's clock, and only the nets that the patch drives are
+free for the resizer (section 6).
 
-=====================================  ===============  ===============  =================
-Figure                                 gb-27            first form       revision B
-=====================================  ===============  ===============  =================
-Cells added, removed, moved            none             135, 7, 2        136, 5, 0
-Cells resized in place                 none             213              288
-Routing markers                        22,115           25,500           22,471
-DRC markers                            1,939            2,248            2,046
-Setup, SS                              -56.3 ps         -524.8 ps        -282.0 ps
-Hold, FF                               -54.4 ps         -54.5 ps         -64.4 ps
-Slew, SS                               260 pins over    401 pins over    405 pins over
-Equivalence with the synthesized RTL   pass             pass (6 of 6)    pass (6 of 6)
-Frozen ports, pins, tree, outline      not judged       tree fails       pass (6 of 6)
-=====================================  ===============  ===============  =================
+In the RTL, the registered pick of the oldest, ``picked_q``, reads
+``|(pick_onehot & oldest_any)``, behind every search of the scheduler and
+the credit select. In gb-27-revb2 (stage of 96cea8d) the patch did the same
+and missed setup by 282.0 ps there. The patch now finds the same value
+beside the search: the pick is the winner of its credit case, a winner is
+the oldest of its class (merges first), and the oldest of all candidates,
+when it lies in a class, is that class's oldest, so the pick is the oldest
+exactly when the oldest of all lies in the winning class. It reads the
+scheduler's class nets (``valid_even``, ``valid_odd``, ``held_even``,
+``held_odd``, where a held net that buffering left without its name is
+taken from ``held_any`` and masked with its class) and the credit flags, in
+place of ``pick_onehot``. This is an identity of the RTL, which the
+sign-off's equivalence check confirms, and it costs 103 more cells. The
+first form (gb-27-revb, ea5d0e6) placed the new flip-flops on their clock
+neighbours. The table gives the three, with setup at SS and hold at FF from
+the sign-off run of each database.
+
+=====================================  ===========  ===========  ===========  ===========
+Figure                                 gb-27        first form   gb-27-revb2  gb-27-revb3
+=====================================  ===========  ===========  ===========  ===========
+Cells added, removed, moved            none         135, 7, 2    136, 5, 0    239, 5, 0
+Cells resized in place                 none         213          288          437
+Routing markers                        22,115       25,500       22,471       23,771
+Routing shorts                         not kept     not kept     5,191        6,064
+DRC markers                            1,939        2,248        2,046        2,082
+LVS shorts                             310          not kept     302          281
+Setup, SS                              -56.3 ps     -524.8 ps    -282.0 ps    -230.0 ps
+Hold, FF                               -54.4 ps     -54.5 ps     -64.4 ps     -54.8 ps
+Slew, SS (pins over 0.32 ns)           260          401          405          522
+Capacitance, SS (pins over)            not kept     not kept     2            1
+Equivalence with the synthesized RTL   pass         pass (6/6)   pass (6/6)   pass (6/6)
+Frozen ports, pins, tree, outline      not judged   tree fails   pass (6/6)   pass (6/6)
+=====================================  ===========  ===========  ===========  ===========
 
 The count line reads::
 
-    eco_count: 136 added, 5 removed, 0 moved, 288 resized in place
-    eco_count: PASS, 136 cells added or moved, within the limit of 300
+    eco_count: 239 added, 5 removed, 0 moved, 437 resized in place
+    eco_count: PASS, 239 cells added or moved, within the limit of 300
 
-The 136 are the patch's 135 cells and one buffer from ``repair_design``.
-The stage's own timing read -379.4 ps after routing, and the threshold swaps
-(272 cells, 8 undone for hold) took it to -282.0 ps, which the sign-off run
+The 239 are the patch's 238 cells and one buffer from ``repair_design``.
+The stage's own timing read -360.8 ps after routing (gb-27-revb2: -379.4 ps)
+and hold -54.0 ps at SS and -54.8 ps at FF, and the threshold swaps (480
+cells, 8 undone for hold) took setup to -230.0 ps, which the sign-off run
 confirms::
 
-    FAIL  setup/func/SS   -0.28202 ns (at least 0), req_valid_q[0]$_SDFF_PN0_/QN to u_scheduler/picked_q/D; 295 of 4267 endpoints miss
+    fail setup/func/SS: -0.23 ns (at least 0), req_valid_q[0]$_SDFF_PN0_/QN to u_queue/g_entry[8].u_gate/u_icg/ENA; 323 of 4267 endpoints miss
 
-The worst path now starts at a request register, passes the patch's mask
-(three cells), every search of the scheduler and ``pick_onehot``, and ends
-in the patch's four-level compare of the pick with the oldest, at the
-registered pick ``picked_q``, whose leaf is clocked 69 ps before the
-launching register's. The registered pick thus sits behind all of gb-27's
-worst logic, which misses by 56.3 ps alone. The worst hold path is a scan
-link between two revision A registers (``req_addr_q[6]`` to the scan input
-of ``req_addr_q[4]``), which the stage does not repair. The slew misses are
-gb-27's, with the worst now at the scan enable of the queue's clock gates
-(0.596 ns).
+The pick of the oldest no longer binds. The worst path is gb-27's own, from
+the first request register to the enable of a queue entry's clock gate
+(-53.4 ps in gb-27). The net of the buffer ``place5323``, which fans the
+request's valid bit out to the queue, was routed again, because the patch
+took one of its 21 loads, and now carries 60.5 fF where gb-27's carried
+41.0 fF; the register's own inverter ``_330_`` drives 23.3 fF, with the
+patch's input, where gb-27's drove 3.7 fF. Hold is back at gb-27's
+level, on a scan link between two revision A registers (``req_half_q[0]``
+to the scan input of ``req_slot_q[11]``). The slew misses grew from 405 to
+522 pins: the worst are the scan enables of the queue's clock gates
+(0.811 ns, whose net the new flip-flops join) and the patch's own inputs on
+the scheduler's class nets (up to 0.733 ns), which the stage holds and
+does not buffer. The first is a scan-mode net, the second a weakness of
+this form, listed in section 8.
 
 4 Top
 =====
 
 The stage ran on the top's routed database top-12 (3,336 routing markers
-after two rounds) with the bank's revision B views of section 3, in 32
-minutes on eight threads (top-12-revb2, scripts of 92ec48f).
+after two rounds) with the bank's revision B views of section 3
+(gb-27-revb3), in 34 minutes on eight threads (top-12-revb3, scripts of
+59e160a). The top's recipe is that of top-12-revb2 (scripts of 92ec48f, on
+the views of gb-27-revb2), and the two sign-off runs differ by at most 1 ps
+of slack, 15 routing markers and 49 DRC markers.
 Before the patch, it replaces the bank master in the top's database by the
 bank's revision B abstract (``flow/scripts/eco_masters.tcl``): odb cannot
 edit a master's obstructions once read, so the LEF is read again as a
@@ -150,14 +177,14 @@ own (section 3 of the record of the top's second route). Setup is at SS
 and hold at SS and FF from the sign-off run of each database.
 
 =====================================  ===============  ===============  =================
-Figure                                 top-12           first form       revision B
+Figure                                 top-12           first form       top-12-revb3
 =====================================  ===============  ===============  =================
 Cells added, removed, moved            none             176, 42, 0       182, 42, 0
-Cells resized in place                 none             86               78
-Routing markers                        3,336            3,771            3,116
-DRC markers                            1,903            2,123            1,931
-Setup, SS                              -1,182.6 ps      -1,191.9 ps      -1,190.5 ps
-Hold, SS and FF                        -346.5, -285.3   -346.4, -285.3   -345.9, -284.8
+Cells resized in place                 none             86               79
+Routing markers                        3,336            3,771            3,101
+DRC markers                            1,903            2,123            1,980
+Setup, SS                              -1,182.6 ps      -1,191.9 ps      -1,191.5 ps
+Hold, SS and FF                        -346.5, -285.3   -346.4, -285.3   -345.9, -284.7
 Equivalence with the synthesized RTL   pass             pass (6 of 6)    pass (6 of 6)
 Frozen ports, pins, tree, outline      not judged       pass (6 of 6)    pass (6 of 6)
 Bank abstract (macro check)            pass             fails            pass (11 of 11)
@@ -165,14 +192,14 @@ Bank abstract (macro check)            pass             fails            pass (1
 
 The count line reads::
 
-    eco_count: 182 added, 42 removed, 0 moved, 78 resized in place
+    eco_count: 182 added, 42 removed, 0 moved, 79 resized in place
     eco_count: PASS, 182 cells added or moved, within the limit of 300
 
 The 182 are the patch's 175 cells and seven buffers from ``repair_design``.
 The 42 removed cells are the old logic of the long-view count and of the two
 ``apb_prdata`` bits, which the patch replaces. Top-12's setup figure of
 -1,182.6 ps was timed on the bank's revision A views. On revision B's, the
-stage's own timing read -1,191.9 ps before the patch and -1,190.5 ps after
+stage's own timing read -1,192.9 ps before the patch and -1,191.5 ps after
 it, so the change of views, not the patch, moves the figure.
 
 The first run of the present stage failed the sign-off's port-buffer check,
@@ -250,9 +277,17 @@ Routing markers                        25,500          25,269               23,4
 
 The committed stage is the second trial's (``flow/scripts/eco_revb.tcl``),
 and the shipped revision B databases now come from it (sections 3 and 4,
-gb-27-revb2 and top-12-revb2). The second trial's worst hold is a scan shift
+gb-27-revb3 and top-12-revb3). The second trial's worst hold is a scan shift
 path whose chain now passes the new flip-flops at other places, and setup
 still misses on the pick of the oldest.
+
+A third trial, on the stage of 96cea8d, started every new cell that reads
+a net of the routed database next to that net's driver, so that the patch
+would add no long wire to a revision A net and drive its own nets, which
+repair may buffer. Before the threshold swaps it gave -630.9 ps of setup
+(at ``picked_q``, the stage of 96cea8d -379.4 ps) and -159.1 ps of hold at
+SS, at the scan input of ``req_slot_q[11]``, behind a new flip-flop that now
+took the chain place of another register. It was not kept.
 
 7 Earlier forms
 ===============
@@ -275,17 +310,27 @@ Form                                                  Cells       Setup, SS
 other parity's credit closed, merges dropped          4,561       not routed
 mask on the present cycle's oldest, registered pick   83          -1,089.4 ps
 mask on last cycle's oldest, registered pick          135         -586.1 ps
+the same, on the stage of 96cea8d                     136         -379.4 ps
+pick of the oldest found beside the search (present)  239         -360.8 ps
 ====================================================  ==========  ===========
 
 The second form put the search for the oldest (``u_oldest_any``) in front of
-every other search of the scheduler. The third keeps it off that path.
+every other search of the scheduler. The third keeps it off that path. The
+fourth row is the third form on the stage of 96cea8d (gb-27-revb2), and
+the fifth the present form (gb-27-revb3, section 3); both ran on eight
+threads, and their cells count the buffers of repair.
 
 8 Open
 ======
 
-- The bank's revision B misses setup by 282.0 ps on the registered pick of
-  the oldest, which the patch places behind the scheduler's whole search.
-  Its routing, DRC, LVS, hold, slew and clock misses are those of gb-27.
-- Hold is not repaired by the stage, so revision A's hold misses stand, and
-  the bank's worst (-64.4 ps, 10 ps worse than gb-27's) is a revision A
-  scan link.
+- The bank's revision B misses setup by 230.0 ps on a revision A path (the
+  request's valid bit to a queue clock gate's enable, -53.4 ps in gb-27),
+  whose nets the patch's rewiring routed again, longer, on gb-27's
+  unfinished routing. Its routing, DRC, LVS, hold and clock misses are
+  those of gb-27.
+- The patch's inputs on the scheduler's class nets read up to 0.733 ns of
+  slew, since the stage holds those revision A nets and does not buffer
+  them; with the scan enables that the new flip-flops join, the slew misses
+  grew from gb-27's 260 pins to 522.
+- Hold is not repaired by the stage, so revision A's hold misses stand; the
+  bank's worst (-54.8 ps, gb-27: -54.4 ps) is a revision A scan link.

@@ -52,19 +52,19 @@ gather_bank.revb,bench_long_window_start_ns,2507
 gather_bank.revb,bench_merge_stream_first_delay_cycles,3
 gather_bank.revb,bench_merge_stream_second_delay_cycles,3
 gather_bank.revb,bench_view_admit_cycles,3
-gather_bank.revb,cell_area_um2,2391.09
+gather_bank.revb,cell_area_um2,2403.56
 gather_bank.revb,core_area_um2,9970.85
 gather_bank.revb,die_area_um2,10408
-gather_bank.revb,eco_cells,136
+gather_bank.revb,eco_cells,239
 gather_bank.revb,excepted_endpoints,0
 gather_bank.revb,exceptions,4
-gather_bank.revb,hold_slack_ns,-0.064378
+gather_bank.revb,hold_slack_ns,-0.0548
 gather_bank.revb,period_ns,1
-gather_bank.revb,power_mw,27.8146
-gather_bank.revb,setup_slack_ns,-0.282024
+gather_bank.revb,power_mw,27.8363
+gather_bank.revb,setup_slack_ns,-0.229999
 gather_bank.revb,synth_cells,16289
 gather_bank.revb,timed_endpoints,8815
-gather_bank.revb,wire_length_um,251028
+gather_bank.revb,wire_length_um,261308
 svd_top,bench_cycles,11401
 svd_top,bench_first_data_latency_cycles,24
 svd_top,bench_inline_views_per_kcycle,2000
@@ -104,11 +104,11 @@ svd_top.revb,die_area_um2,107439
 svd_top.revb,eco_cells,182
 svd_top.revb,excepted_endpoints,8700
 svd_top.revb,exceptions,16
-svd_top.revb,hold_slack_ns,-0.345944
+svd_top.revb,hold_slack_ns,-0.34585
 svd_top.revb,max_delays_ns,1
 svd_top.revb,period_ns,1
-svd_top.revb,power_mw,177.955
-svd_top.revb,setup_slack_ns,-1.19046
+svd_top.revb,power_mw,178.042
+svd_top.revb,setup_slack_ns,-1.19148
 svd_top.revb,synth_cells,17169
 svd_top.revb,timed_endpoints,18328
-svd_top.revb,wire_length_um,506687
+svd_top.revb,wire_length_um,506677

@@ -24,8 +24,8 @@ verdict with the run and the commit of its scripts.
 | Level | Revision A | Revision B |
 |---|---|---|
 | `decode_pack` | **SIGNOFF PASS**, also with `--release` (dp-7, scripts of 260786b); setup +6.3 ps, hold +4.2 ps | the same layout and views |
-| `gather_bank` | not signed off (gb-27, 624dadf): routing, DRC, LVS, setup -56.3 ps, hold -54.4 ps, clocks, slew | not signed off (gb-27-revb2, gb-27 with the recipe ECO of 96cea8d): 136 cells added, equivalence and the frozen ports, pins, clock tree and outline pass; setup -282.0 ps on the registered pick of the oldest, hold -64.4 ps, 405 slew pins, routing (22,471 markers), DRC, LVS, clocks |
-| `svd_top` | not signed off (top-12, 51f6832): setup -1,182.6 ps, hold -346.5 ps, IR 2.11%, DRC, slew, port skew; LVS cannot run here | not signed off (top-12-revb2, top-12 with the recipe ECO of 92ec48f): 182 cells added; equivalence, frozen, macro and port-buffer checks pass; setup -1,190.5 ps, hold -345.9 ps, IR 2.11%, DRC (1,931 markers), slew, port skew as top-12; run without LVS |
+| `gather_bank` | not signed off (gb-27, 624dadf): routing, DRC, LVS, setup -56.3 ps, hold -54.4 ps, clocks, slew | not signed off (gb-27-revb3, gb-27 with the recipe ECO of 59e160a): 239 cells added, equivalence and the frozen ports, pins, clock tree and outline pass; setup -230.0 ps on a revision A path that the patch's rewiring routed again, hold -54.8 ps, 522 slew pins, routing (23,771 markers), DRC, LVS, clocks |
+| `svd_top` | not signed off (top-12, 51f6832): setup -1,182.6 ps, hold -346.5 ps, IR 2.11%, DRC, slew, port skew; LVS cannot run here | not signed off (top-12-revb3, top-12 with the recipe ECO of 59e160a, on the bank's views of gb-27-revb3): 182 cells added; equivalence, frozen, macro and port-buffer checks pass; setup -1,191.5 ps, hold -345.9 ps, IR 2.11%, DRC (1,980 markers), slew, port skew as top-12; run without LVS |
 
 `signoff run --release` was run once at every level of revision A.
 `decode_pack` ended in SIGNOFF PASS (28 checks passed, in 42 minutes).
@@ -41,8 +41,7 @@ decode_pack figures come from the scripts of commit 260786b (dp-7), the
 bank's revision A figures from 624dadf (gb-27), the top's revision A layout
 figures from 51f6832 (top-12), the global-route figures of the committed top
 floorplan from 2ad32ff (top-14), and the revision B figures from the ECO
-stage of 96cea8d (bank, gb-27-revb2) and 92ec48f (top, top-12-revb2), which
-differs from 96cea8d only in how copied logic reads an input port.
+stage of 59e160a (bank, gb-27-revb3, and top, top-12-revb3).
 
 ### Revision B
 
@@ -61,14 +60,19 @@ eco-revb-LEVEL`, runs/revision_b_eco.rst). The recipe binds the module's
 inputs to signals of the routed database by register, pin, port or kept
 module net, names the pins that read its outputs, and a simulation of every
 register, macro and port against revision B's netlist must pass before
-placement. The bank's patch adds 136 cells and the top's 182, against the
+placement. The bank's patch adds 239 cells and the top's 182, against the
 limit of 300, and both pass the sign-off's equivalence and frozen checks.
 Each new flip-flop takes the clock leaf and scan-chain place of the nearest
 register on its named register's clock, and only the nets that the patch
-drives are free for the resizer. The bank still misses setup by 282.0 ps,
-on the registered pick of the oldest, which the patch puts behind the whole
-of the scheduler's search, and its other misses are gb-27's, with hold
-10 ps worse (-64.4 ps on a scan link that the stage does not repair). The top's ECO
+drives are free for the resizer. The bank's patch finds the pick of the
+oldest beside the scheduler's search, from its class nets, rather than
+behind it from the pick (an identity of the RTL), which took setup from
+-282.0 ps (gb-27-revb2) to -230.0 ps and hold from -64.4 ps to -54.8 ps,
+gb-27's level. The worst setup path is now gb-27's own (-53.4 ps there), the
+request's valid bit to a queue clock gate, whose nets the patch's rewiring
+routed again, longer, on gb-27's unfinished routing. The slew misses grew
+to 522 pins (gb-27: 260), among them the patch's own inputs on the held
+class nets, which the stage does not buffer. The top's ECO
 first gives the bank master in its database the bank's revision B abstract,
 and its misses are top-12's. A clearing write to `STATUS` and a malformed
 view in the same cycle now have a test, which catches the hand-made mutant
@@ -79,10 +83,15 @@ that once survived (runs/revision_b_function.rst, section 5.2).
 `decode_pack` is closed. The bank stands its four macros in a row with
 every port on its north edge. Its final layout (gb-27,
 runs/gather_bank_floorplans.rst) keeps an overflow of 694 after the tree and
-22,115 routing markers. Five later trials did not route better: a compact
-logic spine between the macro pairs overflowed by 2,865 (gb-31), and queue
-depth 16 loses long-string throughput (31,724 at seed 1), so the depth stays
-24.
+22,115 routing markers. Eight later trials did not route better: a compact
+logic spine between the macro pairs overflowed by 2,865 (gb-31); a scheduler
+that reads the age matrix with four searches instead of six, proved equal
+to the frozen one, overflowed by 4,305 and 2,793 (gb-33, gb-34), since the
+searches carry only about 11% of the bank's wire; a core sized for the
+measured growth of 1.21 overflowed by 1,333 (gb-35), against 979 for the
+committed scripts (gb-30); and queue depth 16 loses long-string throughput
+(31,724 at seed 1), so the depth stays 24 (runs/gather_bank_floorplans.rst,
+sections 7 to 9).
 
 The top's final layout is top-12 (runs/svd_top_second_route.rst). Its scan
 chains, crossings, structure and port buffers pass, and the scan shift
@@ -122,7 +131,7 @@ The table gives the targets against what has been measured for revision A.
 | Routing, IR drop, DRC, LVS | as specified | decode_pack passes all four (DRC on 61 of 304 windows, dp-7); the bank passes IR drop and fails the other three on its routing markers (gb-27); the top fails routing, IR drop (2.11% against 2%) and DRC (1,903 markers), and its LVS cannot complete on this machine, which a `tool:` row records (top-12) | runs/signoff.csv |
 | Slew, port buffers, port skew | as specified | decode_pack passes all three (port skew 25.6 ps, dp-7); the bank misses slew (260 pins up to 0.486 ns) and port skew (101.3 ps) (gb-27); the top passes port buffers and misses slew (468 pins up to 2.635 ns), capacitance (29 pins) and port skew (105.2 ps) (top-12) | `signoff/pending` |
 | Flat timing, channels, outline, M7 reservation | as specified; die at most 115,000 um² | outline 1.44:1 and 107,439 um², channels and the M7 share pass (top-12); 32 wire shapes in the reserved M7 tracks; flat timing fails (func SS setup -2,525.0 ps, hold -323.6 ps), with every loaded driver extracted; committed floorplan 1.50:1 and 103,823 um², M7 share 33.5% (top-14) | `make check-floorplan` |
-| Revision B ECO | at most 300 cells added or moved per level | bank 136 (gb-27-revb2), top 182 (top-12-revb2), both within; equivalence with the synthesized RTL passes at both | `eco_count.tcl`, `signoff run`, equiv |
+| Revision B ECO | at most 300 cells added or moved per level | bank 239 (gb-27-revb3), top 182 (top-12-revb3), both within; equivalence with the synthesized RTL passes at both | `eco_count.tcl`, `signoff run`, equiv |
 | Revision B scan | shift passes at every level | passes: the bank's chain of 1,845 and the top's 15 chains | `make check-scan-revb` |
 
 ## Required tools
