@@ -320,9 +320,12 @@ required 32,000, so the depth stays 24.
 9 Shared searches and sizing for the measured growth (gb-33 to gb-35)
 =====================================================================
 
-The two changes left from section 7 were tried from the committed scripts
-(those of gb-30, which they match), each to the global route after the tree
-on 4 threads and judged there against gb-30.
+Two changes were then tried from the committed scripts (those of gb-30,
+which they match): a restructure of the scheduler, which the open items of
+section 10 had named as the next step (here its searches shared, not its
+pick registered), and a core sized for the measured growth. Each ran to the
+global route after the tree on 4 threads and was judged there against
+gb-30.
 
 The scheduler finds the oldest candidate of six classes (all, even, odd,
 and the same three on the held line) in six searches of the 676-bit age
@@ -339,8 +342,8 @@ throughput figures) and coverage pass on it. The bank synthesizes to
 
 The second change sizes the core for a growth of 1.21, measured on gb-27,
 where the committed plan takes 1.13, so that the final layout lands on the
-52% target (gb-27 ended at 55.4%). gb-28 and gb-29 had tried it only
-together with other changes (``runs/trials/growth_1.21.patch``).
+52% target (gb-27 ended at 55.4%). gb-28 and gb-29 (section 6) had tried
+it only together with other changes (``runs/trials/growth_1.21.patch``).
 
 ======  ================================  ==========  ==============  ===========  ============  ==========  ==========  ============
 Run     Change from gb-30                 Core width  Placed cells    Overflow     Wirelength    Setup (GR)  Hold (GR)   Hold buffers
@@ -365,9 +368,10 @@ gb-34   425        221        680        921        546
 gb-35   284        73         338        172        466
 ======  =========  =========  =========  =========  =========
 
-The shared searches take 14 to 18% off the searches' own wire but do not
-shorten the bank's: ``runs/trials/wire_by_driver.tcl`` sums each net's
-route guides by the unit that drives it.
+The shared searches take 14 to 18% off the searches' own wire, but only
+0.2 to 5.3% off the bank's, by the router's wirelength or by the sums of
+route guides in the table. ``runs/trials/wire_by_driver.tcl`` sums each
+net's route guides by the unit that drives it.
 
 =============================  ==========  ==========  ==========  ==========
 Driver                         gb-30       gb-33       gb-34       gb-35
@@ -405,9 +409,11 @@ queue's clock gates are clocked 186 ps before the request registers, which
 costs the gates' enable paths their setup. A taller band was tried once
 (gb-26), and its hold repair gave up. Clock gates placed lower in the tree
 are untried. The final layout stays gb-27, and its utilization of 55.4% is
-above the 52% target. The compact spine of gb-31 and gb-32 overflowed more, and
+above the 52% target. The compact spine overflowed more (gb-31; gb-32 stopped before its
+global route), and
 queue depth 16 costs throughput. A scheduler that shares its
-searches of the age matrix (gb-33, gb-34) does not shorten the bank's wire,
+searches of the age matrix (gb-33, gb-34) shortens the bank's wire by at
+most 5%,
 and a core sized for the measured growth (gb-34, gb-35) does not overflow
 less (section 9). A scheduler that registers the pick's one-hot was not
 tried, since the wire table spreads the demand over every unit of the bank,

@@ -252,7 +252,7 @@ and both modes keep the crossings' ``set_max_delay`` and
 
 Revision B's views were written from the bank's and the top's revision B
 databases of the committed ECO stage (gb-27-revb3 and top-12-revb3, scripts
-of 59e160a, runs/revision_b_eco.rst), by the command below, in about 7
+of 59e160a, runs/revision_b_eco.rst), by the command below, in about 4
 minutes on one core. ``decode_pack`` is copied from revision A. The two
 ``ECO_REVB_BASE`` settings name the routed revision A databases, so that
 make takes them as they are.

@@ -69,11 +69,11 @@ and top-12-revb3.
 =========================================  =======  ========
 Step                                       Threads  Time
 =========================================  =======  ========
-bank ECO on gb-27, to its count            8        23 min
+bank ECO on gb-27, to its count            8        20 min
 bank revision B views, three corners       8        1 min
-top ECO on top-12, to its count            8        34 min
+top ECO on top-12, to its count            8        32 min
 ``make handoff-A`` (gb-27, dp-7, top-12)   4        8 min
-``make handoff-B``                         1        7 min
+``make handoff-B``                         1        4 min
 ``signoff run`` of the bank, revision B    4        13 min
 ``signoff run`` of the top, no ``lvs``     14       29 min
 ``signoff run --release`` of decode_pack   3        42 min

@@ -88,7 +88,7 @@ revision B never sets (a length above 16 bits is always malformed).
 ======
 
 The stage ran on the bank's routed database gb-27 (22,115 routing markers
-after three rounds of detailed routing) in 23 minutes on eight threads
+after three rounds of detailed routing) in 20 minutes on eight threads
 (gb-27-revb3, scripts of 59e160a). Each new
 flip-flop takes the clock leaf and chain place of the nearest register on
 its named register's clock, and only the nets that the patch drives are
@@ -109,21 +109,22 @@ place of ``pick_onehot``. This is an identity of the RTL, which the
 sign-off's equivalence check confirms, and it costs 103 more cells. The
 first form (gb-27-revb, ea5d0e6) placed the new flip-flops on their clock
 neighbours. The table gives the three, with setup at SS and hold at FF from
-the sign-off run of each database.
+the sign-off run of each database. Markers and shorts are the sign-off's
+counts, which for gb-27 lie below the router's own 22,115.
 
 =====================================  ===========  ===========  ===========  ===========
 Figure                                 gb-27        first form   gb-27-revb2  gb-27-revb3
 =====================================  ===========  ===========  ===========  ===========
 Cells added, removed, moved            none         135, 7, 2    136, 5, 0    239, 5, 0
 Cells resized in place                 none         213          288          437
-Routing markers                        22,115       25,500       22,471       23,771
-Routing shorts                         not kept     not kept     5,191        6,064
+Routing markers                        21,362       25,500       22,471       23,771
+Routing shorts                         4,632        6,273        5,191        6,064
 DRC markers                            1,939        2,248        2,046        2,082
 LVS shorts                             310          not kept     302          281
 Setup, SS                              -56.3 ps     -524.8 ps    -282.0 ps    -230.0 ps
 Hold, FF                               -54.4 ps     -54.5 ps     -64.4 ps     -54.8 ps
 Slew, SS (pins over 0.32 ns)           260          401          405          522
-Capacitance, SS (pins over)            not kept     not kept     2            1
+Capacitance, SS (pins over)            0            not kept     2            1
 Equivalence with the synthesized RTL   pass         pass (6/6)   pass (6/6)   pass (6/6)
 Frozen ports, pins, tree, outline      not judged   tree fails   pass (6/6)   pass (6/6)
 =====================================  ===========  ===========  ===========  ===========
@@ -161,7 +162,7 @@ this form, listed in section 8.
 
 The stage ran on the top's routed database top-12 (3,336 routing markers
 after two rounds) with the bank's revision B views of section 3
-(gb-27-revb3), in 34 minutes on eight threads (top-12-revb3, scripts of
+(gb-27-revb3), in 32 minutes on eight threads (top-12-revb3, scripts of
 59e160a). The top's recipe is that of top-12-revb2 (scripts of 92ec48f, on
 the views of gb-27-revb2), and the two sign-off runs differ by at most 1 ps
 of slack, 15 routing markers and 49 DRC markers.
@@ -171,8 +172,9 @@ edit a master's obstructions once read, so the LEF is read again as a
 library of its own, the four banks are swapped to the new master, and the
 old one is destroyed. The first form's bank abstract had moved the lower
 edge of its 12 obstructions from 0.037 to 0.019 um, and the top's macro
-check refused it. The present bank abstract equals revision A's, and the
-check passes. The patch's paths do not bind: the worst paths are top-12's
+check refused it. The present bank abstract (gb-27-revb3) moves that edge
+from 0.037 to 0.031 um (gb-27-revb2's equalled revision A's), and the check
+passes (11 of 11). The patch's paths do not bind: the worst paths are top-12's
 own (section 3 of the record of the top's second route). Setup is at SS
 and hold at SS and FF from the sign-off run of each database.
 
@@ -181,7 +183,7 @@ Figure                                 top-12           first form       top-12-
 =====================================  ===============  ===============  =================
 Cells added, removed, moved            none             176, 42, 0       182, 42, 0
 Cells resized in place                 none             86               79
-Routing markers                        3,336            3,771            3,101
+Routing markers                        2,946            3,771            3,101
 DRC markers                            1,903            2,123            1,980
 Setup, SS                              -1,182.6 ps      -1,191.9 ps      -1,191.5 ps
 Hold, SS and FF                        -346.5, -285.3   -346.4, -285.3   -345.9, -284.7

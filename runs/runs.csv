@@ -64,5 +64,5 @@ top-12-revb2,svd_top,revision B ECO (stage of 92ec48f; replaced by top-12-revb3)
 gb-33,gather_bank,grt (shared searches; not kept),-314.6,not kept,-89.2,4305 after the tree,not run,not kept,not kept,52 (sized),not kept,gather_bank_floorplans.rst
 gb-34,gather_bank,grt (shared searches and growth 1.21; not kept),-221.3,not kept,-21.8,2793 after the tree,not run,not kept,not kept,52 (sized at growth 1.21),not kept,gather_bank_floorplans.rst
 gb-35,gather_bank,grt (growth 1.21; not kept),-187.2,not kept,-92.1,1333 after the tree,not run,not kept,not kept,52 (sized at growth 1.21),not kept,gather_bank_floorplans.rst
-gb-27-revb3,gather_bank,revision B ECO (final; pick of the oldest beside the search),-230.0,-27420,-54.8,not run,2082 markers,not kept,239 added (239 added or moved),not kept,not kept,revision_b_eco.rst
+gb-27-revb3,gather_bank,revision B ECO (final; pick of the oldest beside the search),-230.0,-27420,-54.8,not run,2082 markers,2403.6,239 added (239 added or moved),not kept,not kept,revision_b_eco.rst
 top-12-revb3,svd_top,revision B ECO (final; on the bank views of gb-27-revb3),-1191.5,-36730,-284.7,not run,1980 markers,not kept,182 added,,not kept,revision_b_eco.rst
