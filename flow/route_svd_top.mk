@@ -6,11 +6,14 @@
 # to the detailed router, as the bank's does.
 GRT_SCRIPT_svd_top      := flow/scripts/grt_congested.tcl
 
-# With the partitions' buses kept in their channels and strips, the global
-# route after the tree fell from about 6,100 of overflow after ten rounds to
-# 1,800 after twenty and 1,570 after thirty (top-14), so the top routes 25
-# rounds. The tree's double spacing comes off every clock net first.
-GLOBAL_ROUTE_ARGS_svd_top := -congestion_iterations 25 -congestion_report_iter_step 5 \
+# The global router's rounds of rip-up and reroute sent single nets round
+# the die (1,233 ps of wire on one net, -1,402.4 ps of setup after 25
+# rounds against -435.8 ps on the first route, top-17a). The router's other
+# engine (-use_cugr) keeps them short and routes in seconds, and detailed
+# routing then ends at 4 markers in five rounds (top-17d, top-19;
+# runs/svd_top_third_route.rst, section 7). The tree's double spacing comes
+# off every clock net first.
+GLOBAL_ROUTE_ARGS_svd_top := -use_cugr -congestion_iterations 25 -congestion_report_iter_step 5 \
                              -allow_congestion -verbose
 CLOCK_NDR_svd_top       := none
 DROUTE_SETTINGS_svd_top := DETAILED_ROUTE_END_ITERATION=4

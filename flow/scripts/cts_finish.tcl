@@ -127,7 +127,7 @@ if {[info exists ::clock_branches]} {
       set feed [$head getNet]
       incr delays
       set inst [odb::dbInst_create $block $delay_master clock_delay_$delays]
-      set net  [odb::dbNet_create $block clock_delay_$delays]
+      set net  [odb::dbNet_create $block clock_delay_net_$delays]
       $net setSigType CLOCK
       [$inst findITerm A] connect $feed
       [$inst findITerm Y] connect $net

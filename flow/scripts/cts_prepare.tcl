@@ -89,7 +89,10 @@ if {[$block getName] eq "svd_top"} {
   set ::clock_branches {}
   dict for {branch iterms} $sinks {
     set inst [odb::dbInst_create $block $branch_master clock_branch_$branch]
-    set net  [odb::dbNet_create $block clock_branch_$branch]
+    # A net never shares an instance's name: the netlist would declare the
+    # name twice, which Verilog forbids, and SPEF would take the net's
+    # nodes for the buffer's pins
+    set net  [odb::dbNet_create $block clock_branch_${branch}_net]
     $net setSigType CLOCK
     [$inst findITerm A] connect $clock_net
     [$inst findITerm Y] connect $net
