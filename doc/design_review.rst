@@ -241,10 +241,10 @@ placement ran, not before it. The table gives them.
 |     | placed and routed the 270 nets unsplit.        |          |                                                |                                    |
 +-----+------------------------------------------------+----------+------------------------------------------------+------------------------------------+
 | 29  | The bank's DMA pins stand in two groups of     | medium   | None in this floorplan. Spreading the DMA pins | top-14 global route (overflow over |
-|     | about 14 um, so the lower bank's beat needs    |          | over the bank's edge changes the bank's pins   | the banks)                         |
-|     | 90% of the free M7 tracks over each group of a |          | and is left to its next layout. The part of    |                                    |
-|     | west bank and 127% over an east bank, not the  |          | the beat that does not fit takes the side      |                                    |
-|     | 60% that the budget gave.                      |          | channel.                                       |                                    |
+|     | about 14 um, so the lower bank's beat needs    |          | over the bank's edge changes the bank's pins   | the banks); top-18, pins spread in |
+|     | 90% of the free M7 tracks over each group of a |          | and is left to its next layout. The part of    | a copy of the abstract: overflow   |
+|     | west bank and 127% over an east bank, not the  |          | the beat that does not fit takes the side      | over the banks after 25 rounds     |
+|     | 60% that the budget gave.                      |          | channel.                                       | 1,014 against 995 (not removed)    |
 +-----+------------------------------------------------+----------+------------------------------------------------+------------------------------------+
 | 30  | The specification gave the bank's DMA pin band | low      | Text corrected (specification, section 8.3).   | none needed                        |
 |     | as 38.2 to 107.5 um, and the abstract has two  |          |                                                |                                    |

@@ -398,7 +398,38 @@ lies in every run. Neither change was kept. The overflow after the tree of
 the row of four has ranged from 694 (gb-25) to 5,799 (gb-23), and no change
 of logic, sizing, pins or density has taken it below 694.
 
-10 Open
+10 Clock gates at their registers (gb-36)
+=========================================
+
+In gb-30 the worst setup path at the global route ran from
+``req_valid_q[0]`` to the enable of a queue entry's clock gate, which the
+tree clocks 186 ps before the request registers (section 6). gb-36 tried
+the committed scripts of bd80d01 with one change
+(``runs/trials/gb36_clock_gates.patch``): before the tree, each clock gate
+stands at the median of the registers that it clocks, and the legalizer
+places it from there. 24 of the bank's 25 gates moved, the farthest by
+81.4 um. It ran on 4 threads.
+
+======  ====================  ===========  ============  ==========  ==========  ============
+Run     Change from gb-30     Overflow     Wirelength    Setup (GR)  Hold (GR)   Hold buffers
+======  ====================  ===========  ============  ==========  ==========  ============
+gb-30   none                  979          277,209 um    -194.6 ps   -3.4 ps     668
+gb-36   gates at registers    971          282,135 um    -104.4 ps   -24.0 ps    3 (gave up)
+======  ====================  ===========  ============  ==========  ==========  ============
+
+The gate's enable path lost 90 ps less: ``req_valid_q[0]`` to the enable
+of ``g_entry[8]``'s gate reads -90.9 ps, although the tree still clocks
+the gate 180 ps before the register, and the worst path is now
+``u_scheduler/read_enable[1]`` at -104.4 ps. The overflow did not change.
+The comparison is not clean: gb-36's hold repair after the tree stopped
+(RSZ-0064) with 3 buffers, on a hold miss of -49.8 ps at the reset
+register ``bank_rst_n`` that it could not repair, so its hold is left as
+placed (-24.0 ps at the global route, at the DMA data registers), while
+gb-30's repair added 668 buffers. gb-33 and gb-35 stopped the same way.
+The change is therefore not committed; it waits for a run whose hold
+repair completes.
+
+11 Open
 =======
 
 The channels of the row of four overflow global routing by 694 to 5,799
@@ -407,8 +438,10 @@ in the band above them, and detailed routing does not clear that. Neither
 moving the ports (gb-28) nor a wider core (gb-29) helped. In gb-30 the
 queue's clock gates are clocked 186 ps before the request registers, which
 costs the gates' enable paths their setup. A taller band was tried once
-(gb-26), and its hold repair gave up. Clock gates placed lower in the tree
-are untried. The final layout stays gb-27, and its utilization of 55.4% is
+(gb-26), and its hold repair gave up. Clock gates placed at their
+registers cut 90 ps from the gate's enable path at the global route
+(gb-36, section 10), with the overflow unchanged, in a run whose hold
+repair stopped early. The final layout stays gb-27, and its utilization of 55.4% is
 above the 52% target. The compact spine overflowed more (gb-31; gb-32 stopped before its
 global route), and
 queue depth 16 costs throughput. A scheduler that shares its

@@ -66,3 +66,16 @@ gb-34,gather_bank,grt (shared searches and growth 1.21; not kept),-221.3,not kep
 gb-35,gather_bank,grt (growth 1.21; not kept),-187.2,not kept,-92.1,1333 after the tree,not run,not kept,not kept,52 (sized at growth 1.21),not kept,gather_bank_floorplans.rst
 gb-27-revb3,gather_bank,revision B ECO (final; pick of the oldest beside the search),-230.0,-27420,-54.8,not run,2082 markers,2403.6,239 added (239 added or moved),not kept,not kept,revision_b_eco.rst
 top-12-revb3,svd_top,revision B ECO (final; on the bank views of gb-27-revb3),-1191.5,-36730,-284.7,not run,1980 markers,not kept,182 added,,not kept,revision_b_eco.rst
+top-17a,svd_top,grt (committed scripts of bd80d01),-1402.4,-60354,-312.3,1245 in the report (14905 in the final table),not run,not kept,not kept,,not kept,svd_top_third_route.rst
+top-17a-r0,svd_top,grt (top-17a's tree with 0 rounds; not kept),-435.8,-11253,-33.0,63118 in the report (139675 in the final table),not run,not kept,not kept,,not kept,svd_top_third_route.rst
+top-17b,svd_top,grt (DMA ingress held north; not kept),-1999.0,-29317,-239.7,2225 in the report (14291 in the final table),not run,not kept,not kept,,not kept,svd_top_third_route.rst
+top-17c,svd_top,grt (and lower banks facing south; not kept),-786.1,-21443,-266.8,3719 in the report (15540 in the final table),not run,not kept,not kept,,not kept,svd_top_third_route.rst
+top-17c-r0,svd_top,grt (top-17c's tree with 0 rounds; not kept),-289.8,-3783,-22.6,214111 in the final table,not run,not kept,not kept,,not kept,svd_top_third_route.rst
+top-17c-r5,svd_top,grt (top-17c's tree with 5 rounds; not kept),-284.3,-4122,-44.6,68568 in the final table,not run,not kept,not kept,,not kept,svd_top_third_route.rst
+top-18,svd_top,grt (bank DMA pins spread in a copy of gb-27's abstract; not kept),-1106.5,-40295,-262.3,1254 in the report (14214 in the final table),not run,not kept,not kept,,not kept,svd_top_third_route.rst
+top-18-r0,svd_top,grt (top-18's tree with 0 rounds; not kept),-313.1,-5802,-33.0,49375 in the report (125518 in the final table),not run,not kept,not kept,,not kept,svd_top_third_route.rst
+gb-36,gather_bank,grt (clock gates at their registers; hold repair stopped; not kept),-104.4,-5206,-24.0,971 after the tree,not run,not kept,not kept,52 (sized),not kept,gather_bank_floorplans.rst
+top-17a-crit,svd_top,grt (top-17a's tree with -critical_nets_percentage 10; not kept),-1402.4,-60354,-312.3,14905 in the final table,not run,not kept,not kept,,not kept,svd_top_third_route.rst
+top-17a-res,svd_top,grt (top-17a's tree with -resistance_aware; not kept),-659.6,-22125,-204.9,19146 in the final table,not run,not kept,not kept,,not kept,svd_top_third_route.rst
+top-17d,svd_top,final (CUGR global route; names of clock nets clashed; replaced by top-19),-618.9,-14240,-52.4,4628 wire overflow by CUGR's own count,4 markers,not kept,not kept,,not kept,svd_top_third_route.rst
+top-19,svd_top,final (CUGR global route and five detailed-routing rounds; scripts of 994a36b),-638.4,-14140,-53.9,4628 wire overflow by CUGR's own count,4 markers,2948.7,20701,,2.8,svd_top_third_route.rst

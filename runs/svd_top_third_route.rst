@@ -198,15 +198,270 @@ track too (``pdn_top.tcl``), so the router cannot use it, and the
 obstructions hold 34.5% of the die width (floorplan check on the
 floorplan of top-14's scripts). No routed layout has been built with it.
 
-6 Not run
+6 The committed scripts rebuilt, and where the setup goes (top-17, top-18)
+==========================================================================
+
+top-14's databases were not kept, so its paths could not be read. top-17a
+built the committed scripts of bd80d01 again from synthesis, on the
+partitions' final views (gb-27, dp-7), on 8 threads: 7 minutes to the
+tree and 13 minutes for the global route's 25 rounds. Its placement gave -233.0 ps with
+ideal clocks. Its global route gave 14,905 in the final table (11,804 of it
+on M6), 1,245 of overflow in the report file, -1,402.4 ps of setup,
+-312.3 ps of hold at FF and -60.4 ns of TNS, against top-14's 13,840, 859
+and -1,355.1 ps. A second build (top-17a again) gave the same placement
+databases and the same figures after 25 rounds; the tree stage's
+databases differed in their hashes, so the tree stage does not repeat
+byte for byte at 8 threads.
+
+6.1 The DMA beat's clock gate
+-----------------------------
+
+After the tree (read from ``4_cts.odb`` with placement parasitics) the
+worst path runs from ``dma_tvalid`` to the enable of the DMA beat's clock
+gate, -401.7 ps, and the worst hold path from ``dma_tdata[207]`` to
+``bank_data[207]``, -170.2 ps at FF. Both come from one placement:
+
+- the gate ``u_dma_ingress/u_beat_gate/u_icg`` stood at (152.6, 2.2) um in
+  the south strip, while 256 of its 266 registers (the DMA beat,
+  ``bank_data``) stand in the north strip, 230 um away; the tree behind
+  it took 403 ps at FF from the gate to ``bank_data[207]``;
+- after the tree, 151 of the DMA ingress's 666 cells, among them its beat
+  count, batch state and the bank row and half registers, stood in the
+  south strip (74), where the half control is, and in the west channel
+  (77), next to the lower bank's pins, while its inputs come from the
+  north edge.
+
+top-17b put every cell of ``u_dma_ingress`` that global placement left
+outside the column above ``decode_pack`` back at the nearest point inside
+it (``runs/trials/top17b_unit_home.patch``; 171 of 642 cells moved). After
+the tree the flow's own report then read -177.1 ps and +9.8 ps (top-17a:
+-393.1 and -23.1), with 4 delay buffers ahead of the branches (11). The
+tree stayed about as deep (branches 800 to 827 ps late at SS): the tree
+builder's own chains of delay buffers (13 at the root of top-17a's south
+branch, about 306 ps at SS) remained in top-17b on the path to the base
+tables' row gates (8 at the root and 6 on the south branch), so they do
+not come from the beat gate alone.
+
+6.2 Global route
+----------------
+
+At the global route the worst paths are no longer those of the placement
+but single nets that the rounds of rip-up and reroute sent round the die.
+In top-17a:
+
+- ``dma_tlast`` to ``beat_index[2]``, -1,402.4 ps: the buffer ``wire6078``
+  in the west channel drives a net to the south strip with 1,233 ps of
+  wire;
+- ``bank_credit[1]``, from ``u_bank1`` at (80.8, 126.3) um to
+  ``decode_pack`` at (216.4, 220.0) um, runs west to the die edge, along
+  the south edge and up the east channel, about 700 um: 599 ps of wire
+  behind a 592 ps output arc into 127 fF, -379.5 ps;
+- ``bank_row[1]`` to ``u_bank3``, -596.1 ps, through 500 ps and 343 ps of
+  wire.
+
+top-17b's worst path is of the same kind (the ``dma_tready`` register to
+its port, 1,406 ps in one buffer's wire), as is its hold miss (the branch
+clock to ``u_bank2/clk`` with 295 ps of wire and 888 ps of slew).
+top-17c turned the lower banks so that their pins face the south strip
+(``runs/trials/top17c_banks_south.patch``, on top of top-17b), which
+took the DMA beat and the requests down the whole side channel. The table
+gives the three after 25 rounds.
+
+==================================  ==============  ==============  ==============
+Figure                              top-17a         top-17b         top-17c
+==================================  ==============  ==============  ==============
+Change                              committed       DMA ingress     and lower banks
+                                    scripts         held north      facing south
+Wirelength                          526,156 um      539,688 um      638,698 um
+Final table, total overflow         14,905          14,291          15,540
+Report file, overflow               1,245           2,225           3,719
+Setup at SS                         -1,402.4 ps     -1,999.0 ps     -786.1 ps
+Hold at FF                          -312.3 ps       -239.7 ps       -266.8 ps
+Setup TNS                           -60.4 ns        -29.3 ns        -21.4 ns
+==================================  ==============  ==============  ==============
+
+To tell the placement from the route, the global route ran again on the
+same trees with fewer rounds (``runs/trials/grt_rounds.tcl``):
+
+==============  ======  ===========  ============  ===========  ==========  ==========
+Tree            Rounds  Wirelength   Final table   Setup        Hold        Setup TNS
+==============  ======  ===========  ============  ===========  ==========  ==========
+top-17a         0       443,514 um   139,675       -435.8 ps    -33.0 ps    -11.3 ns
+top-17a         25      526,156 um   14,905        -1,402.4 ps  -312.3 ps   -60.4 ns
+top-17c         0       533,309 um   214,111       -289.8 ps    -22.6 ps    -3.8 ns
+top-17c         5       580,819 um   68,568        -284.3 ps    -44.6 ps    -4.1 ns
+top-17c         25      638,698 um   15,540        -786.1 ps    -266.8 ps   -21.4 ns
+==============  ======  ===========  ============  ===========  ==========  ==========
+
+So the top's setup at the global route is set by the detours that the
+rounds make, not by its placement or its tree: on its straight first
+route, the committed floorplan reads -435.8 ps. The first route's report
+file shows where the demand exceeds the tracks: of its 63,118 overflow,
+53,613 lie over the banks (29,774 north-south, 23,839 east-west), 7,393
+east-west across ``decode_pack`` level with the channels between the
+banks, and 1,720 in the side channels. The picture gives that first route
+of top-17a, then its route after 25 rounds.
+
+.. image:: svd_top17a_demand.png
+
+.. image:: svd_top17a_congestion.png
+
+The north-south overflow stands in two columns over each upper bank: the
+two groups of the banks' DMA pins (section 8.4 of the specification puts
+the beat at 90% to 127% of the free M7 tracks over them), through which the
+straight route takes the lower banks' beat over the upper bank. After 25
+rounds 995 of the 1,245 left in the report still lie over the banks (948
+of them north-south), and 165 in the west channel, at the mouth of the
+channel between the banks.
+A count of the global-route guides across each channel
+(``runs/trials/channel_cut.tcl``) gives 426 nets across the west channel at
+y = 180 um (M3 211, M5 162, M7 53 guides) and 398 across the channel
+between the west banks (M2 175, M4 123, M6 143), against the 541 and 530
+tracks of the budget: the channels themselves are not full once the
+rounds have moved nets out of them.
+
+6.3 The DMA pins spread (top-18)
+--------------------------------
+
+top-18 judged the remedy that section 8.4 of the specification names:
+the bank's 266 DMA pins spread evenly over the DMA band of its north edge
+(38.3 to 107.5 um, about 0.26 um apart, in their order), in a copy of
+gb-27's abstract written by ``runs/trials/spread_dma_pins.py``, with the
+committed top scripts. The bank itself and its timing views were not
+rebuilt, so the trial judges the top's routing only.
+
+==================================  ==============  ==============
+Figure                              top-17a         top-18
+==================================  ==============  ==============
+First route: report overflow        63,118          49,375
+First route: over the banks         53,613          41,194
+First route: setup, TNS             -435.8, -11.3   -313.1 ps,
+                                    ns              -5.8 ns
+25 rounds: final table              14,905          14,214
+25 rounds: report overflow          1,245           1,254
+25 rounds: over the banks           995             1,014
+25 rounds: setup at SS              -1,402.4 ps     -1,106.5 ps
+25 rounds: hold at FF               -312.3 ps       -262.3 ps
+25 rounds: setup TNS                -60.4 ns        -40.3 ns
+==================================  ==============  ==============
+
+Spreading the pins spreads the demand over the whole band, but over the
+upper banks it still exceeds what the router finds there after 25 rounds,
+and setup after the rounds improves by a fifth but stays far from the
+first route's. The worst endpoints after the rounds are the reset
+registers of the south strip's units (-206.0 ps); their paths were not
+read.
+
+.. image:: svd_top18_demand.png
+
+7 The global router's options (top-17d)
+=======================================
+
+Since the rounds' detours set the top's timing, the global router's own
+options were tried on top-17a's tree, 25 rounds each
+(``runs/trials/grt_rounds.tcl`` with ``GRT_EXTRA``).
+
+===================================  ===========  ============  ===========  ==========  ==========
+Option                               Wirelength   Final table   Setup        Hold        Setup TNS
+===================================  ===========  ============  ===========  ==========  ==========
+none (top-17a)                       526,156 um   14,905        -1,402.4 ps  -312.3 ps   -60.4 ns
+``-critical_nets_percentage 10``     526,156 um   14,905        -1,402.4 ps  -312.3 ps   -60.4 ns
+``-resistance_aware``                526,261 um   19,146        -659.6 ps    -204.9 ps   -22.1 ns
+``-use_cugr``                        508,901 um   see below     -755.5 ps    -84.2 ps    -27.7 ns
+===================================  ===========  ============  ===========  ==========  ==========
+
+``-critical_nets_percentage 10`` changed nothing: the route and its
+figures equal top-17a's to the last digit. ``-resistance_aware`` halves
+the setup miss and adds 28% to the overflow. The other engine,
+``-use_cugr``, routes in 9 s instead of 13 min 28 s, with 3% less wire and
+a quarter of the hold miss. It does not write the congestion report file
+or the final table; its own count is 4,628 of wire overflow on 2,498 nets.
+
+The detailed route showed what the two global routes are worth. top-17d
+is top-17a's tree, globally routed with ``-use_cugr`` (25 rounds asked,
+``flow/route_svd_top.mk``) and then routed in detail in the committed five
+rounds on 8 threads, in 27 min 37 s (peak 17.5 GB):
+
+::
+
+    [INFO DRT-0199]   Number of violations = 7068.
+    [INFO DRT-0199]   Number of violations = 745.
+    [INFO DRT-0199]   Number of violations = 318.
+    [INFO DRT-0199]   Number of violations = 6.
+    [INFO DRT-0199]   Number of violations = 4.
+
+top-12's two rounds on a FastRoute global route had left 3,336 markers.
+After extraction the flow's own timing read -696.9 ps of setup and
+-59.5 ps of hold, and the threshold swaps (335 cells, 22 undone for
+hold) took setup to -618.9 ps. FastRoute's route of the same tree has not
+been routed in detail, so the comparison of the two engines rests on the
+global-route table above and on top-12.
+
+top-17d's netlist named four clock-branch buffers and eleven delay
+buffers of ``cts_prepare.tcl`` and ``cts_finish.tcl`` with the names of
+their own output nets. Verilog does not allow that, so the scan shift
+simulation refused the netlist (``'clock_branch_east' has already been
+declared in this scope``), and the extracted SPEF's nodes of those nets
+were read as the buffers' pins (STA-1652), which left them without
+parasitics: the flat-timing check found 12 partially unannotated drivers,
+and the sign-off's parasitics check failed. The nets are now named
+``clock_branch_BRANCH_net`` and ``clock_delay_net_N``. top-19 is the same
+build from the tree on, with that fix.
+
+top-19 rebuilt the top from the tree on with that fix (scripts of
+994a36b, 8 threads). Its detailed route took 29 min 9 s (7,180, 763, 332,
+6 and 4 violations after the five rounds), the threshold swaps changed 382
+cells (23 undone for hold), and it is the top's final layout now. The
+table gives its sign-off run (every check but ``lvs``, on 14 cores, 34
+minutes) against top-12's.
+
+================================  ====================  ====================
+Figure                            top-12                top-19
+================================  ====================  ====================
+Routing markers, shorts           2,946, 366            4, 2
+DRC markers                       1,903 in 18 rules     1,141 in 12 rules
+IR drop                           2.107% (VDD)          1.972% (VSS), 1.820%
+                                                        (VDD), passes
+Setup at SS                       -1,182.6 ps           -638.4 ps (59
+                                                        endpoints)
+Hold at FF                        -285.3 ps             -53.9 ps (326)
+Hold at SS                        -346.5 ps             -29.5 ps (1)
+Output hold at FF                 met                   -27.5 ps (65)
+Port skew at SS                   105.2 ps              111.0 ps
+Clock slew at TT                  62.9 ps (1 pin)       99.7 ps (3 pins)
+Slew at SS, pins over             468                   241
+Capacitance at SS, pins over      29                    19
+Wirelength                        502,308 um            464,669 um
+================================  ====================  ====================
+
+Structure, crossings, equivalence (6/6), parasitics, gate-level
+simulation (22/22), power, macros (11/11), port buffers, bench (15/15),
+coverage and mutants pass. The worst setup path at SS runs from
+``u_bank0``'s return line to ``decode_pack`` (``ret_data[66]``), then the
+DMA beat to ``u_bank1``; the hold misses lie on the DMA data inputs, which
+no stage repairs after routing; the two shorts lie on M6 at
+``decode_pack``'s west edge; and most DRC markers stand at the pin edges of
+the east banks (``u_bank2`` near (365-373, 224-230) um, ``u_bank3`` near
+(320-325, 118-121) um). The output-hold miss from ``decode_pack``'s offset
+outputs to the top's ports is new and not yet analysed. The own checks on
+top-19: the scan shift simulation passes through all 15 chains; the
+floorplan check on the routed layout passes, with no signal shape in the
+reserved M7 tracks (top-12 had 32) and the obstructions at 34.5%; SLVT is
+2.8% of the top's cells and 6.7% of the block's; flat timing fails, at
+-1,538.1 ps of setup (``u_bank0``'s return line into ``decode_pack``, which
+the views time at -638.4 ps) and -169.5 ps of hold at SS, with every loaded
+driver extracted.
+
+
+8 Not run
 =========
 
-Detailed routing was not started on top-14: its global route kept 859 of
-overflow and -1,355.1 ps of setup, and the next changes belong in the tree
-and in the placement of the DMA ingress (section 4).
-The top's final layout therefore stays top-12 (scripts of 51f6832), and its
-sign-off figures stand. IR drop, DRC and the M7 reservation on the new
-floorplan were not measured.
+Revision B of the top (top-12-revb3) and the hand-off views of revision A
+(``make handoff-A``) were made on top-12 and have not been rebuilt on
+top-19. FastRoute's global route of top-17a's tree was not routed in
+detail, so the engines are compared at the global route and against
+top-12. LVS was not run on top-19 (section 4 of
+runs/svd_top_second_route.rst).
 
 The pictures were drawn by ``flow/scripts/congestion_map.py`` from the
 congestion report files (top-13 after 40 rounds), with the partitions'

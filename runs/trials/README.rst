@@ -20,4 +20,18 @@ File                           Trial
                                committed one; ``BAD=1`` breaks the patch first
 ``growth_1.21.patch``          gb-34, gb-35: the bank sized for a growth of 1.21
 ``wire_by_driver.tcl``         the wire table of section 9
+``gb36_clock_gates.patch``     gb-36: each clock gate at the median of its
+                               registers before the tree
+                               (gather_bank_floorplans.rst, section 10)
+``top17b_unit_home.patch``     top-17b: the DMA ingress's cells put back into
+                               the column above decode_pack after global
+                               placement (svd_top_third_route.rst, section 6)
+``top17c_banks_south.patch``   top-17c, on top of top-17b: the lower banks
+                               turned to face the south strip
+``spread_dma_pins.py``         top-18: a copy of the bank's abstract with its
+                               DMA pins spread over the DMA band
+``grt_rounds.tcl``             the top's global route on a built tree with a
+                               chosen number of rounds and options
+``channel_cut.tcl``            global-route guides across cuts through the
+                               top's channels
 =============================  ===================================================

@@ -25,7 +25,7 @@ verdict with the run and the commit of its scripts.
 |---|---|---|
 | `decode_pack` | **SIGNOFF PASS**, also with `--release` (dp-7, scripts of 260786b); setup +6.3 ps, hold +4.2 ps | the same layout and views |
 | `gather_bank` | not signed off (gb-27, 624dadf): routing, DRC, LVS, setup -56.3 ps, hold -54.4 ps, clocks, slew | not signed off (gb-27-revb3, gb-27 with the recipe ECO of 59e160a): 239 cells added, equivalence and the frozen ports, pins, clock tree and outline pass; setup -230.0 ps on a revision A path that the patch's rewiring routed again, hold -54.8 ps, 522 slew pins, routing (23,771 markers), DRC, LVS, clocks |
-| `svd_top` | not signed off (top-12, 51f6832): setup -1,182.6 ps, hold -346.5 ps, IR 2.11%, DRC, slew, port skew; LVS cannot run here | not signed off (top-12-revb3, top-12 with the recipe ECO of 59e160a, on the bank's views of gb-27-revb3): 182 cells added; equivalence, frozen, macro and port-buffer checks pass; setup -1,191.5 ps, hold -345.9 ps, IR 2.11%, DRC (1,980 markers), slew, port skew as top-12; run without LVS |
+| `svd_top` | not signed off (top-19, 994a36b): setup -638.4 ps, hold -53.9 ps at FF, output hold -27.5 ps, 4 routing markers (2 shorts), DRC (1,141 markers), slew, port skew; IR drop, equivalence, gate-level simulation and scan shift pass; LVS cannot run here | not signed off (top-12-revb3, top-12 with the recipe ECO of 59e160a, on the bank's views of gb-27-revb3): 182 cells added; equivalence, frozen, macro and port-buffer checks pass; setup -1,191.5 ps, hold -345.9 ps, IR 2.11%, DRC (1,980 markers), slew, port skew as top-12; run without LVS |
 
 `signoff run --release` was run once at every level of revision A.
 `decode_pack` ended in SIGNOFF PASS (28 checks passed, in 42 minutes).
@@ -39,9 +39,10 @@ its wall time is not measured.
 Every miss stands in `signoff/pending` with its best figure and cause. The
 decode_pack figures come from the scripts of commit 260786b (dp-7), the
 bank's revision A figures from 624dadf (gb-27), the top's revision A layout
-figures from 51f6832 (top-12), the global-route figures of the committed top
-floorplan from 2ad32ff (top-14), and the revision B figures from the ECO
-stage of 59e160a (bank, gb-27-revb3, and top, top-12-revb3).
+figures from 994a36b (top-19; top-12, from 51f6832, was the final layout
+before it), and the revision B figures from the ECO stage of 59e160a (bank,
+gb-27-revb3, and top, top-12-revb3, which is built on top-12 and has not
+been rebuilt on top-19).
 
 ### Revision B
 
@@ -91,17 +92,30 @@ searches carry only about 11% of the bank's wire; a core sized for the
 measured growth of 1.21 overflowed by 1,333 (gb-35), against 979 for the
 committed scripts (gb-30); and queue depth 16 loses long-string throughput
 (31,724 at seed 1), so the depth stays 24 (runs/gather_bank_floorplans.rst,
-sections 7 to 9).
+sections 7 to 9). Clock gates moved to the registers that they clock
+(gb-36, section 10) cut 90 ps from the worst gate-enable path at the global
+route with the overflow unchanged, but that run's hold repair stopped
+early, so the change is not committed.
 
-The top's final layout is top-12 (runs/svd_top_second_route.rst). Its scan
-chains, crossings, structure and port buffers pass, and the scan shift
-simulation passes through all 15 chains. The committed floorplan is newer
-(runs/svd_top_third_route.rst). It follows a routing budget for every bus
-(specification, section 8.4), was reviewed twice (doc/design_review.rst,
-section 3), and at its global route (top-14) halves the overflow that nets
-cause (859 against top-12's 1,923), but setup stays at -1,355.1 ps, because
-the top's register trees are about 1 ns deep. It has not been routed in
-detail. LVS cannot complete at the top on this machine. Its last run
+The top's final layout is top-19 (runs/svd_top_third_route.rst, section
+7): the committed floorplan, which follows a routing budget for every bus
+(specification, section 8.4) and was reviewed twice (doc/design_review.rst,
+section 3), globally routed by the router's CUGR engine. A rebuild of the
+committed scripts (top-17a) showed that the top's setup at the global route
+came from the 25 FastRoute rounds, not from its placement or tree: the same
+tree read -435.8 ps on the first route and -1,402.4 ps after the rounds,
+which sent single nets round the die. With CUGR, detailed routing ends at 4
+markers in five rounds (top-12: 2,946 in its sign-off), and the sign-off
+reads setup -638.4 ps (top-12: -1,182.6 ps), hold -53.9 ps at FF
+(-285.3 ps), 1,141 DRC markers (1,903) and IR drop within 2%; structure,
+crossings, equivalence, gate-level simulation, port buffers and the scan
+shift simulation through all 15 chains pass, and no signal wire lies in the
+reserved M7 tracks. A new miss is output hold from decode_pack's offset
+outputs to the ports (-27.5 ps at FF). Holding the DMA ingress in its
+column, turning the lower banks, or spreading the banks' DMA pins did not
+route better at the global route (top-17b, top-17c, top-18). Revision B of
+the top and the hand-off views have not been rebuilt on top-19. LVS cannot
+complete at the top on this machine. Its last run
 (signoff 1.6d), alone on the machine with 88 GB of swap added to the 47 GB of
 memory, was killed by the out-of-memory handler after 64 minutes at a virtual
 size of 153 GB (runs/svd_top_second_route.rst, section 4). It stands as a
@@ -118,19 +132,19 @@ The table gives the targets against what has been measured for revision A.
 | Conflict-free line latency | at most 14 cycles | 11 at RTL and on the final netlists of every level | `make check-latency`, runs/bench_latency.rst |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | runs/coverage.rst |
 | Mutants | 26 of 30 and 14 of 20 caught | top's draw: 28 of 30 and 20 of 20; decode_pack's own draw: 26 of 30 and 20 of 20 (one catch holds at seed 1 only) | `signoff run --only mutants` at the top |
-| Gate-level simulation | every run from random starts | every run passes on the final netlists of decode_pack (dp-7) and the bank (gb-27); every run passes on the top's final netlist (top-12) | `signoff run`, gatesim |
-| Setup at SS, 1.0 GHz | met | decode_pack +6.3 ps in sign-off (dp-7); bank -56.3 ps in sign-off (gb-27); top -1,182.6 ps, from `u_dma_ingress` to `u_bank1` round decode_pack (top-12); flat timing -2,525.0 ps | runs/signoff.csv |
-| Hold at FF | met | decode_pack +4.2 ps (dp-7); bank -54.4 ps (gb-27); top -285.3 ps, and -346.5 ps at SS (top-12); flat timing -276.3 ps | runs/signoff.csv |
+| Gate-level simulation | every run from random starts | every run passes on the final netlists of decode_pack (dp-7) and the bank (gb-27); every run passes on the top's final netlist (top-19) | `signoff run`, gatesim |
+| Setup at SS, 1.0 GHz | met | decode_pack +6.3 ps in sign-off (dp-7); bank -56.3 ps in sign-off (gb-27); top -638.4 ps, from `u_bank0`'s return line to decode_pack (top-19; top-12 -1,182.6 ps); flat timing -1,538.1 ps on the same path | runs/signoff.csv |
+| Hold at FF | met | decode_pack +4.2 ps (dp-7); bank -54.4 ps (gb-27); top -53.9 ps on DMA data inputs, -29.5 ps at SS, and -27.5 ps of output hold (top-19); flat timing -148.9 ps | runs/signoff.csv |
 | Utilization | 52% bank, 46% decode_pack | decode_pack 46.8% (dp-7); bank 55.4% (gb-27), which the own check fails | `make check-final-LEVEL` |
-| SLVT share | at most 28% of cells | decode_pack 1.4% (dp-7); bank 13.6% after 1,805 swaps (gb-27); top 6.5% and the whole block 7.2% (top-12) | flow/checks/final_targets.tcl |
-| Cells | 19,000 bank, 25,000 decode_pack, 11,000 top (locked ceilings 38,000, 60,000, 22,000) | bank 18,398 placed (gb-27); decode_pack 80,293 placed (dp-7), whose logic cells pass the size check (1.5 times the ceiling); top 20,417 own cells placed (top-12) | runs/runs.csv |
-| Scan | full scan, balanced chains | 15 chains of 68 to 2,018 flip-flops; shift simulation passes on the final netlists of decode_pack (dp-7), the bank (gb-27) and the top, through all 15 chains (top-12) | flow/checks/scan_shift.sh |
+| SLVT share | at most 28% of cells | decode_pack 1.4% (dp-7); bank 13.6% after 1,805 swaps (gb-27); top 2.8% and the whole block 6.7% (top-19) | flow/checks/final_targets.tcl |
+| Cells | 19,000 bank, 25,000 decode_pack, 11,000 top (locked ceilings 38,000, 60,000, 22,000) | bank 18,398 placed (gb-27); decode_pack 80,293 placed (dp-7), whose logic cells pass the size check (1.5 times the ceiling); top 20,701 own cells placed (top-19) | runs/runs.csv |
+| Scan | full scan, balanced chains | 15 chains of 68 to 2,018 flip-flops; shift simulation passes on the final netlists of decode_pack (dp-7), the bank (gb-27) and the top, through all 15 chains (top-19) | flow/checks/scan_shift.sh |
 | Four-state simulation | no unknown control output after reset | pass | `make check-four-state` |
-| Global-route overflow | none | decode_pack 0 (dp-7); bank 694 after the tree, and 22,115 markers after three detailed-routing rounds (gb-27); top 14,745 in the final table (1,923 caused by nets) after the tree in 50 rounds, and 3,336 markers after two rounds (top-12); committed floorplan 13,840 in the final table (859 caused by nets) in 25 rounds (top-14) | runs/gather_bank_floorplans.rst, runs/svd_top_second_route.rst, runs/svd_top_third_route.rst |
+| Global-route overflow | none | decode_pack 0 (dp-7); bank 694 after the tree, and 22,115 markers after three detailed-routing rounds (gb-27); top: FastRoute left 14,905 in the final table (1,245 caused by nets) after 25 rounds on the committed floorplan (top-17a); CUGR counts 4,628 of wire overflow, and detailed routing ends at 4 markers in five rounds (top-19) | runs/gather_bank_floorplans.rst, runs/svd_top_second_route.rst, runs/svd_top_third_route.rst |
 | Early constraint checks | pass | pass at every level | `make ci` |
-| Routing, IR drop, DRC, LVS | as specified | decode_pack passes all four (DRC on 61 of 304 windows, dp-7); the bank passes IR drop and fails the other three on its routing markers (gb-27); the top fails routing, IR drop (2.11% against 2%) and DRC (1,903 markers), and its LVS cannot complete on this machine, which a `tool:` row records (top-12) | runs/signoff.csv |
-| Slew, port buffers, port skew | as specified | decode_pack passes all three (port skew 25.6 ps, dp-7); the bank misses slew (260 pins up to 0.486 ns) and port skew (101.3 ps) (gb-27); the top passes port buffers and misses slew (468 pins up to 2.635 ns), capacitance (29 pins) and port skew (105.2 ps) (top-12) | `signoff/pending` |
-| Flat timing, channels, outline, M7 reservation | as specified; die at most 115,000 um² | outline 1.44:1 and 107,439 um², channels and the M7 share pass (top-12); 32 wire shapes in the reserved M7 tracks; flat timing fails (func SS setup -2,525.0 ps, hold -323.6 ps), with every loaded driver extracted; committed floorplan 1.50:1 and 103,823 um², M7 share 33.5% (top-14) | `make check-floorplan` |
+| Routing, IR drop, DRC, LVS | as specified | decode_pack passes all four (DRC on 61 of 304 windows, dp-7); the bank passes IR drop and fails the other three on its routing markers (gb-27); the top passes IR drop (1.97%) and fails routing (4 markers, 2 shorts) and DRC (1,141 markers), and its LVS cannot complete on this machine, which a `tool:` row records (top-19) | runs/signoff.csv |
+| Slew, port buffers, port skew | as specified | decode_pack passes all three (port skew 25.6 ps, dp-7); the bank misses slew (260 pins up to 0.486 ns) and port skew (101.3 ps) (gb-27); the top passes port buffers and misses slew (241 pins up to 1.041 ns), capacitance (19 pins), port skew (111.0 ps) and clock slew (99.7 ps at 3 pins) (top-19) | `signoff/pending` |
+| Flat timing, channels, outline, M7 reservation | as specified; die at most 115,000 um² | outline 1.50:1 and 103,823 um², five channels and the M7 share (34.5%) pass, and no signal wire lies in the reserved M7 tracks (top-19; top-12 had 32 shapes there); flat timing fails (func SS setup -1,538.1 ps, hold -169.5 ps), with every loaded driver extracted | `make check-floorplan` |
 | Revision B ECO | at most 300 cells added or moved per level | bank 239 (gb-27-revb3), top 182 (top-12-revb3), both within; equivalence with the synthesized RTL passes at both | `eco_count.tcl`, `signoff run`, equiv |
 | Revision B scan | shift passes at every level | passes: the bank's chain of 1,845 and the top's 15 chains | `make check-scan-revb` |
 
