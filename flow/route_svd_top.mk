@@ -7,7 +7,7 @@
 GRT_SCRIPT_svd_top      := flow/scripts/grt_congested.tcl
 
 # The global router's rounds of rip-up and reroute sent single nets round
-# the die (1,233 ps of wire on one net, -1,402.4 ps of setup after 25
+# the die (1,233 ps in one stage, -1,402.4 ps of setup after 25
 # rounds against -435.8 ps on the first route, top-17a). The router's other
 # engine (-use_cugr) keeps them short and routes in seconds, and detailed
 # routing then ends at 4 markers in five rounds (top-17d, top-19;

@@ -417,15 +417,16 @@ gb-30   none                  979          277,209 um    -194.6 ps   -3.4 ps    
 gb-36   gates at registers    971          282,135 um    -104.4 ps   -24.0 ps    3 (gave up)
 ======  ====================  ===========  ============  ==========  ==========  ============
 
-The gate's enable path lost 90 ps less: ``req_valid_q[0]`` to the enable
-of ``g_entry[8]``'s gate reads -90.9 ps, although the tree still clocks
+The gate's enable path improved by about 104 ps: ``req_valid_q[0]`` to the
+enable of ``g_entry[8]``'s gate reads -90.9 ps (gb-30: -194.6 ps), although the tree still clocks
 the gate 180 ps before the register, and the worst path is now
 ``u_scheduler/read_enable[1]`` at -104.4 ps. The overflow did not change.
-The comparison is not clean: gb-36's hold repair after the tree stopped
-(RSZ-0064) with 3 buffers, on a hold miss of -49.8 ps at the reset
-register ``bank_rst_n`` that it could not repair, so its hold is left as
-placed (-24.0 ps at the global route, at the DMA data registers), while
-gb-30's repair added 668 buffers. gb-33 and gb-35 stopped the same way.
+The comparison is not clean: gb-36's hold repair after the tree gave up
+(RSZ-0064) after 720 passes with 3 buffers kept. It stood at -49.8 ps on
+the reset register ``bank_rst_n`` until pass 710 and ended at -40.5 ps on
+``u_scheduler/read_row_odd[6]``, so its hold is left as placed (-24.0 ps at the global route, at the DMA data registers), while
+gb-30's repair added 668 buffers. gb-33 and gb-35 gave up the same way
+(section 9).
 The change is therefore not committed; it waits for a run whose hold
 repair completes.
 
@@ -439,9 +440,9 @@ moving the ports (gb-28) nor a wider core (gb-29) helped. In gb-30 the
 queue's clock gates are clocked 186 ps before the request registers, which
 costs the gates' enable paths their setup. A taller band was tried once
 (gb-26), and its hold repair gave up. Clock gates placed at their
-registers cut 90 ps from the gate's enable path at the global route
-(gb-36, section 10), with the overflow unchanged, in a run whose hold
-repair stopped early. The final layout stays gb-27, and its utilization of 55.4% is
+registers improved the gate's enable path by about 104 ps at the global
+route (gb-36, section 10), with the overflow unchanged, in a run whose
+hold repair gave up. The final layout stays gb-27, and its utilization of 55.4% is
 above the 52% target. The compact spine overflowed more (gb-31; gb-32 stopped before its
 global route), and
 queue depth 16 costs throughput. A scheduler that shares its

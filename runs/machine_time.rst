@@ -57,12 +57,13 @@ cores and the top after them, the whole would take about 7 h (estimate),
 above the 6 h goal. The top's global route is the largest saving left: 25
 rounds end at about the same overflow as 50 (top-14), and the committed
 scripts run 25. A build of the committed top scripts (top-17a, 8 threads)
-reached its tree in 7 minutes and ran the 25 rounds in 13 min 28 s; the
+reached its tree in about 8 minutes and ran the 25 rounds in 14 min 15 s
+(13 min 28 s on a second build of the same tree); the
 same route with the global router's other engine (``-use_cugr``) took
 9 s (runs/svd_top_third_route.rst, section 7). From that route, top-19's
 detailed route took 29 min 9 s on 8 threads (five rounds, 17.0 GB at its
 peak), against 54 minutes for top-12's two rounds, and its sign-off run
-without ``lvs`` 34 minutes on 14 cores.
+without ``lvs`` 30 minutes on 14 cores.
 
 3 Revision B and the hand-off
 =============================

@@ -236,7 +236,7 @@ outside the column above ``decode_pack`` back at the nearest point inside
 it (``runs/trials/top17b_unit_home.patch``; 171 of 642 cells moved). After
 the tree the flow's own report then read -177.1 ps and +9.8 ps (top-17a:
 -393.1 and -23.1), with 4 delay buffers ahead of the branches (11). The
-tree stayed about as deep (branches 800 to 827 ps late at SS): the tree
+tree stayed about as deep (branches 817 to 827 ps late at SS): the tree
 builder's own chains of delay buffers (13 at the root of top-17a's south
 branch, about 306 ps at SS) remained in top-17b on the path to the base
 tables' row gates (8 at the root and 6 on the south branch), so they do
@@ -249,9 +249,10 @@ At the global route the worst paths are no longer those of the placement
 but single nets that the rounds of rip-up and reroute sent round the die.
 In top-17a:
 
-- ``dma_tlast`` to ``beat_index[2]``, -1,402.4 ps: the buffer ``wire6078``
-  in the west channel drives a net to the south strip with 1,233 ps of
-  wire;
+- ``dma_tlast`` to ``beat_index[2]``, -1,402.4 ps: one stage of 1,233 ps
+  ends at the buffer ``wire6078`` in the west channel, which takes a
+  103 fF net from the north strip, and ``wire6078`` then drives the net to
+  the south strip;
 - ``bank_credit[1]``, from ``u_bank1`` at (80.8, 126.3) um to
   ``decode_pack`` at (216.4, 220.0) um, runs west to the die edge, along
   the south edge and up the east channel, about 700 um: 599 ps of wire
@@ -260,7 +261,7 @@ In top-17a:
   wire.
 
 top-17b's worst path is of the same kind (the ``dma_tready`` register to
-its port, 1,406 ps in one buffer's wire), as is its hold miss (the branch
+its port, 1,406 ps in one stage), as is its hold miss (the branch
 clock to ``u_bank2/clk`` with 295 ps of wire and 888 ps of slew).
 top-17c turned the lower banks so that their pins face the south strip
 (``runs/trials/top17c_banks_south.patch``, on top of top-17b), which
@@ -293,9 +294,11 @@ top-17c         5       580,819 um   68,568        -284.3 ps    -44.6 ps    -4.1
 top-17c         25      638,698 um   15,540        -786.1 ps    -266.8 ps   -21.4 ns
 ==============  ======  ===========  ============  ===========  ==========  ==========
 
-So the top's setup at the global route is set by the detours that the
-rounds make, not by its placement or its tree: on its straight first
-route, the committed floorplan reads -435.8 ps. The first route's report
+So the rounds add about 970 ps of setup to the same tree, through the
+detours that they make: on its straight first route, which is not
+routable (139,675 in the final table), the committed floorplan reads
+-435.8 ps, and the tree had already taken it from -233.0 ps at placement
+to about -400 ps. The first route's report
 file shows where the demand exceeds the tracks: of its 63,118 overflow,
 53,613 lie over the banks (29,774 north-south, 23,839 east-west), 7,393
 east-west across ``decode_pack`` level with the channels between the
@@ -348,9 +351,8 @@ First route: setup, TNS             -435.8, -11.3   -313.1 ps,
 Spreading the pins spreads the demand over the whole band, but over the
 upper banks it still exceeds what the router finds there after 25 rounds,
 and setup after the rounds improves by a fifth but stays far from the
-first route's. The worst endpoints after the rounds are the reset
-registers of the south strip's units (-206.0 ps); their paths were not
-read.
+first route's. The worst endpoint after the rounds is again a register of
+the DMA ingress (``dma_tready``, -1,106.5 ps).
 
 .. image:: svd_top18_demand.png
 
@@ -380,7 +382,8 @@ or the final table; its own count is 4,628 of wire overflow on 2,498 nets.
 The detailed route showed what the two global routes are worth. top-17d
 is top-17a's tree, globally routed with ``-use_cugr`` (25 rounds asked,
 ``flow/route_svd_top.mk``) and then routed in detail in the committed five
-rounds on 8 threads, in 27 min 37 s (peak 17.5 GB):
+rounds on 8 threads, in 26 min 3 s by the router's own count (peak
+17.5 GB):
 
 ::
 
@@ -409,10 +412,11 @@ and the sign-off's parasitics check failed. The nets are now named
 build from the tree on, with that fix.
 
 top-19 rebuilt the top from the tree on with that fix (scripts of
-994a36b, 8 threads). Its detailed route took 29 min 9 s (7,180, 763, 332,
+994a36b, 8 threads). Its detailed route took 29 min 9 s by the router's
+own count (7,180, 763, 332,
 6 and 4 violations after the five rounds), the threshold swaps changed 382
 cells (23 undone for hold), and it is the top's final layout now. The
-table gives its sign-off run (every check but ``lvs``, on 14 cores, 34
+table gives its sign-off run (every check but ``lvs``, on 14 cores, 30
 minutes) against top-12's.
 
 ================================  ====================  ====================
@@ -421,7 +425,7 @@ Figure                            top-12                top-19
 Routing markers, shorts           2,946, 366            4, 2
 DRC markers                       1,903 in 18 rules     1,141 in 12 rules
 IR drop                           2.107% (VDD)          1.972% (VSS), 1.820%
-                                                        (VDD), passes
+                                                        (VDD)
 Setup at SS                       -1,182.6 ps           -638.4 ps (59
                                                         endpoints)
 Hold at FF                        -285.3 ps             -53.9 ps (326)
@@ -434,12 +438,17 @@ Capacitance at SS, pins over      29                    19
 Wirelength                        502,308 um            464,669 um
 ================================  ====================  ====================
 
-Structure, crossings, equivalence (6/6), parasitics, gate-level
+The drop is within the 2% limit on both rails. The recorded run still
+reports the ir check as failed, only because the pending row that top-12's
+drop needed was still listed, and that row is now removed. Structure,
+crossings, equivalence (6/6), parasitics, gate-level
 simulation (22/22), power, macros (11/11), port buffers, bench (15/15),
 coverage and mutants pass. The worst setup path at SS runs from
 ``u_bank0``'s return line to ``decode_pack`` (``ret_data[66]``), then the
-DMA beat to ``u_bank1``; the hold misses lie on the DMA data inputs, which
-no stage repairs after routing; the two shorts lie on M6 at
+DMA beat to ``u_bank1``; of the 326 hold misses at FF, 176 start at
+``dma_tdata`` and 56 at ``view_tdata``, the rest are register to register
+(view ingress, crossbar, ``decode_pack``'s lane outputs), and no stage
+repairs hold after routing; the two shorts lie on M6 at
 ``decode_pack``'s west edge; and most DRC markers stand at the pin edges of
 the east banks (``u_bank2`` near (365-373, 224-230) um, ``u_bank3`` near
 (320-325, 118-121) um). The output-hold miss from ``decode_pack``'s offset

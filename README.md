@@ -25,7 +25,7 @@ verdict with the run and the commit of its scripts.
 |---|---|---|
 | `decode_pack` | **SIGNOFF PASS**, also with `--release` (dp-7, scripts of 260786b); setup +6.3 ps, hold +4.2 ps | the same layout and views |
 | `gather_bank` | not signed off (gb-27, 624dadf): routing, DRC, LVS, setup -56.3 ps, hold -54.4 ps, clocks, slew | not signed off (gb-27-revb3, gb-27 with the recipe ECO of 59e160a): 239 cells added, equivalence and the frozen ports, pins, clock tree and outline pass; setup -230.0 ps on a revision A path that the patch's rewiring routed again, hold -54.8 ps, 522 slew pins, routing (23,771 markers), DRC, LVS, clocks |
-| `svd_top` | not signed off (top-19, 994a36b): setup -638.4 ps, hold -53.9 ps at FF, output hold -27.5 ps, 4 routing markers (2 shorts), DRC (1,141 markers), slew, port skew; IR drop, equivalence, gate-level simulation and scan shift pass; LVS cannot run here | not signed off (top-12-revb3, top-12 with the recipe ECO of 59e160a, on the bank's views of gb-27-revb3): 182 cells added; equivalence, frozen, macro and port-buffer checks pass; setup -1,191.5 ps, hold -345.9 ps, IR 2.11%, DRC (1,980 markers), slew, port skew as top-12; run without LVS |
+| `svd_top` | not signed off (top-19, 994a36b): setup -638.4 ps, hold -53.9 ps at FF, output hold -27.5 ps, 4 routing markers, all M6 shorts at decode_pack's west edge, DRC (1,141 markers), slew, port skew; IR drop within 2%, equivalence, gate-level simulation and scan shift pass; LVS cannot run here | not signed off (top-12-revb3, top-12 with the recipe ECO of 59e160a, on the bank's views of gb-27-revb3): 182 cells added; equivalence, frozen, macro and port-buffer checks pass; setup -1,191.5 ps, hold -345.9 ps, IR 2.11%, DRC (1,980 markers), slew, port skew as top-12; run without LVS |
 
 `signoff run --release` was run once at every level of revision A.
 `decode_pack` ended in SIGNOFF PASS (28 checks passed, in 42 minutes).
@@ -93,27 +93,29 @@ measured growth of 1.21 overflowed by 1,333 (gb-35), against 979 for the
 committed scripts (gb-30); and queue depth 16 loses long-string throughput
 (31,724 at seed 1), so the depth stays 24 (runs/gather_bank_floorplans.rst,
 sections 7 to 9). Clock gates moved to the registers that they clock
-(gb-36, section 10) cut 90 ps from the worst gate-enable path at the global
-route with the overflow unchanged, but that run's hold repair stopped
-early, so the change is not committed.
+(gb-36, section 10) improved the worst gate-enable path by about 104 ps at
+the global route with the overflow unchanged, but that run's hold repair
+gave up, so the change is not committed.
 
 The top's final layout is top-19 (runs/svd_top_third_route.rst, section
 7): the committed floorplan, which follows a routing budget for every bus
 (specification, section 8.4) and was reviewed twice (doc/design_review.rst,
 section 3), globally routed by the router's CUGR engine. A rebuild of the
-committed scripts (top-17a) showed that the top's setup at the global route
-came from the 25 FastRoute rounds, not from its placement or tree: the same
-tree read -435.8 ps on the first route and -1,402.4 ps after the rounds,
-which sent single nets round the die. With CUGR, detailed routing ends at 4
+committed scripts (top-17a) showed that the 25 FastRoute rounds added about
+970 ps of setup to the same tree (-435.8 ps on the unroutable first route,
+-1,402.4 ps after the rounds), because they sent single nets round the
+die. With CUGR, detailed routing ends at 4
 markers in five rounds (top-12: 2,946 in its sign-off), and the sign-off
 reads setup -638.4 ps (top-12: -1,182.6 ps), hold -53.9 ps at FF
-(-285.3 ps), 1,141 DRC markers (1,903) and IR drop within 2%; structure,
+(-285.3 ps), 1,141 DRC markers (1,903) and IR drop within 2% on both
+rails; structure,
 crossings, equivalence, gate-level simulation, port buffers and the scan
 shift simulation through all 15 chains pass, and no signal wire lies in the
 reserved M7 tracks. A new miss is output hold from decode_pack's offset
 outputs to the ports (-27.5 ps at FF). Holding the DMA ingress in its
-column, turning the lower banks, or spreading the banks' DMA pins did not
-route better at the global route (top-17b, top-17c, top-18). Revision B of
+column, turning the lower banks, or spreading the banks' DMA pins changed
+FastRoute's result only a little, each raising the overflow of its report
+file (top-17b, top-17c, top-18). Revision B of
 the top and the hand-off views have not been rebuilt on top-19. LVS cannot
 complete at the top on this machine. Its last run
 (signoff 1.6d), alone on the machine with 88 GB of swap added to the 47 GB of
@@ -134,7 +136,7 @@ The table gives the targets against what has been measured for revision A.
 | Mutants | 26 of 30 and 14 of 20 caught | top's draw: 28 of 30 and 20 of 20; decode_pack's own draw: 26 of 30 and 20 of 20 (one catch holds at seed 1 only) | `signoff run --only mutants` at the top |
 | Gate-level simulation | every run from random starts | every run passes on the final netlists of decode_pack (dp-7) and the bank (gb-27); every run passes on the top's final netlist (top-19) | `signoff run`, gatesim |
 | Setup at SS, 1.0 GHz | met | decode_pack +6.3 ps in sign-off (dp-7); bank -56.3 ps in sign-off (gb-27); top -638.4 ps, from `u_bank0`'s return line to decode_pack (top-19; top-12 -1,182.6 ps); flat timing -1,538.1 ps on the same path | runs/signoff.csv |
-| Hold at FF | met | decode_pack +4.2 ps (dp-7); bank -54.4 ps (gb-27); top -53.9 ps on DMA data inputs, -29.5 ps at SS, and -27.5 ps of output hold (top-19); flat timing -148.9 ps | runs/signoff.csv |
+| Hold at FF | met | decode_pack +4.2 ps (dp-7); bank -54.4 ps (gb-27); top -53.9 ps, mostly on the DMA and view data inputs, -29.5 ps at SS, and -27.5 ps of output hold (top-19); flat timing -148.9 ps | runs/signoff.csv |
 | Utilization | 52% bank, 46% decode_pack | decode_pack 46.8% (dp-7); bank 55.4% (gb-27), which the own check fails | `make check-final-LEVEL` |
 | SLVT share | at most 28% of cells | decode_pack 1.4% (dp-7); bank 13.6% after 1,805 swaps (gb-27); top 2.8% and the whole block 6.7% (top-19) | flow/checks/final_targets.tcl |
 | Cells | 19,000 bank, 25,000 decode_pack, 11,000 top (locked ceilings 38,000, 60,000, 22,000) | bank 18,398 placed (gb-27); decode_pack 80,293 placed (dp-7), whose logic cells pass the size check (1.5 times the ceiling); top 20,701 own cells placed (top-19) | runs/runs.csv |
