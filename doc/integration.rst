@@ -9,11 +9,13 @@ Bharani-SVD integration notes
 Bharani-SVD is delivered as a hard block, ``svd_top``, with four
 ``gather_bank`` partitions and one ``decode_pack`` partition inside it. The
 accelerator carries two instances, one per query pipeline, built from the
-same views. The views of record are those of the final layouts top-12,
-gb-27 and dp-7. Their outline is 393.984 x 272.700 um (107,439 um², 1.44:1).
-The committed floorplan is 393.984 x 263.520 um (specification, section
-8.2), and has not been routed, so the LEF of a later layout gives the
-outline that counts. Both revisions are delivered. Revision A is the design
+same views. The views of revision A come from the final layouts top-19,
+gb-27 and dp-7, and the top's outline is 393.984 x 263.520 um (103,823 um²,
+1.50:1, specification, section 8.2). The pin spans, M7 reservations and
+drop figures below were measured on top-12 (393.984 x 272.700 um), the
+previous final layout, and have not yet been measured again on top-19. The
+LEF that ``make handoff-A`` writes gives the pins that count. Revision B's
+top views are still built on top-12. Both revisions are delivered. Revision A is the design
 at netlist freeze and revision B adds the two late changes (section 9).
 
 1 Pins

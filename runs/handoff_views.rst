@@ -10,22 +10,25 @@ Hand-off views of revisions A and B
 =====
 
 The hand-off views of revision A were written from the final layouts of
-record, gb-27, dp-7 and top-12, by the following command.
+record, gb-27, dp-7 and top-19, by the following command.
 
 ::
 
     make handoff-A HANDOFF_LAYOUTS=existing NUM_CORES=4 CPU_SET=8-11
 
 The layouts were built by the scripts of commits 624dadf, 260786b and
-51f6832, and the present scripts give every stage another key, so without
+994a36b, and the present scripts give every stage another key, so without
 ``HANDOFF_LAYOUTS=existing`` make rebuilds all three levels from synthesis.
 With it, each level's ``6_final`` files are taken as they stand and keyed on
 their content. The run took 8 minutes on four cores, half of it in the
 sessions of ``decode_pack``, whose SPEF is 150 MB. A second call found every
-stage up to date and only wrote the excerpt again (1.9 s).
+stage up to date and only wrote the excerpt again (1.9 s). When top-19
+replaced top-12 as the top's final layout, the same command (on three
+cores) found the partitions' views up to date and wrote the top's again in
+2 minutes.
 
 The partition views are byte for byte those of the views stage on which
-top-12 was built. The table gives what the run wrote for each level. Each
+top-12 and top-19 were built. The table gives what the run wrote for each level. Each
 abstract also has a ``VDD`` and a ``VSS`` pin.
 
 ===============  ===================  ===========  ===================  ===========
@@ -33,7 +36,7 @@ Level            Outline (um)         Signal pins  Liberty corners      SDC mode
 ===============  ===================  ===========  ===================  ===========
 ``gather_bank``  109.512 x 95.040     462          slow, typical, fast  func, shift
 ``decode_pack``  151.200 x 188.460    1,314        slow, typical, fast  func, shift
-``svd_top``      393.984 x 272.700    1,033        slow, typical, fast  func, shift
+``svd_top``      393.984 x 263.520    1,033        slow, typical, fast  func, shift
 ===============  ===================  ===========  ===================  ===========
 
 2 Excerpts
@@ -119,7 +122,7 @@ from the port bits of the level's netlist.
     MACRO svd_top
       FOREIGN svd_top 0 0 ;
       CLASS BLOCK ;
-      SIZE 393.984 BY 272.7 ;
+      SIZE 393.984 BY 263.52 ;
 
 ``svd_top_slow.lib``, clock-to-output arc of ``data_tvalid``:
 
@@ -127,13 +130,13 @@ from the port bits of the level's netlist.
 
     pin("data_tvalid") {
       direction : output;
-      capacitance : 0.0928;
+      capacitance : 0.0979;
       timing() {
         related_pin : "clk";
         timing_type : rising_edge;
         cell_rise(template_1) {
           index_1("1.44000,  2.88000,  5.76000,  11.52000,  23.04000,  46.08000,  92.16000");
-          values("1491.77722,1496.32129,1504.18506,1519.03650,1548.18750,1606.66858,1723.77698");
+          values("1065.51147,1069.92896,1077.70935,1092.56055,1121.73975,1180.09485,1297.21399");
 
 The table gives the arc's rising delay at the smallest load in each corner.
 
@@ -146,12 +149,12 @@ Level            Pin              Corner   Voltage  Temperature  Load (fF)  Dela
 ``decode_pack``  ``data_tvalid``  slow     0.63 V   100 C        1.44       545.1
 ``decode_pack``  ``data_tvalid``  typical  0.70 V   25 C         1.44       395.9
 ``decode_pack``  ``data_tvalid``  fast     0.77 V   0 C          1.44       313.6
-``svd_top``      ``data_tvalid``  slow     0.63 V   100 C        1.44       1,491.8
-``svd_top``      ``data_tvalid``  typical  0.70 V   25 C         1.44       1,205.0
-``svd_top``      ``data_tvalid``  fast     0.77 V   0 C          1.44       1,048.1
+``svd_top``      ``data_tvalid``  slow     0.63 V   100 C        1.44       1,065.5
+``svd_top``      ``data_tvalid``  typical  0.70 V   25 C         1.44       777.1
+``svd_top``      ``data_tvalid``  fast     0.77 V   0 C          1.44       619.3
 ===============  ===============  =======  =======  ===========  =========  ==========
 
-The fast views carry their own clock-to-output delays, 30% to 42% below
+The fast views carry their own clock-to-output delays, 38% to 43% below
 the slow ones, so no view took the slow corner's clock-to-output from a
 shared session.
 
@@ -255,7 +258,8 @@ databases of the committed ECO stage (gb-27-revb3 and top-12-revb3, scripts
 of 59e160a, runs/revision_b_eco.rst), by the command below, in about 4
 minutes on one core. ``decode_pack`` is copied from revision A. The two
 ``ECO_REVB_BASE`` settings name the routed revision A databases, so that
-make takes them as they are.
+make takes them as they are. At that time the top's path held top-12's
+database.
 
 ::
 
@@ -267,7 +271,9 @@ The excerpt check passed. The abstracts keep revision A's outlines and pin
 counts (462, 1,314 and 1,033 signal pins), and the top's GDS was merged with
 the bank's revision B layout. The table gives the rising clock-to-output
 arc at the smallest load and the slow corner, as the excerpt script wrote it
-for each revision.
+for each revision. The top's revision A column is top-12, the base of
+top-12-revb3; revision B has not been rebuilt on top-19, whose arc is
+1,065.5 ps (section 2).
 
 ===============  ===============  ==============  ==============
 Level            Pin              Revision A      Revision B

@@ -465,9 +465,9 @@ driver extracted.
 8 Not run
 =========
 
-Revision B of the top (top-12-revb3) and the hand-off views of revision A
-(``make handoff-A``) were made on top-12 and have not been rebuilt on
-top-19. FastRoute's global route of top-17a's tree was not routed in
+Revision B of the top (top-12-revb3) was made on top-12 and has not been
+rebuilt on top-19; the hand-off views of revision A have been
+(runs/handoff_views.rst). FastRoute's global route of top-17a's tree was not routed in
 detail, so the engines are compared at the global route and against
 top-12. LVS was not run on top-19 (section 4 of
 runs/svd_top_second_route.rst).

@@ -115,8 +115,10 @@ reserved M7 tracks. A new miss is output hold from decode_pack's offset
 outputs to the ports (-27.5 ps at FF). Holding the DMA ingress in its
 column, turning the lower banks, or spreading the banks' DMA pins changed
 FastRoute's result only a little, each raising the overflow of its report
-file (top-17b, top-17c, top-18). Revision B of
-the top and the hand-off views have not been rebuilt on top-19. LVS cannot
+file (top-17b, top-17c, top-18). Revision A's
+hand-off views are rebuilt on top-19 (runs/handoff_views.rst), revision B
+of the top is not, and doc/integration.rst still gives top-12's pin spans
+and drop figures. LVS cannot
 complete at the top on this machine. Its last run
 (signoff 1.6d), alone on the machine with 88 GB of swap added to the 47 GB of
 memory, was killed by the out-of-memory handler after 64 minutes at a virtual
