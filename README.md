@@ -27,7 +27,8 @@ verdict with the run and the commit of its scripts.
 | `gather_bank` | not signed off (gb-27, 624dadf): routing, DRC, LVS, setup -56.3 ps, hold -54.4 ps, clocks, slew | not signed off (gb-27-revb3, gb-27 with the recipe ECO of 59e160a): 239 cells added, equivalence and the frozen ports, pins, clock tree and outline pass; setup -230.0 ps on a revision A path that the patch's rewiring routed again, hold -54.8 ps, 522 slew pins, routing (23,771 markers), DRC, LVS, clocks |
 | `svd_top` | not signed off (top-19, 994a36b): setup -638.4 ps, hold -53.9 ps at FF, output hold -27.5 ps, 4 routing markers, all M6 shorts at decode_pack's west edge, DRC (1,141 markers), slew, port skew; IR drop within 2%, equivalence, gate-level simulation and scan shift pass; LVS cannot run here | not signed off (top-12-revb3, top-12 with the recipe ECO of 59e160a, on the bank's views of gb-27-revb3): 182 cells added; equivalence, frozen, macro and port-buffer checks pass; setup -1,191.5 ps, hold -345.9 ps, IR 2.11%, DRC (1,980 markers), slew, port skew as top-12; run without LVS |
 
-`signoff run --release` was run once at every level of revision A.
+`signoff run --release` was run once at every level of revision A, with
+top-12 as the top's layout.
 `decode_pack` ended in SIGNOFF PASS (28 checks passed, in 42 minutes).
 `gather_bank` ended in SIGNOFF FAIL on routing, DRC, LVS, slack, clocks and
 electrical. At `svd_top` the run was killed by the out-of-memory handler in
