@@ -36,6 +36,7 @@ include flow/route_gather_bank.mk
 include flow/route_svd_top.mk
 include flow/droute.mk
 include flow/eco.mk
+include flow/eco_repair.mk
 
 # Partition views come from the final database and its SPEF. VIEW_STAGE=grt
 # or cts (or VIEW_STAGE_PARTITION) writes them from an earlier database with
@@ -79,6 +80,7 @@ grt_inputs_svd_top       = flow/route_svd_top.mk flow/scripts/grt_congested.tcl
 route_inputs             = flow/droute.mk
 route_inputs_svd_top     = flow/route_svd_top.mk
 eco_inputs               = flow/eco.mk flow/scripts/eco_timing.tcl flow/scripts/eco_apply.tcl
+eco_inputs_svd_top       = flow/eco_repair.mk flow/scripts/eco_repair.tcl
 final_inputs             = flow/scripts/final_rc.tcl
 
 STAGES := synth floorplan globalplace place cts grt route eco final
@@ -93,7 +95,7 @@ place_key_$(1)       := $$(globalplace_key_$(1))
 cts_key_$(1)         := $$(call content_key,$$(place_key_$(1)),$$(cts_inputs))
 grt_key_$(1)         := $$(call content_key,$$(cts_key_$(1)),$$(grt_inputs) $$(grt_inputs_$(1)))
 route_key_$(1)       := $$(call content_key,$$(grt_key_$(1)),$$(route_inputs) $$(route_inputs_$(1)))
-eco_key_$(1)         := $$(call content_key,$$(route_key_$(1)),$$(eco_inputs))
+eco_key_$(1)         := $$(call content_key,$$(route_key_$(1)),$$(eco_inputs) $$(eco_inputs_$(1)))
 final_key_$(1)       := $$(call content_key,$$(eco_key_$(1)),$$(final_inputs))
 views_key_$(1)       := $$(call content_key,$$($$(VIEW_STAGE_$(1))_key_$(1)),flow/scripts/views.tcl)
 endef
@@ -178,6 +180,9 @@ $(call stamp,$(1),eco): $(call stamp,$(1),route)
 	$(call orfs,$(1)) $(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco
 	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
+	$(if $(filter $(1),$(ECO_REPAIR_LEVELS)), \
+	  $(call orfs,$(1)) $(ECO_REPAIR_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl \
+	    RUN_LOG_NAME_STEM=5_6_eco_repair)
 	touch $$@
 
 final-$(1): $(call stamp,$(1),final)

@@ -1,0 +1,144 @@
+# ============================================================================
+# eco_repair.tcl : hold and electrical repair on the routed database
+# ============================================================================
+
+# The tree's hold repair works on placement estimates, and routing moves
+# both the data wires and the clock arrivals. This round repairs what the
+# routed wires leave: hold at both corners, then slew and load, with every
+# unchanged cell locked, and routes only the nets whose pins changed.
+# It reads the database that the threshold swaps wrote (5_route.odb) and
+# writes it again, keeping its input as 5_5_eco_swapped.odb.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_5_eco_swapped.odb
+load_design 5_5_eco_swapped.odb 5_route.sdc
+source $::env(FASTROUTE_TCL)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc note {message} {
+  puts "eco_repair: $message"
+}
+
+# Parasitics of the routed wires, one extraction read for each corner.
+# Extraction drops the router's patches from the wires that it reads, so
+# this session reads the threshold-swap stage's extraction of the same
+# wires (5_4_eco.spef), and extracts only once the database is written.
+proc read_parasitics {name} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+  }
+}
+proc read_extraction {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  read_parasitics $name
+}
+proc report_corners {label} {
+  foreach corner $::env(CORNERS) {
+    foreach kind {max min} {
+      note [format "timing %-6s %-5s %-5s %8.1f ps, %d endpoints below 0" $label $corner \
+              [expr {$kind eq "max" ? "setup" : "hold"}] [worst_slack -corner $corner -$kind] \
+              [llength [find_timing_paths -corner $corner -path_delay $kind -group_path_count 100000 \
+                          -endpoint_path_count 1 -slack_max 0]]]
+    }
+  }
+  report_check_types -max_slew -max_capacitance -violators
+}
+read_parasitics 5_4_eco
+report_corners before
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+remove_fillers
+global_route -start_incremental
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before $inst [[$inst getMaster] getName]
+}
+
+# Hold, with setup held at a margin, so that no hold buffer lands on a path
+# that setup needs. Routing the buffers costs setup: with a margin of 0,
+# 42 more endpoints missed setup afterwards, 38 of them port registers of
+# the view and DMA ingress with 4 or 8 hold buffers on their paths, the
+# worst by 71.0 ps (top-20a, runs/svd_top_hold_repair.rst).
+if {[catch {repair_timing -hold -hold_margin $::env(ECO_REPAIR_HOLD_MARGIN) \
+              -setup_margin $::env(ECO_REPAIR_SETUP_MARGIN) -verbose} message]} {
+  note "hold repair stopped: $message"
+}
+
+# Cells that repair added or resized move; every other cell is locked
+set moved {}
+set touched {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before $inst] && [dict get $before $inst] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  lappend moved $inst
+  set is_moved($inst) 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![info exists is_moved($inst)]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+foreach inst $moved {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend touched $net
+    }
+  }
+}
+set touched [lsort -unique $touched]
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+note "[llength $moved] cells added or resized, [llength $touched] nets to route again"
+global_route -end_incremental -allow_congestion
+
+# ----------------------------------------------------------------------------
+# Detailed routing of the changed nets
+# ----------------------------------------------------------------------------
+set args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_repair_drc.rpt -verbose 1 \
+            -droute_end_iter $::env(ECO_REPAIR_DROUTE_ITER)]
+foreach {var flag} {dbProcessNode -db_process_node VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
+                    VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
+  if {[env_var_exists_and_non_empty $var]} {
+    lappend args $flag $::env($var)
+  }
+}
+detailed_route {*}$args
+set markers 0
+if {[file exists $::env(REPORTS_DIR)/5_5_eco_repair_drc.rpt]} {
+  set file [open $::env(REPORTS_DIR)/5_5_eco_repair_drc.rpt]
+  while {[gets $file line] >= 0} {
+    if {[string match "violation type*" $line]} {
+      incr markers
+    }
+  }
+  close $file
+}
+note "routing markers after the repair: $markers"
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+define_process_corner -ext_model_index 0 X
+read_extraction 5_5_eco_repair_after
+report_corners after
