@@ -9,33 +9,34 @@ Bharani-SVD integration notes
 Bharani-SVD is delivered as a hard block, ``svd_top``, with four
 ``gather_bank`` partitions and one ``decode_pack`` partition inside it. The
 accelerator carries two instances, one per query pipeline, built from the
-same views. The views of revision A come from the final layouts top-19,
+same views. The views of revision A come from the final layouts top-20,
 gb-27 and dp-7, and the top's outline is 393.984 x 263.520 um (103,823 um²,
-1.50:1, specification, section 8.2). The pin spans, M7 reservations and
-drop figures below were measured on top-12 (393.984 x 272.700 um), the
-previous final layout, and have not yet been measured again on top-19. The
-LEF that ``make handoff-A`` writes gives the pins that count. Revision B's
-top views are still built on top-12. Both revisions are delivered. Revision A is the design
-at netlist freeze and revision B adds the two late changes (section 9).
+1.50:1, specification, section 8.2). The pin spans, M7 reservations, drop
+and clock figures below were measured on top-20; the LEF that ``make
+handoff-A`` writes gives the pins that count. Both revisions are
+delivered. Revision A is the design at netlist freeze and revision B adds
+the two late changes (section 9); its top views are built on top-20 with
+the bank's revision B views.
 
 1 Pins
 ======
 
 Every signal pin lies on the die edge. The table gives the pins of the
-top-12 layout by edge, with their span along the edge measured from the
-south-west corner.
+top-20 layout by edge, with their span along the edge measured from the
+south-west corner, as ``flow/scripts/pin_spans.py`` writes it from the LEF
+of ``make handoff-A``.
 
-=====  ============================================  =====  ==========  ======================
-Edge   Ports                                         Pins   Layers      Span (um)
-=====  ============================================  =====  ==========  ======================
-south  ``view_*``                                    291    M5          62.6 to 196.9
-south  ``offs_*``                                    75     M5          197.0 to 204.1
-south  ``data_*``                                    291    M5          204.2 to 272.6
-north  ``dma_*``                                     259    M5          91.4 to 302.5
-north  ``clk``, ``rst_n``                            2      M5          290.8, 301.9
-west   ``apb_p*``, ``apb_clk``, ``apb_rst_n``        83     M4          23.4 to 31.3
-east   ``scan_*``                                    32     M4, M6      2.0 to 31.2
-=====  ============================================  =====  ==========  ======================
+=====  ======================================  ====  ======  ==============
+Edge   Ports                                   Pins  Layers  Span (um)
+=====  ======================================  ====  ======  ==============
+south  ``view_*``                              291   M5      123.5 to 169.5
+south  ``offs_*``                              75    M5      197.0 to 204.1
+south  ``data_*``                              291   M5      217.6 to 270.5
+north  ``dma_*``                               259   M5      114.3 to 254.2
+north  ``clk``, ``rst_n``                      2     M5      194.0, 283.3
+west   ``apb_p*``, ``apb_clk``, ``apb_rst_n``  83    M4, M6  5.3 to 30.2
+east   ``scan_*``                              32    M4, M6  2.0 to 30.2
+=====  ======================================  ====  ======  ==============
 
 The view and output streams come from the adjacent query engine on the
 south side, and the DMA stream from the far side of the die on the north
@@ -49,12 +50,16 @@ The block routes signals on M1 to M7, and M8 and M9 carry its supply mesh.
 A third of the M7 tracks over the whole outline is left to the chip's host
 buses. The block holds 32 of every 96 M7 tracks (2.048 um of every
 6.144 um) free, repeating from the west edge across the die and running its
-full height. The top-12 layout has 64 such reservations, 131.072 um of its
-393.984 um width. In the top's LEF, M1 to M6, M8 and M9 are obstructed over
+full height. In the top-20 layout and its LEF, 65 columns of M7 stay
+open: 64 of 2.112 um, each a reservation and the next track, which the
+floorplan keeps free so that no via pad reaches into a reservation, and
+0.768 um at the east edge, where the die cuts the 65th reservation; 135.936
+um of its 393.984 um width in all. In the top's LEF, M1 to M6, M8 and M9 are obstructed over
 the whole outline, and M7 everywhere but on the reserved tracks, where the
-chip may route north to south. In top-12, 32 M6-M7 via pads reach 11 nm
-into a reserved track, and the LEF obstructs them too. The chip routes no
-other signal over the block.
+chip may route north to south. No wire or via of top-20 reaches into a
+reserved track (the floorplan check on the routed layout); where one did,
+as 32 via pads of an earlier layout did, the LEF would obstruct it too. The
+chip routes no other signal over the block.
 
 3 Power mesh and IR drop
 ========================
@@ -76,7 +81,7 @@ layouts.
 ===============  =====  ====================================  =====
 Level            Share  Result                                Run
 ===============  =====  ====================================  =====
-``svd_top``      2.0%   ``VDD`` 2.107% (14.7 mV), fails       top-12
+``svd_top``      2.0%   ``VSS`` 1.972%, ``VDD`` 1.820%, pass  top-20
 ``gather_bank``  1.0%   passes                                gb-27
 ``decode_pack``  1.0%   passes                                dp-7
 ===============  =====  ====================================  =====
@@ -110,19 +115,21 @@ latency, so each clock-to-output arc and each setup and hold check contains
 the level's own clock insertion delay from its ``clk`` pin. Each view also
 gives the shortest and longest clock path from that pin to a register. The
 chip's tree balances to the ``clk`` pin of ``svd_top``. The table gives the
-rising paths of the views of record (gb-27, dp-7 and top-12).
+rising paths of the views of record (gb-27, dp-7 and top-20).
 
 ===============  ===================  ===================  ===================
 Level            slow (ps)            typical (ps)         fast (ps)
 ===============  ===================  ===================  ===================
 ``gather_bank``  176.7 to 328.0       133.9 to 268.0       109.9 to 234.4
 ``decode_pack``  226.6 to 367.0       177.8 to 305.2       149.5 to 270.1
-``svd_top``      805.1 to 1,611.3     696.2 to 1,361.1     739.0 to 1,220.4
+``svd_top``      451.9 to 1,049.6     335.0 to 826.2       271.3 to 701.0
 ===============  ===================  ===================  ===================
 
-The top's spread of about 800 ps at the slow corner is that of top-12's
-trees, which detour round ``decode_pack``, and is one cause of its timing
-misses.
+The top's spread of about 600 ps at the slow corner runs from its shortest
+branches to the registers inside the partitions, which the views' own
+insertion delays add to. Its port registers behind the DMA ingress's beat
+clock gate are clocked apart from the reference of the port budgets, which
+the sign-off reports as a port skew of 111.5 ps (top-20, signoff/pending).
 
 5 Port budgets and environment
 ==============================

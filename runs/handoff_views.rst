@@ -10,7 +10,7 @@ Hand-off views of revisions A and B
 =====
 
 The hand-off views of revision A were written from the final layouts of
-record, gb-27, dp-7 and top-19, by the following command.
+record, gb-27, dp-7 and top-20, by the following command.
 
 ::
 
@@ -25,10 +25,11 @@ sessions of ``decode_pack``, whose SPEF is 150 MB. A second call found every
 stage up to date and only wrote the excerpt again (1.9 s). When top-19
 replaced top-12 as the top's final layout, the same command (on three
 cores) found the partitions' views up to date and wrote the top's again in
-2 minutes.
+2 minutes, and so did it when top-20 replaced top-19 (``NUM_CORES=2
+CPU_SET=12-13``, 2 min 12 s).
 
 The partition views are byte for byte those of the views stage on which
-top-12 and top-19 were built. The table gives what the run wrote for each level. Each
+top-12, top-19 and top-20 were built. The table gives what the run wrote for each level. Each
 abstract also has a ``VDD`` and a ``VSS`` pin.
 
 ===============  ===================  ===========  ===================  ===========
@@ -136,7 +137,7 @@ from the port bits of the level's netlist.
         timing_type : rising_edge;
         cell_rise(template_1) {
           index_1("1.44000,  2.88000,  5.76000,  11.52000,  23.04000,  46.08000,  92.16000");
-          values("1065.51147,1069.92896,1077.70935,1092.56055,1121.73975,1180.09485,1297.21399");
+          values("1071.73132,1076.19348,1084.00330,1098.85461,1128.02393,1186.42346,1303.53894");
 
 The table gives the arc's rising delay at the smallest load in each corner.
 
@@ -149,9 +150,9 @@ Level            Pin              Corner   Voltage  Temperature  Load (fF)  Dela
 ``decode_pack``  ``data_tvalid``  slow     0.63 V   100 C        1.44       545.1
 ``decode_pack``  ``data_tvalid``  typical  0.70 V   25 C         1.44       395.9
 ``decode_pack``  ``data_tvalid``  fast     0.77 V   0 C          1.44       313.6
-``svd_top``      ``data_tvalid``  slow     0.63 V   100 C        1.44       1,065.5
-``svd_top``      ``data_tvalid``  typical  0.70 V   25 C         1.44       777.1
-``svd_top``      ``data_tvalid``  fast     0.77 V   0 C          1.44       619.3
+``svd_top``      ``data_tvalid``  slow     0.63 V   100 C        1.44       1,071.7
+``svd_top``      ``data_tvalid``  typical  0.70 V   25 C         1.44       781.3
+``svd_top``      ``data_tvalid``  fast     0.77 V   0 C          1.44       622.6
 ===============  ===============  =======  =======  ===========  =========  ==========
 
 The fast views carry their own clock-to-output delays, 38% to 43% below
@@ -236,6 +237,14 @@ Area left open              none                            64 columns of 2.048 
                                                             the 393.984 um width, less 32 via pads
 ==========================  ==============================  =========================================
 
+On top-20 the script reports::
+
+    abstract_m7: 65 reservations, 0 wire shapes inside them
+
+and the LEF's M7 obstruction leaves 64 columns of 2.112 um (a reservation
+and the next track, which the present floorplan keeps free) and one of
+0.768 um at the east edge open, 135.936 um of the width.
+
 5 Parasitics and constraints
 ============================
 
@@ -254,12 +263,11 @@ and both modes keep the crossings' ``set_max_delay`` and
 ============
 
 Revision B's views were written from the bank's and the top's revision B
-databases of the committed ECO stage (gb-27-revb3 and top-12-revb3, scripts
-of 59e160a, runs/revision_b_eco.rst), by the command below, in about 4
-minutes on one core. ``decode_pack`` is copied from revision A. The two
+databases of the committed ECO stage (gb-27-revb3 and top-20-revb, scripts
+of 59e160a, runs/revision_b_eco.rst), by the command below, in 2 min 10 s
+on one core for the top (the bank's views were up to date). ``decode_pack`` is copied from revision A. The two
 ``ECO_REVB_BASE`` settings name the routed revision A databases, so that
-make takes them as they are. At that time the top's path held top-12's
-database.
+make takes them as they are. The top's path holds top-20's database.
 
 ::
 
@@ -271,20 +279,20 @@ The excerpt check passed. The abstracts keep revision A's outlines and pin
 counts (462, 1,314 and 1,033 signal pins), and the top's GDS was merged with
 the bank's revision B layout. The table gives the rising clock-to-output
 arc at the smallest load and the slow corner, as the excerpt script wrote it
-for each revision. The top's revision A column is top-12, the base of
-top-12-revb3; revision B has not been rebuilt on top-19, whose arc is
-1,065.5 ps (section 2).
+for each revision. The top's columns are top-20 and top-20-revb; on
+top-12 and top-12-revb3 they were 1,491.8 and 1,493.0 ps, on top-19
+1,065.5 ps.
 
 ===============  ===============  ==============  ==============
 Level            Pin              Revision A      Revision B
 ===============  ===============  ==============  ==============
 ``gather_bank``  ``ret_valid``    427.9 ps        430.5 ps
 ``decode_pack``  ``data_tvalid``  545.1 ps        545.1 ps
-``svd_top``      ``data_tvalid``  1,491.8 ps      1,493.0 ps
+``svd_top``      ``data_tvalid``  1,071.7 ps      1,071.7 ps
 ===============  ===============  ==============  ==============
 
 The bank's arc moved by 2.6 ps with the resizing and the threshold swaps of
-its ECO (0.8 ps with the stage of 96cea8d), and the top's by 1.2 ps. The
+its ECO (0.8 ps with the stage of 96cea8d), and the top's by less than 0.1 ps (1.2 ps from top-12 to top-12-revb3). The
 first form of the ECO, which placed the bank's new flip-flops on their
 clock neighbours, had moved the bank's arc by 4.2 ps.
 

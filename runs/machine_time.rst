@@ -63,26 +63,30 @@ same route with the global router's other engine (``-use_cugr``) took
 9 s (runs/svd_top_third_route.rst, section 7). From that route, top-19's
 detailed route took 29 min 9 s on 8 threads (five rounds, 17.0 GB at its
 peak), against 54 minutes for top-12's two rounds, and its sign-off run
-without ``lvs`` 30 minutes on 14 cores.
+without ``lvs`` 30 minutes on 14 cores. The top's hold repair on the routed
+database (top-20) adds 38 minutes to the eco stage on 8 threads, about 5
+of them in repair and the rest in detailed routing's four rounds and the
+extraction after them. top-20's sign-off without ``lvs`` took 53 minutes
+on 8 cores, 52 of them in the DRC check, which runs longest.
 
 3 Revision B and the hand-off
 =============================
 
 Revision B adds these steps to ``make signoff``. The table gives each as it
-last ran, on pinned cores beside other runs; the two ECOs, the bank's views,
-``make handoff-B`` and revision B's sign-off runs are those of gb-27-revb3
-and top-12-revb3.
+last ran, on pinned cores beside other runs; the bank's ECO and views and
+its sign-off run are those of gb-27-revb3, the top's ECO, ``make
+handoff-B`` and the top's sign-off run those of top-20-revb.
 
 =========================================  =======  ========
 Step                                       Threads  Time
 =========================================  =======  ========
 bank ECO on gb-27, to its count            8        20 min
 bank revision B views, three corners       8        1 min
-top ECO on top-12, to its count            8        32 min
+top ECO on top-20, to its count            8        35 min
 ``make handoff-A`` (gb-27, dp-7, top-12)   4        8 min
-``make handoff-B``                         1        4 min
+``make handoff-B`` (the top only)          1        2 min
 ``signoff run`` of the bank, revision B    4        13 min
-``signoff run`` of the top, no ``lvs``     14       29 min
+``signoff run`` of the top, no ``lvs``     7        57 min
 ``signoff run --release`` of decode_pack   3        42 min
 =========================================  =======  ========
 

@@ -160,6 +160,52 @@ this form, listed in section 8.
 4 Top
 =====
 
+Revision B of the top is now top-20-revb: the same stage and recipe
+(scripts of 59e160a, unchanged since) on top-20, the top's final layout of
+revision A (top-19 with the hold repair of 3c46126,
+runs/svd_top_hold_repair.rst), with the bank's revision B views of
+gb-27-revb3. It ran in about 35 minutes on eight threads, and its
+sign-off without ``lvs`` took 57 minutes on seven cores (53 of them in
+the DRC check). A run of the same stage on top-19 (top-19-revb), made
+before the hold repair landed, is kept in runs/runs.csv only. Setup is at
+SS and hold at FF from the sign-off runs.
+
+=====================================  ===============  ===============  ===============
+Figure                                 top-20           top-19-revb      top-20-revb
+=====================================  ===============  ===============  ===============
+Cells added, removed, moved            none             179, 42, 0       179, 42, 0
+Cells resized in place                 none             37               52
+Routing markers, shorts                4, 2             97, 34           80, 23
+DRC markers                            953              1,035            1,032
+Setup, SS                              -641.6 ps        -641.2 ps        -644.6 ps
+Hold, FF                               -53.2 ps (179)   -53.1 ps (309)   -52.7 ps (181)
+Hold at SS, output hold                met              -28.6 ps, -28.1  met
+Equivalence with the synthesized RTL   pass             pass (6 of 6)    pass (6 of 6)
+Frozen ports, pins, tree, outline      not judged       pass (6 of 6)    pass (6 of 6)
+IR drop within 2%                      pass             pass             pass
+=====================================  ===============  ===============  ===============
+
+The count line of top-20-revb reads::
+
+    eco_count: 179 added, 42 removed, 0 moved, 52 resized in place
+    eco_count: PASS, 179 cells added or moved, within the limit of 300
+
+The patch's 175 cells and four cells that repair added make the 179. The stage's two detailed-routing rounds leave 80 markers: 74 in the
+top's south strip (x 7 to 215 um, y under 30 um) among the patch's nets,
+the base tables and the APB port, two M5 spacing markers at ``u_bank2``'s
+edge, and top-20's two M6 shorts. top-20 itself routes to 4 markers, so
+further rounds of the stage would likely clear most of the 74. They
+were not run: the round count lies in ``flow/eco_revb.mk``, and a change
+to that file gives the bank's revision B stage a new key, which reruns it. The worst paths are top-20's own; the
+patch's paths do not bind. The pending row of the IR drop, which top-12's
+drop needed, no longer applies and is removed. The scan shift simulation
+passes through all 15 chains of top-20-revb: chain 0 now holds 1,600
+flip-flops, since both new flip-flops took their places there, and chain 1
+1,598.
+
+The rest of this section describes the stage's first application, on
+top-12.
+
 The stage ran on the top's routed database top-12 (3,336 routing markers
 after two rounds) with the bank's revision B views of section 3
 (gb-27-revb3), in 32 minutes on eight threads (top-12-revb3, scripts of

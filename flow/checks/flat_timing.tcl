@@ -245,11 +245,21 @@ puts [format "%-16s %9s %9s %9s %9s" instance registers min max spread]
 set everything {}
 foreach {instance level} $partitions {
   set latencies {}
+  set unclocked 0
   foreach name [port_registers $instance] {
     set pin [get_pins $name]
     set early [get_property $pin arrival_min_rise]
     set late  [get_property $pin arrival_max_rise]
+    # A clock pin that no clock arrival reaches reads INF and -INF
+    if {![string is double -strict $early] || ![string is double -strict $late] ||
+        abs($early) > 1e20 || abs($late) > 1e20} {
+      incr unclocked
+      continue
+    }
     lappend latencies [expr {($early + $late) / 2}]
+  }
+  if {$unclocked} {
+    fail "$unclocked port registers of $instance have no clock arrival"
   }
   if {![llength $latencies]} {
     fail "no port registers found in $instance"

@@ -1,0 +1,167 @@
+.. ===========================================================================
+.. svd_top_hold_repair.rst : hold repair on the top's routed database
+.. ===========================================================================
+
+=============================================================
+svd_top: hold repair on the routed database (top-20, top-20a)
+=============================================================
+
+1 Starting point
+================
+
+top-19 (scripts of 994a36b) missed hold by 53.9 ps at FF at 326 endpoints
+in its sign-off, 176 of them from ``dma_tdata`` and 56 from
+``view_tdata``, and by 29.5 ps at SS at one (``scan_in[1]``). No stage
+repaired hold after routing. The tree stage's hold repair had worked on
+placement estimates: it found 909 endpoints, ended at -23.0 ps, and kept
+16 of the buffers that it had tried (``RSZ-0064``, in its log). The
+flow's own timing of top-19's routed wires (the threshold-swap stage's
+extraction, both corners loaded) agrees with the sign-off's closely:
+
+::
+
+    timing before slow  setup   -638.4 ps, 58 endpoints below 0
+    timing before slow  hold     -32.7 ps, 1 endpoints below 0
+    timing before fast  setup   -303.5 ps, 30 endpoints below 0
+    timing before fast  hold     -60.5 ps, 474 endpoints below 0
+
+2 The stage
+===========
+
+``flow/scripts/eco_repair.tcl`` runs in the eco stage of the top, after
+the threshold swaps (``flow/eco_repair.mk``; the partitions keep their
+own hold repair). It reads the swap stage's extraction of the routed
+wires for both corners, removes the fill, and runs ``repair_timing
+-hold`` with a hold margin of 10 ps and a setup margin of 40 ps. Every
+unchanged cell is locked while detailed placement legalises the new and
+resized ones, the wires of every net whose pins changed are removed, the
+global route adds those nets incrementally, and detailed routing runs up to
+four rounds. Fill and supply connections follow, the database is written
+again as ``5_route.odb`` (its input is kept as ``5_5_eco_swapped.odb``),
+and only then is it extracted and timed again.
+
+Extraction must not run in the session before routing. The first trial
+extracted top-19's wires in the same session to time them; detailed
+routing then found 841,468 violations in its first round and crashed
+(``checkConnectivity break, net dma_tdata[5]``, a segmentation fault).
+``eco_timing.tcl`` notes the same: extraction drops the router's patches
+from the wires that it reads.
+
+3 Results
+=========
+
+Both runs started from top-19's routed database, top-20 on 8 threads and
+top-20a on 6; the figures are the flow's own, from the extraction after
+the stage. top-20a held setup to a margin of 0, top-20 to 40 ps.
+
+==============================  ==============  ==============  ==============
+Figure                          top-19          top-20a         top-20
+==============================  ==============  ==============  ==============
+Cells added                                     410             370
+Nets routed again                               815             735
+Violations after each round                     2,029, 107,     1,998, 67,
+                                                54, 7           31, 4
+Setup at SS (endpoints)         -638.4 (58)     -641.4 (99)     -641.6 (66)
+Hold at SS                      -32.7 (1)       +15.8 (0)       +3.9 (0)
+Setup at FF                     -303.5 (30)     -303.2 (30)     -305.1 (29)
+Hold at FF                      -60.5 (474)     -33.4 (177)     -59.7 (187)
+==============================  ==============  ==============  ==============
+
+top-20a repaired more hold but made 42 new setup misses, 38 of them port
+registers of the view and DMA ingress with 4 or 8 hold buffers on their
+paths, the worst ``u_view_ingress/beat_data[227]`` at -71.0 ps. The
+routed buffers cost more than repair had counted on its margin of 0.
+top-20 keeps 40 ps: it removes 287 of the 474 hold misses at FF and the
+one at SS, adds 8 setup misses at SS, and its detailed route ends at 4
+markers, as top-19's did. top-20 is the top's final layout of revision A.
+``flow/scripts/eco_repair.tcl`` as committed differs from the script that
+made top-20 only in its comment on top-20a.
+
+4 Why hold still misses at the port registers
+=============================================
+
+The worst endpoint, ``u_dma_ingress/bank_data[71]``, and the others that
+the stage left are port registers of the DMA and view ingress: of the 187
+misses at FF in the flow's timing of top-20, 176 end at
+``u_dma_ingress/bank_data`` and 11 at ``u_view_ingress/beat_data`` and
+``beat_two``. The port
+budgets refer to one register's clock arrival (the sign-off's
+``at_mean_arrival`` picks the register nearest the mean at every corner,
+here in ``u_counters``). For ``dma_tdata[184]`` on top-19:
+
+- at FF the capture clock of ``bank_data[184]`` arrives at 665.1 ps, 120.5
+  ps after the reference's 544.6 ps, each with the 5% derates of the
+  SDC; the path misses hold by 33.3 ps with two hold buffers already on
+  it;
+- at SS the same register is clocked for setup at 876.0 ps, 104.6 ps
+  before the reference's 980.6 ps, and the path keeps 35.0 ps of setup.
+
+The two clock paths part after the root of the south branch: the
+reference register's runs through a chain of 13 delay buffers, the DMA
+ingress's through the beat clock gate and two wire buffers (81.3 ps in
+``wire6251`` alone at FF). A third hold buffer would add about 40 ps at
+FF and about 120 ps at SS (the second one on this path gives 41.8 ps at
+FF and 120.9 ps at SS), which
+breaks setup. The cause is the tree: these registers need a clock that
+arrives with the reference's at both corners, which is also what the port
+skew miss at the same registers (``u_dma_ingress/bank_data``, 111.0 ps at
+SS) asks for. That is a rebuild of the top from the tree, not an ECO.
+
+5 Sign-off of top-20
+====================
+
+The sign-off ran on top-20 with every check but ``lvs`` (8 cores, about
+53 minutes, of which the DRC check took 51.8), and recorded its figures in
+runs/signoff.csv. The table sets it against top-19's run.
+
+================================  ====================  ====================
+Figure                            top-19                top-20
+================================  ====================  ====================
+Setup at SS                       -638.4 ps (59         -641.6 ps (71)
+                                  endpoints)
+Setup at TT                       -412.5 ps             -415.1 ps (41)
+Hold at FF                        -53.9 ps (326)        -53.2 ps (179)
+Hold at TT                        not kept              -29.9 ps (23)
+Hold at SS                        -29.5 ps (1)          met
+Output hold at FF                 -27.5 ps (65)         met
+Routing markers, shorts           4, 2                  4, 2
+DRC markers                       1,141 in 12 rules     953 in 12 rules
+IR drop                           within 2%             within 2%
+Port skew at SS                   111.0 ps              111.5 ps
+Clock slew at TT                  99.7 ps (3 pins)      103.7 ps (2 pins)
+Slew at SS, pins over             241                   239
+Capacitance at SS, pins over      19                    18
+Cells of the top                  20,701                21,071
+================================  ====================  ====================
+
+The output-hold miss of top-19 (``decode_pack``'s offset outputs straight
+to the top's ports) is repaired, and with it the pending row is removed;
+the recorded run reports the slack check as failed only because that row
+was still listed. The worst setup path is still ``u_bank0``'s return line
+into ``decode_pack``. Structure, crossings, equivalence (6/6), gate-level
+simulation (22/22), power, macros, port buffers, bench (15/15), coverage,
+mutants and IR drop pass. The two shorts and most DRC markers stand where
+they stood on top-19: the shorts on M6 at ``decode_pack``'s west edge, the
+markers at the east banks' pin edges. The stage does not repair slew or
+load.
+
+The project's own checks on top-20: the scan shift simulation passes
+through all 15 chains (1 minute); the floorplan check on the routed layout
+passes (outline 1.50:1, five channels, M7 obstructions at 34.5%, no signal
+shape in the reserved M7 tracks); SLVT is 570 of 21,071 cells of the top
+(2.7%) and 6.7% of the block's.
+Flat timing (``make check-flat-timing``, four sessions on a thread each,
+3 min 40 s) fails as on top-19: setup -1,543.4 ps at SS in ``func``
+(``u_bank0``'s return line into ``decode_pack``, which the views time at
+-641.6 ps), hold -133.8 ps at SS and -148.8 ps at FF, and in ``shift``
+hold -125.4 ps at SS and -105.4 ps at FF; every loaded driver has
+extracted wire. In the first run on top-20 the two ``shift`` sessions
+stopped with a Tcl error (``domain error: argument not in valid range``)
+in the table of port register latencies, after their slack lines, so that
+the check failed without its summary; whether the runs on earlier layouts
+stopped the same way was not checked, since their logs are gone. In
+``shift`` mode 985 port registers of each bank and 8,968
+of ``decode_pack`` have no clock arrival in the flat session (their clock
+pins read INF and -INF). The check now counts them and fails on them
+instead of stopping; why no clock reaches them in that mode is not yet
+analysed.

@@ -25,7 +25,7 @@ verdict with the run and the commit of its scripts.
 |---|---|---|
 | `decode_pack` | **SIGNOFF PASS**, also with `--release` (dp-7, scripts of 260786b); setup +6.3 ps, hold +4.2 ps | the same layout and views |
 | `gather_bank` | not signed off (gb-27, 624dadf): routing, DRC, LVS, setup -56.3 ps, hold -54.4 ps, clocks, slew | not signed off (gb-27-revb3, gb-27 with the recipe ECO of 59e160a): 239 cells added, equivalence and the frozen ports, pins, clock tree and outline pass; setup -230.0 ps on a revision A path that the patch's rewiring routed again, hold -54.8 ps, 522 slew pins, routing (23,771 markers), DRC, LVS, clocks |
-| `svd_top` | not signed off (top-19, 994a36b): setup -638.4 ps, hold -53.9 ps at FF, output hold -27.5 ps, 4 routing markers, all M6 shorts at decode_pack's west edge, DRC (1,141 markers), slew, port skew; IR drop within 2%, equivalence, gate-level simulation and scan shift pass; LVS cannot run here | not signed off (top-12-revb3, top-12 with the recipe ECO of 59e160a, on the bank's views of gb-27-revb3): 182 cells added; equivalence, frozen, macro and port-buffer checks pass; setup -1,191.5 ps, hold -345.9 ps, IR 2.11%, DRC (1,980 markers), slew, port skew as top-12; run without LVS |
+| `svd_top` | not signed off (top-20: top-19 of 994a36b with the hold repair of 3c46126): setup -641.6 ps, hold -53.2 ps at FF (179 endpoints), 4 routing markers, all M6 shorts at decode_pack's west edge, DRC (953 markers), slew, port skew, clock slew; hold at SS, output hold, IR drop, equivalence, gate-level simulation and scan shift pass; LVS cannot complete here (killed at 46.7 GiB on top-20) | not signed off (top-20-revb, top-20 with the recipe ECO of 59e160a, on the bank's views of gb-27-revb3): 179 cells added; equivalence, frozen, macro, port-buffer and IR checks pass; setup -644.6 ps, hold -52.7 ps at FF, routing (80 markers), DRC (1,032 markers), slew, port skew as top-20; run without LVS |
 
 `signoff run --release` was run once at every level of revision A, with
 top-12 as the top's layout.
@@ -40,10 +40,11 @@ its wall time is not measured.
 Every miss stands in `signoff/pending` with its best figure and cause. The
 decode_pack figures come from the scripts of commit 260786b (dp-7), the
 bank's revision A figures from 624dadf (gb-27), the top's revision A layout
-figures from 994a36b (top-19; top-12, from 51f6832, was the final layout
-before it), and the revision B figures from the ECO stage of 59e160a (bank,
-gb-27-revb3, and top, top-12-revb3, which is built on top-12 and has not
-been rebuilt on top-19).
+figures from 3c46126 (top-20, which is top-19 of 994a36b with the hold
+repair stage of 3c46126 on its routed database; top-12, from 51f6832, was
+the final layout before them), and the revision B figures from the ECO
+stage of 59e160a (bank, gb-27-revb3, and top, top-20-revb, built on
+top-20).
 
 ### Revision B
 
@@ -62,7 +63,7 @@ eco-revb-LEVEL`, runs/revision_b_eco.rst). The recipe binds the module's
 inputs to signals of the routed database by register, pin, port or kept
 module net, names the pins that read its outputs, and a simulation of every
 register, macro and port against revision B's netlist must pass before
-placement. The bank's patch adds 239 cells and the top's 182, against the
+placement. The bank's patch adds 239 cells and the top's 179, against the
 limit of 300, and both pass the sign-off's equivalence and frozen checks.
 Each new flip-flop takes the clock leaf and scan-chain place of the nearest
 register on its named register's clock, and only the nets that the patch
@@ -76,7 +77,9 @@ routed again, longer, on gb-27's unfinished routing. The slew misses grew
 to 522 pins (gb-27: 260), among them the patch's own inputs on the held
 class nets, which the stage does not buffer. The top's ECO
 first gives the bank master in its database the bank's revision B abstract,
-and its misses are top-12's. A clearing write to `STATUS` and a malformed
+and its misses are top-20's own, except for 76 routing markers that its two
+detailed-routing rounds leave among the patch's nets in the south strip and
+at a bank edge (top-20-revb). A clearing write to `STATUS` and a malformed
 view in the same cycle now have a test, which catches the hand-made mutant
 that once survived (runs/revision_b_function.rst, section 5.2).
 
@@ -98,34 +101,41 @@ sections 7 to 9). Clock gates moved to the registers that they clock
 the global route with the overflow unchanged, but that run's hold repair
 gave up, so the change is not committed.
 
-The top's final layout is top-19 (runs/svd_top_third_route.rst, section
-7): the committed floorplan, which follows a routing budget for every bus
-(specification, section 8.4) and was reviewed twice (doc/design_review.rst,
-section 3), globally routed by the router's CUGR engine. A rebuild of the
-committed scripts (top-17a) showed that the 25 FastRoute rounds added about
-970 ps of setup to the same tree (-435.8 ps on the unroutable first route,
--1,402.4 ps after the rounds), because they sent single nets round the
-die. With CUGR, detailed routing ends at 4
-markers in five rounds (top-12: 2,946 in its sign-off), and the sign-off
-reads setup -638.4 ps (top-12: -1,182.6 ps), hold -53.9 ps at FF
-(-285.3 ps), 1,141 DRC markers (1,903) and IR drop within 2% on both
-rails; structure,
-crossings, equivalence, gate-level simulation, port buffers and the scan
-shift simulation through all 15 chains pass, and no signal wire lies in the
-reserved M7 tracks. A new miss is output hold from decode_pack's offset
-outputs to the ports (-27.5 ps at FF). Holding the DMA ingress in its
-column, turning the lower banks, or spreading the banks' DMA pins changed
-FastRoute's result only a little, each raising the overflow of its report
-file (top-17b, top-17c, top-18). Revision A's
-hand-off views are rebuilt on top-19 (runs/handoff_views.rst), revision B
-of the top is not, and doc/integration.rst still gives top-12's pin spans
-and drop figures. LVS cannot
-complete at the top on this machine. Its last run
-(signoff 1.6d), alone on the machine with 88 GB of swap added to the 47 GB of
-memory, was killed by the out-of-memory handler after 64 minutes at a virtual
-size of 153 GB (runs/svd_top_second_route.rst, section 4). It stands as a
-`tool:` row, with the partitions' LVS, the flat-timing check and the routing
-check's shorts standing in.
+The top's final layout is top-20 (runs/svd_top_hold_repair.rst): top-19
+(runs/svd_top_third_route.rst, section 7), the committed floorplan, which
+follows a routing budget for every bus (specification, section 8.4) and was
+reviewed twice (doc/design_review.rst, section 3), globally routed by the
+router's CUGR engine, with a hold repair on its routed database. A rebuild
+of the committed scripts (top-17a) showed that the 25 FastRoute rounds added
+about 970 ps of setup to the same tree (-435.8 ps on the unroutable first
+route, -1,402.4 ps after the rounds), because they sent single nets round
+the die. With CUGR, detailed routing ends at 4 markers in five rounds
+(top-12: 2,946 in its sign-off). The eco stage of the top now repairs hold
+on the routed wires (`flow/scripts/eco_repair.tcl`), holding setup 40 ps
+clear, and routes only the changed nets: 370 buffers, 4 markers again. The
+sign-off of top-20 reads setup -641.6 ps (top-19: -638.4 ps; top-12:
+-1,182.6 ps), hold -53.2 ps at FF at 179 endpoints (top-19: 326), hold at SS
+and output hold met, 953 DRC markers (1,141) and IR drop within 2% on both
+rails; structure, crossings, equivalence, gate-level simulation, port
+buffers and the scan shift simulation through all 15 chains pass, and no
+signal wire lies in the reserved M7 tracks. The hold misses left are port
+registers of the DMA and view ingress, whose clock the tree delivers 120 ps
+after the port budgets' reference register at FF and before it at SS, so
+that a further hold buffer breaks setup; that is the same cause as the port
+skew miss, and it needs a rebuild of the tree. Holding the DMA ingress in
+its column, turning the lower banks, or spreading the banks' DMA pins
+changed FastRoute's result only a little, each raising the overflow of its
+report file (top-17b, top-17c, top-18). Both revisions' hand-off views are
+rebuilt on top-20 (runs/handoff_views.rst), and doc/integration.rst gives
+top-20's pin spans, drop and clock figures.
+LVS cannot complete at the top on this machine. It was run again on
+top-20, whose 2 shorts replace top-12's 366, alone on the machine for its
+last 14 minutes and without swap, and the out-of-memory handler killed it
+after 34 minutes at 46.7 GiB, as on every earlier layout; on top-12, with
+88 GB of swap added, it had reached a virtual size of 153 GB
+(runs/svd_top_second_route.rst, section 4). It stands as a `tool:` row,
+with the partitions' LVS, the flat-timing check and the routing check's
+shorts standing in.
 
 The table gives the targets against what has been measured for revision A.
 
@@ -137,21 +147,21 @@ The table gives the targets against what has been measured for revision A.
 | Conflict-free line latency | at most 14 cycles | 11 at RTL and on the final netlists of every level | `make check-latency`, runs/bench_latency.rst |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | runs/coverage.rst |
 | Mutants | 26 of 30 and 14 of 20 caught | top's draw: 28 of 30 and 20 of 20; decode_pack's own draw: 26 of 30 and 20 of 20 (one catch holds at seed 1 only) | `signoff run --only mutants` at the top |
-| Gate-level simulation | every run from random starts | every run passes on the final netlists of decode_pack (dp-7) and the bank (gb-27); every run passes on the top's final netlist (top-19) | `signoff run`, gatesim |
-| Setup at SS, 1.0 GHz | met | decode_pack +6.3 ps in sign-off (dp-7); bank -56.3 ps in sign-off (gb-27); top -638.4 ps, from `u_bank0`'s return line to decode_pack (top-19; top-12 -1,182.6 ps); flat timing -1,538.1 ps on the same path | runs/signoff.csv |
-| Hold at FF | met | decode_pack +4.2 ps (dp-7); bank -54.4 ps (gb-27); top -53.9 ps, mostly on the DMA and view data inputs, -29.5 ps at SS, and -27.5 ps of output hold (top-19); flat timing -148.9 ps | runs/signoff.csv |
+| Gate-level simulation | every run from random starts | every run passes on the final netlists of decode_pack (dp-7) and the bank (gb-27); every run passes on the top's final netlist (top-20) | `signoff run`, gatesim |
+| Setup at SS, 1.0 GHz | met | decode_pack +6.3 ps in sign-off (dp-7); bank -56.3 ps in sign-off (gb-27); top -641.6 ps, from `u_bank0`'s return line to decode_pack (top-20; top-19 -638.4 ps, top-12 -1,182.6 ps); flat timing -1,543.4 ps on the same path | runs/signoff.csv |
+| Hold at FF | met | decode_pack +4.2 ps (dp-7); bank -54.4 ps (gb-27); top -53.2 ps at 179 endpoints, the DMA and view ingress port registers, met at SS, output hold met (top-20, after the hold repair on the routed database; top-19 -53.9 ps at 326); flat timing -148.8 ps | runs/signoff.csv |
 | Utilization | 52% bank, 46% decode_pack | decode_pack 46.8% (dp-7); bank 55.4% (gb-27), which the own check fails | `make check-final-LEVEL` |
-| SLVT share | at most 28% of cells | decode_pack 1.4% (dp-7); bank 13.6% after 1,805 swaps (gb-27); top 2.8% and the whole block 6.7% (top-19) | flow/checks/final_targets.tcl |
-| Cells | 19,000 bank, 25,000 decode_pack, 11,000 top (locked ceilings 38,000, 60,000, 22,000) | bank 18,398 placed (gb-27); decode_pack 80,293 placed (dp-7), whose logic cells pass the size check (1.5 times the ceiling); top 20,701 own cells placed (top-19) | runs/runs.csv |
-| Scan | full scan, balanced chains | 15 chains of 68 to 2,018 flip-flops; shift simulation passes on the final netlists of decode_pack (dp-7), the bank (gb-27) and the top, through all 15 chains (top-19) | flow/checks/scan_shift.sh |
+| SLVT share | at most 28% of cells | decode_pack 1.4% (dp-7); bank 13.6% after 1,805 swaps (gb-27); top 2.7% and the whole block 6.7% (top-20) | flow/checks/final_targets.tcl |
+| Cells | 19,000 bank, 25,000 decode_pack, 11,000 top (locked ceilings 38,000, 60,000, 22,000) | bank 18,398 placed (gb-27); decode_pack 80,293 placed (dp-7), whose logic cells pass the size check (1.5 times the ceiling); top 21,071 own cells placed (top-20) | runs/runs.csv |
+| Scan | full scan, balanced chains | 15 chains of 68 to 2,018 flip-flops; shift simulation passes on the final netlists of decode_pack (dp-7), the bank (gb-27) and the top, through all 15 chains (top-20) | flow/checks/scan_shift.sh |
 | Four-state simulation | no unknown control output after reset | pass | `make check-four-state` |
-| Global-route overflow | none | decode_pack 0 (dp-7); bank 694 after the tree, and 22,115 markers after three detailed-routing rounds (gb-27); top: FastRoute left 14,905 in the final table (1,245 caused by nets) after 25 rounds on the committed floorplan (top-17a); CUGR counts 4,628 of wire overflow, and detailed routing ends at 4 markers in five rounds (top-19) | runs/gather_bank_floorplans.rst, runs/svd_top_second_route.rst, runs/svd_top_third_route.rst |
+| Global-route overflow | none | decode_pack 0 (dp-7); bank 694 after the tree, and 22,115 markers after three detailed-routing rounds (gb-27); top: FastRoute left 14,905 in the final table (1,245 caused by nets) after 25 rounds on the committed floorplan (top-17a); CUGR counts 4,628 of wire overflow, and detailed routing ends at 4 markers in five rounds (top-19), and again at 4 after the hold repair (top-20) | runs/gather_bank_floorplans.rst, runs/svd_top_second_route.rst, runs/svd_top_third_route.rst |
 | Early constraint checks | pass | pass at every level | `make ci` |
-| Routing, IR drop, DRC, LVS | as specified | decode_pack passes all four (DRC on 61 of 304 windows, dp-7); the bank passes IR drop and fails the other three on its routing markers (gb-27); the top passes IR drop (1.97%) and fails routing (4 markers, 2 shorts) and DRC (1,141 markers), and its LVS cannot complete on this machine, which a `tool:` row records (top-19) | runs/signoff.csv |
-| Slew, port buffers, port skew | as specified | decode_pack passes all three (port skew 25.6 ps, dp-7); the bank misses slew (260 pins up to 0.486 ns) and port skew (101.3 ps) (gb-27); the top passes port buffers and misses slew (241 pins up to 1.041 ns), capacitance (19 pins), port skew (111.0 ps) and clock slew (99.7 ps at 3 pins) (top-19) | `signoff/pending` |
-| Flat timing, channels, outline, M7 reservation | as specified; die at most 115,000 um² | outline 1.50:1 and 103,823 um², five channels and the M7 share (34.5%) pass, and no signal wire lies in the reserved M7 tracks (top-19; top-12 had 32 shapes there); flat timing fails (func SS setup -1,538.1 ps, hold -169.5 ps), with every loaded driver extracted | `make check-floorplan` |
-| Revision B ECO | at most 300 cells added or moved per level | bank 239 (gb-27-revb3), top 182 (top-12-revb3), both within; equivalence with the synthesized RTL passes at both | `eco_count.tcl`, `signoff run`, equiv |
-| Revision B scan | shift passes at every level | passes: the bank's chain of 1,845 and the top's 15 chains | `make check-scan-revb` |
+| Routing, IR drop, DRC, LVS | as specified | decode_pack passes all four (DRC on 61 of 304 windows, dp-7); the bank passes IR drop and fails the other three on its routing markers (gb-27); the top passes IR drop (1.97%) and fails routing (4 markers, 2 shorts) and DRC (953 markers), and its LVS cannot complete on this machine (killed at 46.7 GiB on top-20, as on top-12), which a `tool:` row records (top-20) | runs/signoff.csv |
+| Slew, port buffers, port skew | as specified | decode_pack passes all three (port skew 25.6 ps, dp-7); the bank misses slew (260 pins up to 0.486 ns) and port skew (101.3 ps) (gb-27); the top passes port buffers and misses slew (239 pins up to 1.041 ns), capacitance (18 pins), port skew (111.5 ps) and clock slew (103.7 ps at 2 pins) (top-20) | `signoff/pending` |
+| Flat timing, channels, outline, M7 reservation | as specified; die at most 115,000 um² | outline 1.50:1 and 103,823 um², five channels and the M7 share (34.5%) pass, and no signal wire lies in the reserved M7 tracks (top-20; top-12 had 32 shapes there); flat timing fails (func SS setup -1,543.4 ps, hold -133.8 ps; in shift mode 12,908 port registers of the partitions have no clock arrival in the flat session, not yet analysed), with every loaded driver extracted | `make check-floorplan` |
+| Revision B ECO | at most 300 cells added or moved per level | bank 239 (gb-27-revb3), top 179 (top-20-revb), both within; equivalence with the synthesized RTL passes at both | `eco_count.tcl`, `signoff run`, equiv |
+| Revision B scan | shift passes at every level | passes: the bank's chain of 1,845 and the top's 15 chains (top-20-revb) | `make check-scan-revb` |
 
 ## Required tools
 
