@@ -33,7 +33,7 @@ south  ``view_*``                              291   M5      123.5 to 169.5
 south  ``offs_*``                              75    M5      197.0 to 204.1
 south  ``data_*``                              291   M5      217.6 to 270.5
 north  ``dma_*``                               259   M5      114.3 to 254.2
-north  ``clk``, ``rst_n``                      2     M5      194.0, 283.3
+north  ``clk``, ``rst_n``                      2     M5      283.3, 194.0
 west   ``apb_p*``, ``apb_clk``, ``apb_rst_n``  83    M4, M6  5.3 to 30.2
 east   ``scan_*``                              32    M4, M6  2.0 to 30.2
 =====  ======================================  ====  ======  ==============

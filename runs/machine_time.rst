@@ -66,8 +66,8 @@ peak), against 54 minutes for top-12's two rounds, and its sign-off run
 without ``lvs`` 30 minutes on 14 cores. The top's hold repair on the routed
 database (top-20) adds 38 minutes to the eco stage on 8 threads, about 5
 of them in repair and the rest in detailed routing's four rounds and the
-extraction after them. top-20's sign-off without ``lvs`` took 53 minutes
-on 8 cores, 52 of them in the DRC check, which runs longest.
+extraction after them. top-20's sign-off without ``lvs`` took 52 minutes
+on 8 cores, nearly all of it the DRC check, which runs beside the others.
 
 3 Revision B and the hand-off
 =============================
@@ -83,10 +83,10 @@ Step                                       Threads  Time
 bank ECO on gb-27, to its count            8        20 min
 bank revision B views, three corners       8        1 min
 top ECO on top-20, to its count            8        35 min
-``make handoff-A`` (gb-27, dp-7, top-12)   4        8 min
+``make handoff-A`` (top only, top-20)       2        2 min
 ``make handoff-B`` (the top only)          1        2 min
 ``signoff run`` of the bank, revision B    4        13 min
-``signoff run`` of the top, no ``lvs``     7        57 min
+``signoff run`` of the top, no ``lvs``     7        53 min
 ``signoff run --release`` of decode_pack   3        42 min
 =========================================  =======  ========
 

@@ -165,9 +165,10 @@ Revision B of the top is now top-20-revb: the same stage and recipe
 revision A (top-19 with the hold repair of 3c46126,
 runs/svd_top_hold_repair.rst), with the bank's revision B views of
 gb-27-revb3. It ran in about 35 minutes on eight threads, and its
-sign-off without ``lvs`` took 57 minutes on seven cores (53 of them in
-the DRC check). A run of the same stage on top-19 (top-19-revb), made
-before the hold repair landed, is kept in runs/runs.csv only. Setup is at
+sign-off without ``lvs`` took 53 minutes on seven cores, nearly all of it
+the DRC check. A run of the same stage on top-19 (top-19-revb), made
+before the hold repair landed, is kept in runs/runs.csv and in the table
+below. Setup is at
 SS and hold at FF from the sign-off runs.
 
 =====================================  ===============  ===============  ===============
@@ -182,8 +183,11 @@ Hold, FF                               -53.2 ps (179)   -53.1 ps (309)   -52.7 p
 Hold at SS, output hold                met              -28.6 ps, -28.1  met
 Equivalence with the synthesized RTL   pass             pass (6 of 6)    pass (6 of 6)
 Frozen ports, pins, tree, outline      not judged       pass (6 of 6)    pass (6 of 6)
-IR drop within 2%                      pass             pass             pass
+IR drop within 2%                      pass             pass (1)         pass (1)
 =====================================  ===============  ===============  ===============
+
+(1) The drop is within 2%, and the recorded check failed only because the
+pending row that top-12's drop had needed was still listed.
 
 The count line of top-20-revb reads::
 
@@ -193,7 +197,9 @@ The count line of top-20-revb reads::
 The patch's 175 cells and four cells that repair added make the 179. The stage's two detailed-routing rounds leave 80 markers: 74 in the
 top's south strip (x 7 to 215 um, y under 30 um) among the patch's nets,
 the base tables and the APB port, two M5 spacing markers at ``u_bank2``'s
-edge, and top-20's two M6 shorts. top-20 itself routes to 4 markers, so
+edge on nets of revision A, and top-20's two M6 shorts. The DRC markers
+rise from 953 to 1,032, some of the new ones in the same strip, and hold
+at FF misses at 181 endpoints against top-20's 179. top-20 itself routes to 4 markers, so
 further rounds of the stage would likely clear most of the 74. They
 were not run: the round count lies in ``flow/eco_revb.mk``, and a change
 to that file gives the bank's revision B stage a new key, which reruns it. The worst paths are top-20's own; the

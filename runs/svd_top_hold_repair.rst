@@ -13,10 +13,13 @@ top-19 (scripts of 994a36b) missed hold by 53.9 ps at FF at 326 endpoints
 in its sign-off, 176 of them from ``dma_tdata`` and 56 from
 ``view_tdata``, and by 29.5 ps at SS at one (``scan_in[1]``). No stage
 repaired hold after routing. The tree stage's hold repair had worked on
-placement estimates: it found 909 endpoints, ended at -23.0 ps, and kept
-16 of the buffers that it had tried (``RSZ-0064``, in its log). The
-flow's own timing of top-19's routed wires (the threshold-swap stage's
-extraction, both corners loaded) agrees with the sign-off's closely:
+placement estimates: it found 909 endpoints, ended at -23.0 ps without
+repairing them all (``RSZ-0064``), and kept 16 of the buffers that it had
+tried (``RSZ-0032``). The flow's own timing of top-19's routed wires (the
+threshold-swap stage's extraction, both corners loaded) gives the
+sign-off's setup exactly and reads hold more pessimistically, -60.5 ps at
+474 endpoints at FF against the sign-off's -53.9 ps at 326, and -32.7 ps
+against -29.5 ps at SS:
 
 ::
 
@@ -71,11 +74,12 @@ top-20a repaired more hold but made 42 new setup misses, 38 of them port
 registers of the view and DMA ingress with 4 or 8 hold buffers on their
 paths, the worst ``u_view_ingress/beat_data[227]`` at -71.0 ps. The
 routed buffers cost more than repair had counted on its margin of 0.
-top-20 keeps 40 ps: it removes 287 of the 474 hold misses at FF and the
-one at SS, adds 8 setup misses at SS, and its detailed route ends at 4
+top-20 keeps 40 ps: it removes 287 of the 474 hold misses at FF in the
+flow's count (326 to 179 in the sign-off's) and the one at SS, adds 8
+setup misses at SS, and its detailed route ends at 4
 markers, as top-19's did. top-20 is the top's final layout of revision A.
 ``flow/scripts/eco_repair.tcl`` as committed differs from the script that
-made top-20 only in its comment on top-20a.
+made top-20 only in its comments.
 
 4 Why hold still misses at the port registers
 =============================================
@@ -110,18 +114,18 @@ SS) asks for. That is a rebuild of the top from the tree, not an ECO.
 5 Sign-off of top-20
 ====================
 
-The sign-off ran on top-20 with every check but ``lvs`` (8 cores, about
-53 minutes, of which the DRC check took 51.8), and recorded its figures in
-runs/signoff.csv. The table sets it against top-19's run.
+The sign-off ran on top-20 with every check but ``lvs`` (8 cores, 52
+minutes, nearly all of it the DRC check, which ran beside the others), and
+recorded its figures in runs/signoff.csv. The table sets it against top-19's run.
 
 ================================  ====================  ====================
 Figure                            top-19                top-20
 ================================  ====================  ====================
 Setup at SS                       -638.4 ps (59         -641.6 ps (71)
                                   endpoints)
-Setup at TT                       -412.5 ps             -415.1 ps (41)
+Setup at TT                       -412.5 ps (41)        -415.1 ps (41)
 Hold at FF                        -53.9 ps (326)        -53.2 ps (179)
-Hold at TT                        not kept              -29.9 ps (23)
+Hold at TT                        -30.7 ps (33)         -29.9 ps (23)
 Hold at SS                        -29.5 ps (1)          met
 Output hold at FF                 -27.5 ps (65)         met
 Routing markers, shorts           4, 2                  4, 2
@@ -140,9 +144,10 @@ the recorded run reports the slack check as failed only because that row
 was still listed. The worst setup path is still ``u_bank0``'s return line
 into ``decode_pack``. Structure, crossings, equivalence (6/6), gate-level
 simulation (22/22), power, macros, port buffers, bench (15/15), coverage,
-mutants and IR drop pass. The two shorts and most DRC markers stand where
-they stood on top-19: the shorts on M6 at ``decode_pack``'s west edge, the
-markers at the east banks' pin edges. The stage does not repair slew or
+mutants and IR drop pass. The two shorts lie where top-19's did, on M6 at
+``decode_pack``'s west edge, one of them now with ``ret_data[16]`` in place
+of ``ret_data[113]``, and most DRC markers stand at the east banks' pin
+edges as before. The stage does not repair slew or
 load.
 
 The project's own checks on top-20: the scan shift simulation passes

@@ -1,11 +1,11 @@
 # ============================================================================
-# eco_repair.tcl : hold and electrical repair on the routed database
+# eco_repair.tcl : hold repair on the routed database
 # ============================================================================
 
 # The tree's hold repair works on placement estimates, and routing moves
-# both the data wires and the clock arrivals. This round repairs what the
-# routed wires leave: hold at both corners, then slew and load, with every
-# unchanged cell locked, and routes only the nets whose pins changed.
+# both the data wires and the clock arrivals. This round repairs the hold
+# misses that the routed wires leave, at both corners, with every unchanged
+# cell locked, and routes only the nets whose pins changed.
 # It reads the database that the threshold swaps wrote (5_route.odb) and
 # writes it again, keeping its input as 5_5_eco_swapped.odb.
 
@@ -62,9 +62,9 @@ foreach inst [$block getInsts] {
 
 # Hold, with setup held at a margin, so that no hold buffer lands on a path
 # that setup needs. Routing the buffers costs setup: with a margin of 0,
-# 42 more endpoints missed setup afterwards, 38 of them port registers of
-# the view and DMA ingress with 4 or 8 hold buffers on their paths, the
-# worst by 71.0 ps (top-20a, runs/svd_top_hold_repair.rst).
+# 42 endpoints that had met setup missed it afterwards, 38 of them port
+# registers of the view and DMA ingress with 4 or 8 hold buffers on their
+# paths, the worst by 71.0 ps (top-20a, runs/svd_top_hold_repair.rst).
 if {[catch {repair_timing -hold -hold_margin $::env(ECO_REPAIR_HOLD_MARGIN) \
               -setup_margin $::env(ECO_REPAIR_SETUP_MARGIN) -verbose} message]} {
   note "hold repair stopped: $message"

@@ -75,16 +75,21 @@ def main():
         group = next((label for label, pattern in GROUPS if re.match(pattern, base)), None)
         if group is None:
             sys.exit(f"pin_spans.py: pin {pin} is in no group")
-        row = rows.setdefault((edge, group), {"pins": 0, "layers": set(), "spans": []})
+        row = rows.setdefault((edge, group), {"pins": 0, "layers": set(), "spans": [], "names": []})
         row["pins"] += 1
         row["layers"].add(rect_layer)
         row["spans"].append(along)
+        row["names"].append((pin, along))
 
     order = {"south": 0, "north": 1, "west": 2, "east": 3}
     lines = []
     for (edge, group), row in sorted(rows.items(), key=lambda item: (order[item[0][0]], min(item[1]["spans"]))):
         low, high = min(row["spans"]), max(row["spans"])
-        span = f"{low:.1f}, {high:.1f}" if row["pins"] == 2 else f"{low:.1f} to {high:.1f}"
+        if row["pins"] == 2:
+            # Two single pins are given in the order of their names
+            span = ", ".join(f"{along:.1f}" for _, along in sorted(row["names"]))
+        else:
+            span = f"{low:.1f} to {high:.1f}"
         lines.append((edge, group, str(row["pins"]), ", ".join(sorted(row["layers"])), span))
     widths = [max(len(h), *(len(line[i]) for line in lines))
               for i, h in enumerate(("Edge", "Ports", "Pins", "Layers", "Span (um)"))]

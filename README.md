@@ -25,7 +25,7 @@ verdict with the run and the commit of its scripts.
 |---|---|---|
 | `decode_pack` | **SIGNOFF PASS**, also with `--release` (dp-7, scripts of 260786b); setup +6.3 ps, hold +4.2 ps | the same layout and views |
 | `gather_bank` | not signed off (gb-27, 624dadf): routing, DRC, LVS, setup -56.3 ps, hold -54.4 ps, clocks, slew | not signed off (gb-27-revb3, gb-27 with the recipe ECO of 59e160a): 239 cells added, equivalence and the frozen ports, pins, clock tree and outline pass; setup -230.0 ps on a revision A path that the patch's rewiring routed again, hold -54.8 ps, 522 slew pins, routing (23,771 markers), DRC, LVS, clocks |
-| `svd_top` | not signed off (top-20: top-19 of 994a36b with the hold repair of 3c46126): setup -641.6 ps, hold -53.2 ps at FF (179 endpoints), 4 routing markers, all M6 shorts at decode_pack's west edge, DRC (953 markers), slew, port skew, clock slew; hold at SS, output hold, IR drop, equivalence, gate-level simulation and scan shift pass; LVS cannot complete here (killed at 46.7 GiB on top-20) | not signed off (top-20-revb, top-20 with the recipe ECO of 59e160a, on the bank's views of gb-27-revb3): 179 cells added; equivalence, frozen, macro, port-buffer and IR checks pass; setup -644.6 ps, hold -52.7 ps at FF, routing (80 markers), DRC (1,032 markers), slew, port skew as top-20; run without LVS |
+| `svd_top` | not signed off (top-20: top-19 of 994a36b with the hold repair of 3c46126): setup -641.6 ps, hold -53.2 ps at FF (179 endpoints), 4 routing markers, all M6 shorts at decode_pack's west edge, DRC (953 markers), slew, port skew, clock slew; hold at SS, output hold, IR drop, equivalence, gate-level simulation and scan shift pass; LVS cannot complete here (killed at 46.7 GiB on top-20) | not signed off (top-20-revb, top-20 with the recipe ECO of 59e160a, on the bank's views of gb-27-revb3): 179 cells added; equivalence, frozen, macro and port-buffer checks pass and IR drop is within 2%; setup -644.6 ps, hold -52.7 ps at FF, routing (80 markers), DRC (1,032 markers), slew, port skew as top-20; run without LVS |
 
 `signoff run --release` was run once at every level of revision A, with
 top-12 as the top's layout.
@@ -77,9 +77,10 @@ routed again, longer, on gb-27's unfinished routing. The slew misses grew
 to 522 pins (gb-27: 260), among them the patch's own inputs on the held
 class nets, which the stage does not buffer. The top's ECO
 first gives the bank master in its database the bank's revision B abstract,
-and its misses are top-20's own, except for 76 routing markers that its two
-detailed-routing rounds leave among the patch's nets in the south strip and
-at a bank edge (top-20-revb). A clearing write to `STATUS` and a malformed
+and its timing misses are top-20's own. Its two detailed-routing rounds
+leave 76 routing markers more than top-20's 4, 74 of them in the south
+strip around the patch and 2 at a bank edge, and the DRC markers rise from
+953 to 1,032 (top-20-revb). A clearing write to `STATUS` and a malformed
 view in the same cycle now have a test, which catches the hand-made mutant
 that once survived (runs/revision_b_function.rst, section 5.2).
 
