@@ -83,3 +83,4 @@ top-20a,svd_top,eco repair on top-19's routed database (hold with setup held to 
 top-20,svd_top,final (top-19 with the hold repair of 3c46126 on its routed database),-641.6,-14040,-53.2,4628 wire overflow by CUGR's own count (top-19's global route),4 routing markers; 953 DRC markers,2986.4,21071,,2.7,svd_top_hold_repair.rst
 top-19-revb,svd_top,revision B ECO on top-19 (stage of 59e160a; replaced by top-20-revb),-641.2,-14080,-53.1,not run,97 routing markers; 1035 DRC markers,2962.2,20838 (179 added),,not kept,revision_b_eco.rst
 top-20-revb,svd_top,revision B ECO (final; top-20 with the stage of 59e160a on the bank views of gb-27-revb3),-644.6,-13980,-52.7,not run,80 routing markers; 1032 DRC markers,2999.8,21208 (179 added),,not kept,revision_b_eco.rst
+top-20b,svd_top,eco repair trial on top-20 (repair_design ahead of the hold repair; flow's own timing; not kept),-651.5,not kept,-59.0,incremental,4 routing markers (no DRC run),not kept,not kept (326 added or resized),,not kept,svd_top_hold_repair.rst

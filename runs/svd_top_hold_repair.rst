@@ -170,3 +170,37 @@ of ``decode_pack`` have no clock arrival in the flat session (their clock
 pins read INF and -INF). The check now counts them and fails on them
 instead of stopping; why no clock reaches them in that mode is not yet
 analysed.
+
+6 Trial: slew and load in the same round (top-20b)
+==================================================
+
+top-20 keeps top-19's slew and load misses (239 and 18 pins at SS in its
+sign-off). A trial
+added ``repair_design`` (slew and load margins of 20%) ahead of the hold
+repair in a copy of the stage (``runs/trials/top20b_repair.patch``)
+and ran it on top-20's routed database, 8 threads, with the extraction of
+top-20's wires. The session has no estimated parasitics, so the resizer
+fell back to wire-load models (``EST-0027``): it found 351 slew and 2 load
+misses, resized 286 cells and put 11 buffers on 143 nets, and the hold
+repair then added 29 buffers. Detailed routing ended at 4 markers (5,158,
+62, 31 and 4 after the four rounds). The table compares the flow's own
+reports after each round, from the extraction of the routed wires.
+
+==============================  ==============  ==============
+Figure (flow's own timing)      top-20          top-20b
+==============================  ==============  ==============
+Setup at SS (endpoints)         -641.6 (66)     -651.5 (79)
+Hold at FF (endpoints)          -59.7 (187)     -59.0 (184)
+Slew misses at SS, worst        239, 1,040.8    19, 1,642.6
+                                ps              ps
+Load misses, worst over limit   19, 76.5 fF     8, 50.0 fF
+==============================  ==============  ==============
+
+Most slew and load misses went, but the worst slew grew and setup lost
+10 ps. The wire-load view sized the new buffers (``wire8272`` to
+``wire8278``) for loads of about 23 fF, and their routed nets carry 62 to
+69 fF, with slews up to 1,251 ps, and the inputs of ``wire6037`` and
+``wire6294`` now read 1.6 ns (top-20: 1.04 ns at ``wire6294``). The trial is not
+kept. A second attempt should give the resizer routed or global-route
+parasitics of the nets that it changes before it sizes them, and then be
+judged in a sign-off run.

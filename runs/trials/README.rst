@@ -34,4 +34,7 @@ File                           Trial
                                chosen number of rounds and options
 ``channel_cut.tcl``            global-route guides across cuts through the
                                top's channels
+``top20b_repair.patch``        top-20b: slew and load repair ahead of the hold
+                               repair on the routed database
+                               (svd_top_hold_repair.rst, section 6)
 =============================  ===================================================

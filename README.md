@@ -123,7 +123,10 @@ signal wire lies in the reserved M7 tracks. The hold misses left are port
 registers of the DMA and view ingress, whose clock the tree delivers 120 ps
 after the port budgets' reference register at FF and before it at SS, so
 that a further hold buffer breaks setup; that is the same cause as the port
-skew miss, and it needs a rebuild of the tree. Holding the DMA ingress in
+skew miss, and it needs a rebuild of the tree. A trial that also repaired
+slew and load in the same round (top-20b) took the flow's slew misses from
+239 to 19, but on wire-load estimates, and after routing the worst slew
+grew to 1.6 ns and setup lost 10 ps, so it is not kept. Holding the DMA ingress in
 its column, turning the lower banks, or spreading the banks' DMA pins
 changed FastRoute's result only a little, each raising the overflow of its
 report file (top-17b, top-17c, top-18). Both revisions' hand-off views are
