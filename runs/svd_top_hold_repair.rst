@@ -201,6 +201,9 @@ Most slew and load misses went, but the worst slew grew and setup lost
 ``wire8278``) for loads of about 23 fF, and their routed nets carry 62 to
 69 fF, with slews up to 1,251 ps, and the inputs of ``wire6037`` and
 ``wire6294`` now read 1.6 ns (top-20: 1.04 ns at ``wire6294``). The trial is not
-kept. A second attempt should give the resizer routed or global-route
-parasitics of the nets that it changes before it sizes them, and then be
+kept. A second form gave the resizer placement estimates of every net
+(``estimate_parasitics -placement`` ahead of ``repair_design``, without
+the hold repair): it found 206 slew misses, resized one cell and added no
+buffer, so it was stopped before routing. A further attempt should give the
+resizer the global route's parasitics of the nets that it changes, and be
 judged in a sign-off run.
