@@ -35,7 +35,8 @@ check-flat-timing:
 	exit $$status
 
 # The check must refuse a missing SPEF, a SPEF that lacks the wires of
-# 500 nets, and a clock tightened past the design's reach. Each run starts
+# 500 nets, a clock tightened past the design's reach, and a clock gate
+# cut from its clock. Each run starts
 # from the complete set of files.
 check-flat-timing-fails:
 	mkdir -p $(LAYOUT_CHECKS)/flat_fails
@@ -63,7 +64,15 @@ check-flat-timing-fails:
 	  echo "check-flat-timing-fails: a 700 ps clock passed"; exit 1; \
 	fi
 	grep "FLAT FAIL .*setup slack" $(LAYOUT_CHECKS)/flat_fails/tight_clock.log
-	echo "check-flat-timing-fails: all three bad inputs were refused, as they must be"
+	cat flow/sdc/svd_top.shift.sdc > $(LAYOUT_CHECKS)/flat_fails/svd_top.cut_gate.sdc
+	echo "set_disable_timing -from CLK -to GCLK [get_cells u_bank0/u_dma_gate/u_icg]" \
+	  >> $(LAYOUT_CHECKS)/flat_fails/svd_top.cut_gate.sdc
+	if MODE=shift CORNER=slow SDC=$(LAYOUT_CHECKS)/flat_fails/svd_top.cut_gate.sdc $(flat_files) \
+	     $(flat_sta) > $(LAYOUT_CHECKS)/flat_fails/cut_gate.log 2>&1; then \
+	  echo "check-flat-timing-fails: a clock gate cut from its clock passed"; exit 1; \
+	fi
+	grep "FLAT FAIL .*registers of u_bank0 have no clock arrival" $(LAYOUT_CHECKS)/flat_fails/cut_gate.log
+	echo "check-flat-timing-fails: all four bad inputs were refused, as they must be"
 
 # ----------------------------------------------------------------------------
 # Targets of the final layout

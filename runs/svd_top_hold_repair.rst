@@ -168,8 +168,7 @@ stopped the same way was not checked, since their logs are gone. In
 ``shift`` mode 985 port registers of each bank and 8,968
 of ``decode_pack`` have no clock arrival in the flat session (their clock
 pins read INF and -INF). The check now counts them and fails on them
-instead of stopping; why no clock reaches them in that mode is not yet
-analysed.
+instead of stopping. Section 7 gives the cause, which lay in the check.
 
 6 Trial: slew and load in the same round (top-20b)
 ==================================================
@@ -207,3 +206,58 @@ the hold repair): it found 206 slew misses, resized one cell and added no
 buffer, so it was stopped before routing. A further attempt should give the
 resizer the global route's parasitics of the nets that it changes, and be
 judged in a sign-off run.
+
+7 Clock gates in the flat shift session
+=======================================
+
+The registers without a clock in ``shift`` mode were exactly those behind
+clock gates: 25 gates and 985 registers in each bank, 56 gates and 8,968
+registers in ``decode_pack``, and the top's own gated registers, which the
+port-register count did not show. The shift SDC holds ``scan_en`` at 1.
+The kit's ``ICGx*`` cells give CLK to GCLK three timing groups, two of them
+conditional (``ENA + !ENA*SE`` and ``!ENA*!SE``) and characterised for the
+falling edge only, and one without a condition for both edges. OpenSTA
+turns off the unconditional group once a conditional one is in force, so
+with SE at 1 only the falling edge passed the gates::
+
+    CLK -> GCLK combinational
+      Disabled by constant
+      ^ -> ^ 25.32:26.15
+      v -> v 28.00:28.95
+    CLK -> GCLK combinational
+      Condition: ENA+(!ENA*SE)
+      v -> v 28.00:28.95
+
+``flow/checks/flat_timing.tcl`` now leaves SE unknown at every gate that
+the case analysis holds at 1, which brings back the unconditional group
+with the same delays, and fails if one stays constant. It also counts
+every register clock pin of each partition and of the top without a rising
+clock arrival, and fails on any. Before, a register that no clock reached
+had no timed path and dropped out of the port-register count, so the
+check missed it. ``make check-flat-timing-fails`` now also cuts one bank's
+DMA clock gate from its clock in a copy of the shift SDC
+(``set_disable_timing``), and the check refuses it. The table gives the
+check's own lines on top-20 before and after.
+
+===========================  ======================  ======================
+Session                      Before                  After
+===========================  ======================  ======================
+``func``, SS                 setup -1,543.4 ps,      the same
+                             hold -133.8 ps
+``func``, FF                 hold -148.8 ps          the same
+``shift``, SS                hold -125.4 ps, 985     hold -138.3 ps, every
+                             registers of each bank  register clocked
+                             and 8,968 of
+                             ``decode_pack``
+                             unclocked
+``shift``, FF                hold -105.4 ps, the     hold -154.3 ps, every
+                             same registers          register clocked
+                             unclocked
+===========================  ======================  ======================
+
+The shift hold misses grow because the gated registers' paths are now
+timed. The worst, ``dma_tdata[71]`` to ``u_dma_ingress/bank_data[71]``, is
+the same port-register path as the ``func`` miss. The port budgets of the
+shift SDC are still measured before SE is released, so they refer to a
+register about 4.5 ps earlier than in ``func``. How the sign-off's own
+shift timing handles the same gates was not looked into.

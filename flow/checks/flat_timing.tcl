@@ -96,6 +96,30 @@ unset -nocomplain ::env(FLOW_SCAN_FREE)
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# Clock gates held open by the scan enable
+# A constant 1 on SE makes the gate's conditional CLK to GCLK arc the only
+# one in force, and the ASAP7 gates characterise that arc for the falling
+# edge alone, so the rising clock stops at every gate in shift mode. SE is
+# left unknown there, which restores the unconditional arc with both edges.
+set open_gates {}
+foreach gate [get_cells -hierarchical * -filter "ref_name=~ICG*"] {
+  set scan_enable [get_pins [get_full_name $gate]/SE]
+  if {[sta::pin_sim_logic_value $scan_enable] eq "1"} {
+    lappend open_gates $scan_enable
+  }
+}
+if {[llength $open_gates]} {
+  suppress_msg 1521
+  set_logic_dc $open_gates
+  foreach scan_enable $open_gates {
+    if {[sta::pin_sim_logic_value $scan_enable] ne "X"} {
+      fail "[get_full_name $scan_enable] is still held constant"
+    }
+  }
+  unsuppress_msg 1521
+}
+puts "[llength $open_gates] clock gates held open by the scan enable"
+
 # The top's SDC cannot name the macros inside the partitions. They have a
 # typical view only and take 10% each way, as in the partitions' own SDCs.
 set macros [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
@@ -277,6 +301,41 @@ if {[llength $everything]} {
   puts [format "%-16s %9d %9.1f %9.1f %9.1f" all [llength $everything] $low $high [expr {$high - $low}]]
   puts [format "mean %.1f ps, farthest register %.1f ps from it" $mean [expr {max($high - $mean, $mean - $low)}]]
   lappend summary [format "port latency spread %.1f ps" [expr {$high - $low}]]
+}
+
+# ----------------------------------------------------------------------------
+# Clock at every register
+# ----------------------------------------------------------------------------
+# A register that no rising clock reaches has no timed path, so neither the
+# slack above nor the port registers count it
+set owners [concat [dict keys $partitions] svd_top]
+set unclocked [dict create]
+set registers [dict create]
+foreach owner $owners {
+  dict set unclocked $owner 0
+  dict set registers $owner 0
+}
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  set owner svd_top
+  foreach instance [dict keys $partitions] {
+    if {[string match $instance/* $name]} {
+      set owner $instance
+      break
+    }
+  }
+  dict incr registers $owner
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $late] || abs($late) > 1e20} {
+    dict incr unclocked $owner
+  }
+}
+foreach owner $owners {
+  puts [format "%-16s %6d of %6d register clock pins without a clock" $owner \
+          [dict get $unclocked $owner] [dict get $registers $owner]]
+  if {[dict get $unclocked $owner]} {
+    fail "[dict get $unclocked $owner] registers of $owner have no clock arrival"
+  }
 }
 
 # ----------------------------------------------------------------------------

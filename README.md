@@ -163,7 +163,7 @@ The table gives the targets against what has been measured for revision A.
 | Early constraint checks | pass | pass at every level | `make ci` |
 | Routing, IR drop, DRC, LVS | as specified | decode_pack passes all four (DRC on 61 of 304 windows, dp-7); the bank passes IR drop and fails the other three on its routing markers (gb-27); the top passes IR drop (1.97%) and fails routing (4 markers, 2 shorts) and DRC (953 markers), and its LVS cannot complete on this machine (killed at 46.7 GiB on top-20, as on top-12), which a `tool:` row records (top-20) | runs/signoff.csv |
 | Slew, port buffers, port skew | as specified | decode_pack passes all three (port skew 25.6 ps, dp-7); the bank misses slew (260 pins up to 0.486 ns) and port skew (101.3 ps) (gb-27); the top passes port buffers and misses slew (239 pins up to 1.041 ns), capacitance (18 pins), port skew (111.5 ps) and clock slew (103.7 ps at 2 pins) (top-20) | `signoff/pending` |
-| Flat timing, channels, outline, M7 reservation | as specified; die at most 115,000 um² | outline 1.50:1 and 103,823 um², five channels and the M7 share (34.5%) pass, and no signal wire lies in the reserved M7 tracks (top-20; top-12 had 32 shapes there); flat timing fails (func SS setup -1,543.4 ps, hold -133.8 ps; in shift mode 12,908 port registers of the partitions have no clock arrival in the flat session, not yet analysed), with every loaded driver extracted | `make check-floorplan` |
+| Flat timing, channels, outline, M7 reservation | as specified; die at most 115,000 um² | outline 1.50:1 and 103,823 um², five channels and the M7 share (34.5%) pass, and no signal wire lies in the reserved M7 tracks (top-20; top-12 had 32 shapes there); flat timing fails (func SS setup -1,543.4 ps, hold -133.8 ps; shift hold -138.3 ps at SS and -154.3 ps at FF), with every loaded driver extracted and every register clocked in both modes | `make check-floorplan` |
 | Revision B ECO | at most 300 cells added or moved per level | bank 239 (gb-27-revb3), top 179 (top-20-revb), both within; equivalence with the synthesized RTL passes at both | `eco_count.tcl`, `signoff run`, equiv |
 | Revision B scan | shift passes at every level | passes: the bank's chain of 1,845 and the top's 15 chains (top-20-revb) | `make check-scan-revb` |
 
