@@ -37,4 +37,12 @@ File                           Trial
 ``top20b_repair.patch``        top-20b: slew and load repair ahead of the hold
                                repair on the routed database
                                (svd_top_hold_repair.rst, section 6)
+``top20g_grt_repair.tcl``      top-20g: setup repair on the global route's
+                               parasitics, run with the flow's ``run`` target
+                               on a copy of the results
+                               (svd_top_return_detour.rst, section 3)
+``top20w_wire_repair.tcl``     top-20w: long-wire buffers on the global route,
+                               ``WIRE_MAX`` in um (section 4 of the same)
+``top21b_local_roots.patch``   top-21b: a local clock root among each stream's
+                               port registers (svd_top_ingress_tree.rst)
 =============================  ===================================================
