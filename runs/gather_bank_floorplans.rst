@@ -430,7 +430,36 @@ gb-30's repair added 668 buffers. gb-33 and gb-35 gave up the same way
 The change is therefore not committed; it waits for a run whose hold
 repair completes.
 
-11 Open
+11 Detailed routing past the third round (gb-37)
+================================================
+
+The committed flow stops the bank's detailed routing after its third round
+(``flow/droute.mk``), since each round took about 40 minutes and the
+markers hardly fell. In ``decode_pack`` the fourth round was the one that
+cut them (5,203 to 354, runs/machine_time.rst, section 1), and the bank's
+fourth had never run. gb-37 routed gb-27's global route again with the
+router's own end (64 rounds) on 8 threads, from the committed scripts. The
+first three rounds gave gb-27's counts exactly.
+
+======  ==========  ==========
+Round   Markers     Wall time
+======  ==========  ==========
+0       32,786      13 min
+1       22,677      20 min
+2       22,115      20 min
+3       15,778      52 min
+======  ==========  ==========
+
+The fourth round took 52 minutes and 4 h 17 min of CPU time, and cut the
+markers by 29%, not by an order as in ``decode_pack``, so the run was
+stopped early in the fifth round. In gb-27 the markers lie where the
+overflow does: 75% of them within x = 15 to 45 um and y = 50 to 94 um, the
+upper half of the west channel and the band above it, and 9% at the mouth
+of the east channel (x = 71 to 92 um, y above 70 um). 9,668 are
+end-of-line keep-outs and 5,150 shorts, most of them on M2 to M5. More rounds do not reach a routed bank from this global
+route in a session's time.
+
+12 Open
 =======
 
 The channels of the row of four overflow global routing by 694 to 5,799

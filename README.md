@@ -100,7 +100,10 @@ committed scripts (gb-30); and queue depth 16 loses long-string throughput
 sections 7 to 9). Clock gates moved to the registers that they clock
 (gb-36, section 10) improved the worst gate-enable path by about 104 ps at
 the global route with the overflow unchanged, but that run's hold repair
-gave up, so the change is not committed.
+gave up, so the change is not committed. Routing gb-27's global route past
+the committed three rounds (gb-37) cut the markers to 15,778 in a fourth
+round of 52 minutes on 8 threads, so more rounds do not finish the bank in
+a session (runs/gather_bank_floorplans.rst, section 11).
 
 The top's final layout is top-20 (runs/svd_top_hold_repair.rst): top-19
 (runs/svd_top_third_route.rst, section 7), the committed floorplan, which
