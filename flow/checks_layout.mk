@@ -35,8 +35,8 @@ check-flat-timing:
 	exit $$status
 
 # The check must refuse a missing SPEF, a SPEF that lacks the wires of
-# 500 nets, a clock tightened past the design's reach, and a clock gate
-# cut from its clock. Each run starts
+# 500 nets, a clock tightened past the design's reach, a clock gate cut
+# from its clock, and one whose scan enable stays held. Each run starts
 # from the complete set of files.
 check-flat-timing-fails:
 	mkdir -p $(LAYOUT_CHECKS)/flat_fails
@@ -72,7 +72,16 @@ check-flat-timing-fails:
 	  echo "check-flat-timing-fails: a clock gate cut from its clock passed"; exit 1; \
 	fi
 	grep "FLAT FAIL .*registers of u_bank0 have no clock arrival" $(LAYOUT_CHECKS)/flat_fails/cut_gate.log
-	echo "check-flat-timing-fails: all four bad inputs were refused, as they must be"
+	cat flow/sdc/svd_top.shift.sdc > $(LAYOUT_CHECKS)/flat_fails/svd_top.pinned_gate.sdc
+	echo "set_case_analysis 1 [get_pins u_bank0/u_dma_gate/u_icg/SE]" \
+	  >> $(LAYOUT_CHECKS)/flat_fails/svd_top.pinned_gate.sdc
+	if MODE=shift CORNER=slow SDC=$(LAYOUT_CHECKS)/flat_fails/svd_top.pinned_gate.sdc $(flat_files) \
+	     $(flat_sta) > $(LAYOUT_CHECKS)/flat_fails/pinned_gate.log 2>&1; then \
+	  echo "check-flat-timing-fails: a clock gate held by its scan enable passed"; exit 1; \
+	fi
+	grep "FLAT FAIL .*u_bank0/u_dma_gate/u_icg/SE is still held constant" \
+	  $(LAYOUT_CHECKS)/flat_fails/pinned_gate.log
+	echo "check-flat-timing-fails: all five bad inputs were refused, as they must be"
 
 # ----------------------------------------------------------------------------
 # Targets of the final layout

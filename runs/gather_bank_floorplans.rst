@@ -452,12 +452,12 @@ Round   Markers     Wall time
 
 The fourth round took 52 minutes and 4 h 17 min of CPU time, and cut the
 markers by 29%, not by an order as in ``decode_pack``, so the run was
-stopped early in the fifth round. In gb-27 the markers lie where the
-overflow does: 75% of them within x = 15 to 45 um and y = 50 to 94 um, the
+stopped early in the fifth round. In gb-27, 75% of the markers lie within x = 15 to 45 um and y = 50 to 94 um, the
 upper half of the west channel and the band above it, and 9% at the mouth
 of the east channel (x = 71 to 92 um, y above 70 um). 9,668 are
-end-of-line keep-outs and 5,150 shorts, most of them on M2 to M5. More rounds do not reach a routed bank from this global
-route in a session's time.
+end-of-line keep-outs and 5,150 shorts, most of them on M2 to M5. At
+that rate more rounds are not expected to finish the bank within a
+session, but the fifth and later rounds were not seen.
 
 12 Open
 =======

@@ -210,10 +210,11 @@ judged in a sign-off run.
 7 Clock gates in the flat shift session
 =======================================
 
-The registers without a clock in ``shift`` mode were exactly those behind
-clock gates: 25 gates and 985 registers in each bank, 56 gates and 8,968
-registers in ``decode_pack``, and the top's own gated registers, which the
-port-register count did not show. The shift SDC holds ``scan_en`` at 1.
+The registers without a clock in ``shift`` mode were those behind clock
+gates. In ``u_bank0`` the 985 of them were exactly the registers behind
+its 25 gates, and in ``decode_pack`` the 8,968 were exactly those behind
+its 56 gates. The top's own gated registers were not counted, since the
+check counted port registers only. The shift SDC holds ``scan_en`` at 1.
 The kit's ``ICGx*`` cells give CLK to GCLK three timing groups, two of them
 conditional (``ENA + !ENA*SE`` and ``!ENA*!SE``) and characterised for the
 falling edge only, and one without a condition for both edges. OpenSTA
@@ -230,13 +231,16 @@ with SE at 1 only the falling edge passed the gates::
 
 ``flow/checks/flat_timing.tcl`` now leaves SE unknown at every gate that
 the case analysis holds at 1, which brings back the unconditional group
-with the same delays, and fails if one stays constant. It also counts
+with the same delays, and fails if one stays constant (refused in
+``make check-flat-timing-fails`` with SE pinned by a second case
+analysis). It also counts
 every register clock pin of each partition and of the top without a rising
 clock arrival, and fails on any. Before, a register that no clock reached
 had no timed path and dropped out of the port-register count, so the
 check missed it. ``make check-flat-timing-fails`` now also cuts one bank's
 DMA clock gate from its clock in a copy of the shift SDC
-(``set_disable_timing``), and the check refuses it. The table gives the
+(``set_disable_timing``), and pins that gate's SE in another, and the
+check refuses both. The table gives the
 check's own lines on top-20 before and after.
 
 ===========================  ======================  ======================
@@ -259,5 +263,5 @@ The shift hold misses grow because the gated registers' paths are now
 timed. The worst, ``dma_tdata[71]`` to ``u_dma_ingress/bank_data[71]``, is
 the same port-register path as the ``func`` miss. The port budgets of the
 shift SDC are still measured before SE is released, so they refer to a
-register about 4.5 ps earlier than in ``func``. How the sign-off's own
+register 4.6 ps earlier at SS and 5.6 ps earlier at FF than in ``func``. How the sign-off's own
 shift timing handles the same gates was not looked into.

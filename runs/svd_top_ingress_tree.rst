@@ -28,7 +28,7 @@ against the port budgets' reference register at SS and from -60.2 to
 +52.7 ps at FF. The beat clock gate (``u_dma_ingress/u_beat_gate``) stands
 at the south edge at (153.5, 2.3) um, next to its enable logic, and 256 of
 its 265 registers stand in the DMA band along the north edge at
-y = 234 um, about 300 um away. The tree builder spans one H-tree over all
+y = 234 um, 232 um further north (281 um from the band's centre). The tree builder spans one H-tree over all
 265 sinks (average sink wire 427.8 um), so the band's leaves hang from
 long wires of unequal length, which wire buffers then split. A wire
 buffer's delay hardly changes with the corner (``wire6251``: 74.6 ps at
@@ -60,7 +60,10 @@ its own. The log names both::
 
 The table gives each trial against top-21, in picoseconds, the arrivals
 from the reference register chosen on each build. Port skew is the
-farthest port register from the mean arrival.
+farthest port register from the mean arrival. The trials' own judging
+script counts the endpoints below 0 differently from that of
+runs/svd_top_return_detour.rst, which gives 299 and 415 for top-21's
+route.
 
 ==========================  ================  ================  ================  ================
 Figure                      top-21            top-21a, DMA      top-21b, DMA and  top-21c, top-21b
@@ -80,10 +83,10 @@ Hold at SS                  -32.2             -63.1             +8.6            
 ==========================  ================  ================  ================  ================
 
 top-21b almost clears hold at the global route (5 endpoints at FF against
-473) and halves the port skew, but its worst setup path at SS is 132 ps
+473) and cuts the port skew by 44%, but its worst setup path at SS is 132 ps
 worse, from the DMA band into ``u_bank1``'s ``dma_data`` pins, and the
 port registers of the plain register trees (base tables, counters,
-``u_reg_block``, the view ingress's other registers) move from 20 to
+``u_reg_block``, the view ingress's other registers) move from at most
 50 ps off the reference to 50 to 77 ps, because the whole tree's latency
 drops by about 110 ps. The setup loss was not analysed. A likely reading
 is that the band has lost its early leaves, which had given the detoured

@@ -57,8 +57,9 @@ the pin, about 665 um. ``ret_slot[5]`` takes the same way. The guides of
     115.71 30.21 275.88 30.78 M4
     115.71 30.21 116.28 121.41 M3
 
-The flow repairs setup only after placement (``place_repair.tcl``), on
-Steiner estimates, which draw this net straight down the west side channel.
+The flow repairs setup only on placement's Steiner estimates, after
+placement (``place_repair.tcl``) and after the tree (``cts_finish.tcl``),
+and those draw this net straight down the west side channel.
 No stage after it sees the detour: the top's global-route stage routes
 without repair, and the eco stage swaps thresholds and repairs hold. The
 table gives the same tree (top-19's) at its global route under both
@@ -75,7 +76,7 @@ Hold at FF                   -170.2 ps (783)     -84.2 ps (415)
 
 The west side channel is not full by the budget's count (specification,
 section 8.4). At y = 150, 180 and 210 um, between x = 110 and 122 um, the
-guides hold 335 to 338 boxes on M3, M5 and M7, against 541 tracks that the
+guides hold 334 to 339 boxes on M3, M5 and M7, against 541 tracks that the
 budget gives the channel. Why the global router still chose the detour for
 these nets was not found.
 
@@ -84,8 +85,9 @@ these nets was not found.
 
 top-20g loaded top-20's global route (``5_1_grt.odb``) in a session of its
 own, estimated parasitics from the route and ran the resizer on them, as
-the stock global-route stage does. ``repair_design`` stopped at once,
-because one of the router's nets does not reach all its pins::
+the stock global-route stage does. ``repair_design`` stopped after about
+half of the nets, because one of the router's nets does not reach all its
+pins::
 
     [ERROR RSZ-0074] Failed to build tree from global routes for pin
     'u_counters/long_count\[31\]$_SDFF_PN0_/QN' and net 'u_counters/_0161_'
@@ -100,8 +102,8 @@ buffers and resized 255 cells::
         620*  |      18 |     255 |       65 | ... | -657.759 |   -18625.8 |    299 | u_decode_pack/ret_data[66]
 
 The DMA nets improved, but the worst path did not move from -657.8 ps.
-The resizer places its buffers on the net's Steiner tree, which is still
-154 um long, so that no buffer it tries pays for itself. After the
+The resizer judges its buffers on the net's Steiner tree, which is still
+154 um long. Why it put no buffer on this net was not examined. After the
 stage's own incremental route the figures were as follows.
 
 ===========================  ==============  ==============
@@ -136,10 +138,12 @@ setup with 203.4 ps to spare::
 The incremental route sent some of the new pieces round as well. The
 worst path is now the DMA row address to ``u_bank2``, where the piece from
 ``wire6041`` to ``wire8044`` carries 90.5 fF and takes 754.7 ps. The table
-gives the run on 2 threads. A first run of the same script on 4 threads
-gave -492.5 ps of setup but -132.0 ps of hold at SS and a clock arrival
-at ``u_bank0`` of 251 ps against 716 ps, which was not explained, so its
-figures are not used.
+gives the run on 2 threads. A first run, of an earlier form of the script
+without the reports ahead of the repair, on 4 threads, gave -492.5 ps of
+setup but -132.0 ps of hold at SS and a clock arrival at ``u_bank0`` of
+251 ps against 716 ps. The difference was not explained, so its figures
+are not used. After the incremental route, 162 nets lacked part of their
+route (``EST-0026``), so their estimated parasitics are incomplete.
 
 ===========================  ==============  ==============
 Figure (global-route est.)   top-20          top-20w
@@ -153,8 +157,8 @@ Endpoints below 0 at FF      415             408
 ===========================  ==============  ==============
 
 The trial was not kept: the worst path moved, the total did not fall, and
-the buffers cost hold. Both trials show that the top's setup miss is a
-routing problem of the side channels and strips, which buffering on
-estimates does not solve. A global route that keeps these nets short, or
+hold got worse. Buffering fixed ``ret_data[66]``, but the incremental
+route sent some of the new pieces round decode_pack in turn, so the miss
+remains a routing problem of the side channels and strips. A global route that keeps these nets short, or
 a floorplan whose return and DMA pins need no turn through the channel
 mouths, was not tried in this round.

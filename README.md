@@ -102,8 +102,8 @@ sections 7 to 9). Clock gates moved to the registers that they clock
 the global route with the overflow unchanged, but that run's hold repair
 gave up, so the change is not committed. Routing gb-27's global route past
 the committed three rounds (gb-37) cut the markers to 15,778 in a fourth
-round of 52 minutes on 8 threads, so more rounds do not finish the bank in
-a session (runs/gather_bank_floorplans.rst, section 11).
+round of 52 minutes on 8 threads, so more rounds are not expected to
+finish the bank in a session (runs/gather_bank_floorplans.rst, section 11).
 
 The top's final layout is top-20 (runs/svd_top_hold_repair.rst): top-19
 (runs/svd_top_third_route.rst, section 7), the committed floorplan, which
@@ -132,7 +132,18 @@ slew and load in the same round (top-20b) took the flow's slew misses from
 grew to 1.6 ns and setup lost 10 ps, so it is not kept. Holding the DMA ingress in
 its column, turning the lower banks, or spreading the banks' DMA pins
 changed FastRoute's result only a little, each raising the overflow of its
-report file (top-17b, top-17c, top-18). Both revisions' hand-off views are
+report file (top-17b, top-17c, top-18). The setup miss itself comes
+from single unbuffered nets that the global route sends round
+decode_pack: `ret_data[66]` takes about 665 um of route between pins
+154 um apart, 939 ps of wire, and the flow repairs setup only on
+placement's Steiner estimates. A setup repair on the global route's
+parasitics left that path at -657.8 ps (top-20g), and buffers on every wire
+over 100 um fixed it but not the total, since the router's incremental
+route detoured new pieces in turn (top-20w, runs/svd_top_return_detour.rst). A local
+clock root among each stream's port registers (top-21b) cut the hold
+misses at FF from 473 to 5 and the port skew by 44% at the global route,
+but lost 132 ps of setup, so it is not committed
+(runs/svd_top_ingress_tree.rst). Both revisions' hand-off views are
 rebuilt on top-20 (runs/handoff_views.rst), and doc/integration.rst gives
 top-20's pin spans, drop and clock figures.
 LVS cannot complete at the top on this machine. It was run again on
