@@ -459,6 +459,22 @@ end-of-line keep-outs and 5,150 shorts, most of them on M2 to M5. At
 that rate more rounds are not expected to finish the bank within a
 session, but the fifth and later rounds were not seen.
 
+gb-38 tried the global router's other engine, which had taken the top's
+detailed route from thousands of markers to 4 (top-17d, top-19). It routed
+gb-27's tree with ``-use_cugr`` in 5 seconds, with 15,169 of wire overflow
+on 11,493 nets by its own count, 307,246 um of wire and -500.8 ps of setup
+on the route's parasitics. Detailed routing did not go better than on the
+FastRoute guides.
+
+======  ====================  ====================
+Round   gb-37 (FastRoute)     gb-38 (CUGR)
+======  ====================  ====================
+0       32,786                33,317
+1       22,677                26,918 at 70%
+======  ====================  ====================
+
+gb-38 was stopped in its second round.
+
 12 Open
 =======
 

@@ -91,3 +91,4 @@ top-21b,svd_top,grt (local clock roots for the DMA and view port registers; not 
 top-21c,svd_top,grt (top-21b and a branch trim from both corners; not kept),-826.3,not kept,-16.2,not recorded (CUGR),not run,not kept,not kept,,not kept,svd_top_ingress_tree.rst
 top-20b,svd_top,eco repair trial on top-20 (repair_design ahead of the hold repair; flow's own timing; not kept),-651.5,not kept,-59.0,incremental,4 routing markers (no DRC run),not kept,not kept (326 added or resized),,not kept,svd_top_hold_repair.rst
 gb-37,gather_bank,droute (gb-27's global route to the router's own end; stopped in the fifth round; not kept),not kept,not kept,not kept,694 after the tree (gb-25's route),15778 markers after the fourth round,not kept,not kept,,not kept,gather_bank_floorplans.rst
+gb-38,gather_bank,droute (gb-27's tree globally routed by CUGR; stopped in the second round; not kept),-500.8,not kept,-105.5,15169 wire overflow by CUGR's own count,26918 markers at 70% of the second round,not kept,not kept,,not kept,gather_bank_floorplans.rst

@@ -103,7 +103,9 @@ the global route with the overflow unchanged, but that run's hold repair
 gave up, so the change is not committed. Routing gb-27's global route past
 the committed three rounds (gb-37) cut the markers to 15,778 in a fourth
 round of 52 minutes on 8 threads, so more rounds are not expected to
-finish the bank in a session (runs/gather_bank_floorplans.rst, section 11).
+finish the bank in a session, and guides from the CUGR engine, which
+routed the top, left more markers after two rounds (gb-38,
+runs/gather_bank_floorplans.rst, section 11).
 
 The top's final layout is top-20 (runs/svd_top_hold_repair.rst): top-19
 (runs/svd_top_third_route.rst, section 7), the committed floorplan, which
