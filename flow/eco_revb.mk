@@ -26,14 +26,15 @@ eco_revb_inputs     = flow/eco_revb.mk flow/scripts/eco_revb.tcl flow/scripts/ec
 ECO_REVB_RECIPE_gather_bank := eco/bank_fairness.eco.tcl
 ECO_REVB_RECIPE_svd_top     := eco/malformed_views.eco.tcl
 
-# Detailed routing stops after its second round (iteration 1). The routed
-# databases keep thousands of markers, which further rounds would work on
-# for hours.
 # Patch nets longer than this get buffers
 ECO_REVB_MAX_WIRE_UM ?= 60
 
+# Detailed routing stops after its second round (iteration 1) in the bank,
+# whose routed database keeps thousands of markers that further rounds
+# would work on for hours. The top's keeps four, and two rounds left 76
+# more around the patch (top-20-revb), so it takes five.
 ECO_REVB_DROUTE_ITER_gather_bank ?= 1
-ECO_REVB_DROUTE_ITER_svd_top     ?= 1
+ECO_REVB_DROUTE_ITER_svd_top     ?= 4
 
 define eco_revb_keys
 ECO_REVB_BASE_$(1)  ?= $$(call results,$(1))/6_final.odb
