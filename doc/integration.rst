@@ -9,13 +9,14 @@ Bharani-SVD integration notes
 Bharani-SVD is delivered as a hard block, ``svd_top``, with four
 ``gather_bank`` partitions and one ``decode_pack`` partition inside it. The
 accelerator carries two instances, one per query pipeline, built from the
-same views. The views of revision A come from the final layouts top-20,
+same views. The views of revision A come from the final layouts top-20r,
 gb-27 and dp-7, and the top's outline is 393.984 x 263.520 um (103,823 um²,
 1.50:1, specification, section 8.2). The pin spans, M7 reservations, drop
-and clock figures below were measured on top-20; the LEF that ``make
-handoff-A`` writes gives the pins that count. Both revisions are
+and clock figures below were measured on top-20 and are the same on
+top-20r, which differs from it only in the routing of the nets around two
+shorts; the LEF that ``make handoff-A`` writes gives the pins that count. Both revisions are
 delivered. Revision A is the design at netlist freeze and revision B adds
-the two late changes (section 9); its top views are built on top-20 with
+the two late changes (section 9); its top views are built on top-20r with
 the bank's revision B views.
 
 1 Pins
@@ -81,7 +82,7 @@ layouts.
 ===============  =====  ====================================  =====
 Level            Share  Result                                Run
 ===============  =====  ====================================  =====
-``svd_top``      2.0%   ``VSS`` 1.972%, ``VDD`` 1.820%, pass  top-20
+``svd_top``      2.0%   ``VSS`` 1.972%, ``VDD`` 1.820%, pass  top-20r
 ``gather_bank``  1.0%   passes                                gb-27
 ``decode_pack``  1.0%   passes                                dp-7
 ===============  =====  ====================================  =====

@@ -10,7 +10,7 @@ Hand-off views of revisions A and B
 =====
 
 The hand-off views of revision A were written from the final layouts of
-record, gb-27, dp-7 and top-20, by the following command.
+record, gb-27, dp-7 and top-20r, by the following command.
 
 ::
 
@@ -26,10 +26,11 @@ stage up to date and only wrote the excerpt again (1.9 s). When top-19
 replaced top-12 as the top's final layout, the same command (on three
 cores) found the partitions' views up to date and wrote the top's again in
 2 minutes, and so did it when top-20 replaced top-19 (``NUM_CORES=2
-CPU_SET=12-13``, 2 min 12 s).
+CPU_SET=12-13``, 2 min 12 s) and when top-20r replaced top-20 (``NUM_CORES=2
+CPU_SET=14``), whose excerpt is the same byte for byte.
 
 The partition views are byte for byte those of the views stage on which
-top-12, top-19 and top-20 were built. The table gives what the run wrote for each level. Each
+top-12, top-19, top-20 and top-20r were built. The table gives what the run wrote for each level. Each
 abstract also has a ``VDD`` and a ``VSS`` pin.
 
 ===============  ===================  ===========  ===================  ===========
@@ -237,7 +238,7 @@ Area left open              none                            64 columns of 2.048 
                                                             the 393.984 um width, less 32 via pads
 ==========================  ==============================  =========================================
 
-On top-20 the script reports::
+On top-20 and top-20r the script reports::
 
     abstract_m7: 65 reservations, 0 wire shapes inside them
 
@@ -263,11 +264,11 @@ and both modes keep the crossings' ``set_max_delay`` and
 ============
 
 Revision B's views were written from the bank's and the top's revision B
-databases of the committed ECO stage (gb-27-revb3 and top-20-revb, scripts
-of 59e160a, runs/revision_b_eco.rst), by the command below, in 2 min 10 s
+databases of the committed ECO stage (gb-27-revb3, scripts of 59e160a, and
+top-20r-revb, scripts of 9f87f45, runs/revision_b_eco.rst), by the command below, in 2 min 10 s
 on one core for the top (the bank's views were up to date). ``decode_pack`` is copied from revision A. The two
 ``ECO_REVB_BASE`` settings name the routed revision A databases, so that
-make takes them as they are. The top's path holds top-20's database.
+make takes them as they are. The top's path holds top-20r's database.
 
 ::
 
@@ -279,7 +280,8 @@ The excerpt check passed. The abstracts keep revision A's outlines and pin
 counts (462, 1,314 and 1,033 signal pins), and the top's GDS was merged with
 the bank's revision B layout. The table gives the rising clock-to-output
 arc at the smallest load and the slow corner, as the excerpt script wrote it
-for each revision. The top's columns are top-20 and top-20-revb; on
+for each revision. The top's columns are top-20r and top-20r-revb (top-20
+and top-20-revb gave the same to 0.1 ps); on
 top-12 and top-12-revb3 they were 1,491.8 and 1,493.0 ps, on top-19
 1,065.5 ps.
 

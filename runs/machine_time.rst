@@ -68,6 +68,9 @@ database (top-20) adds 38 minutes to the eco stage on 8 threads, about 5
 of them in repair and the rest in detailed routing's four rounds and the
 extraction after them. top-20's sign-off without ``lvs`` took 52 minutes
 on 8 cores, nearly all of it the DRC check, which runs beside the others.
+With up to seven rounds (top-20r) the stage took 32.5 minutes on 8
+threads, 27.6 of them in detailed routing's five rounds, and the sign-off
+47 minutes on 7 cores.
 
 3 Revision B and the hand-off
 =============================

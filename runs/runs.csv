@@ -80,7 +80,8 @@ top-17a-res,svd_top,grt (top-17a's tree with -resistance_aware; not kept),-659.6
 top-17d,svd_top,final (CUGR global route; names of clock nets clashed; replaced by top-19),-618.9,-14240,-52.4,4628 wire overflow by CUGR's own count,4 markers,not kept,not kept,,not kept,svd_top_third_route.rst
 top-19,svd_top,final (CUGR global route and five detailed-routing rounds; scripts of 994a36b),-638.4,-14140,-53.9,4628 wire overflow by CUGR's own count,4 markers,2948.7,20701,,2.8,svd_top_third_route.rst
 top-20a,svd_top,eco repair on top-19's routed database (hold with setup held to a margin of 0; flow's own timing; not kept),-641.4,-14922,-33.4,incremental,7 routing markers (no DRC run),not kept,not kept (410 added or resized),,not kept,svd_top_hold_repair.rst
-top-20,svd_top,final (top-19 with the hold repair of 3c46126 on its routed database),-641.6,-14040,-53.2,4628 wire overflow by CUGR's own count (top-19's global route),4 routing markers; 953 DRC markers,2986.4,21071,,2.7,svd_top_hold_repair.rst
+top-20r,svd_top,final (top-19 with the hold repair of 9f87f45 on its routed database; seven routing rounds),-641.6,-14040,-53.2,4628 wire overflow by CUGR's own count (top-19's global route),0 routing markers; 953 DRC markers,2986.4,21071,,2.7,svd_top_hold_repair.rst
+top-20,svd_top,top-19 with the hold repair of 3c46126 on its routed database (final until top-20r),-641.6,-14040,-53.2,4628 wire overflow by CUGR's own count (top-19's global route),4 routing markers; 953 DRC markers,2986.4,21071,,2.7,svd_top_hold_repair.rst
 top-19-revb,svd_top,revision B ECO on top-19 (stage of 59e160a; replaced by top-20-revb),-641.2,-14080,-53.1,not run,97 routing markers; 1035 DRC markers,2962.2,20838 (179 added),,not kept,revision_b_eco.rst
 top-20-revb,svd_top,revision B ECO (final; top-20 with the stage of 59e160a on the bank views of gb-27-revb3),-644.6,-13980,-52.7,not run,80 routing markers; 1032 DRC markers,2999.8,21208 (179 added),,not kept,revision_b_eco.rst
 top-20g,svd_top,global-route repair trial on top-20's global route (setup repair on the route's parasitics; stopped by GRT-0232 after 620 passes; not kept),-657.8,-18607,-84.2,incremental,not run,not kept,not kept (48 added),,not kept,svd_top_return_detour.rst

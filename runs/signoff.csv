@@ -79,7 +79,7 @@ svd_top,core_area_um2,102407
 svd_top,die_area_um2,103823
 svd_top,excepted_endpoints,8694
 svd_top,exceptions,16
-svd_top,hold_slack_ns,-0.053216
+svd_top,hold_slack_ns,-0.053218
 svd_top,max_delays_ns,1
 svd_top,period_ns,1
 svd_top,power_mw,176.436
@@ -104,11 +104,11 @@ svd_top.revb,die_area_um2,103823
 svd_top.revb,eco_cells,179
 svd_top.revb,excepted_endpoints,8700
 svd_top.revb,exceptions,16
-svd_top.revb,hold_slack_ns,-0.052673
+svd_top.revb,hold_slack_ns,-0.052621
 svd_top.revb,max_delays_ns,1
 svd_top.revb,period_ns,1
-svd_top.revb,power_mw,176.921
-svd_top.revb,setup_slack_ns,-0.644575
+svd_top.revb,power_mw,176.922
+svd_top.revb,setup_slack_ns,-0.644596
 svd_top.revb,synth_cells,17169
 svd_top.revb,timed_endpoints,18328
-svd_top.revb,wire_length_um,470142
+svd_top.revb,wire_length_um,470127

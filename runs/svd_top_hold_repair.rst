@@ -39,7 +39,8 @@ wires for both corners, removes the fill, and runs ``repair_timing
 unchanged cell is locked while detailed placement legalises the new and
 resized ones, the wires of every net whose pins changed are removed, the
 global route adds those nets incrementally, and detailed routing runs up to
-four rounds. Fill and supply connections follow, the database is written
+four rounds (seven since top-20r, section 8). Fill and supply connections
+follow, the database is written
 again as ``5_route.odb`` (its input is kept as ``5_5_eco_swapped.odb``),
 and only then is it extracted and timed again.
 
@@ -265,3 +266,44 @@ the same port-register path as the ``func`` miss. The port budgets of the
 shift SDC are still measured before SE is released, so they refer to a
 register 4.6 ps earlier at SS and 5.6 ps earlier at FF than in ``func``. How the sign-off's own
 shift timing handles the same gates was not looked into.
+
+8 Seven routing rounds (top-20r)
+================================
+
+top-20's four rounds of detailed routing ended at 4 markers, the two M6
+shorts at ``decode_pack``'s west edge that top-19's own route had left.
+The top's revision B ECO, whose rounds had been raised from two to five,
+routed the same database to no marker, so the stage was run again on
+top-19's swapped database with up to seven rounds (top-20r, scripts of
+9f87f45, 8 threads). The repair repeated top-20's exactly (370 cells, 735
+nets), and the fifth round cleared the shorts::
+
+    [INFO DRT-0199]   Number of violations = 1998.
+    [INFO DRT-0199]   Number of violations = 67.
+    [INFO DRT-0199]   Number of violations = 31.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The stage took 32.5 minutes, 27.6 of them in detailed routing. top-20r is
+now the top's final layout. Its sign-off without ``lvs`` (47 minutes on 7
+cores) gives top-20's figures apart from routing.
+
+==============================  ==================  ==================
+Figure                          top-20              top-20r
+==============================  ==================  ==================
+Routing markers, shorts         4, 2                none
+DRC markers                     953                 953
+Setup at SS                     -641.6 ps (71)      -641.6 ps (71)
+Hold at FF                      -53.2 ps (179)      -53.2 ps (179)
+Hold at TT                      -29.9 ps (23)       -29.9 ps (23)
+Port skew at SS                 111.5 ps            111.5 ps
+Clock slew at TT                103.7 ps            103.7 ps
+Slew, capacitance at SS         239, 18 pins        239, 18 pins
+IR drop                         1.972% (VSS)        1.972% (VSS)
+==============================  ==================  ==================
+
+The routing check now fails only because the two pending rows of the
+shorts were still listed, and they are removed. On top-20r the scan shift
+simulation passes through all 15 chains, the floorplan and SLVT checks
+pass as on top-20, and flat timing gives the same figures to 0.1 ps.
+``make handoff-A`` rebuilt the top's views, and their excerpt is unchanged.

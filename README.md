@@ -25,7 +25,7 @@ verdict with the run and the commit of its scripts.
 |---|---|---|
 | `decode_pack` | **SIGNOFF PASS**, also with `--release` (dp-7, scripts of 260786b); setup +6.3 ps, hold +4.2 ps | the same layout and views |
 | `gather_bank` | not signed off (gb-27, 624dadf): routing, DRC, LVS, setup -56.3 ps, hold -54.4 ps, clocks, slew | not signed off (gb-27-revb3, gb-27 with the recipe ECO of 59e160a): 239 cells added, equivalence and the frozen ports, pins, clock tree and outline pass; setup -230.0 ps on a revision A path that the patch's rewiring routed again, hold -54.8 ps, 522 slew pins, routing (23,771 markers), DRC, LVS, clocks |
-| `svd_top` | not signed off (top-20: top-19 of 994a36b with the hold repair of 3c46126): setup -641.6 ps, hold -53.2 ps at FF (179 endpoints), 4 routing markers, all M6 shorts at decode_pack's west edge, DRC (953 markers), slew, port skew, clock slew; hold at SS, output hold, IR drop, equivalence, gate-level simulation and scan shift pass; LVS cannot complete here (killed at 46.7 GiB on top-20) | not signed off (top-20-revb, top-20 with the recipe ECO of 59e160a, on the bank's views of gb-27-revb3): 179 cells added; equivalence, frozen, macro and port-buffer checks pass and IR drop is within 2%; setup -644.6 ps, hold -52.7 ps at FF, routing (80 markers), DRC (1,032 markers), slew, port skew as top-20; run without LVS |
+| `svd_top` | not signed off (top-20r: top-19 of 994a36b with the hold repair of 9f87f45): setup -641.6 ps, hold -53.2 ps at FF (179 endpoints), DRC (953 markers), slew, port skew, clock slew; routing, hold at SS, output hold, IR drop, equivalence, gate-level simulation and scan shift pass; LVS cannot complete here (killed at 46.7 GiB on top-20, whose layout differs from top-20r only in the routing of the shorts) | not signed off (top-20-revb, top-20 with the recipe ECO of 59e160a, on the bank's views of gb-27-revb3): 179 cells added; equivalence, frozen, macro and port-buffer checks pass and IR drop is within 2%; setup -644.6 ps, hold -52.7 ps at FF, routing (80 markers), DRC (1,032 markers), slew, port skew as top-20; run without LVS |
 
 `signoff run --release` was run once at every level of revision A, with
 top-12 as the top's layout.
@@ -40,9 +40,10 @@ its wall time is not measured.
 Every miss stands in `signoff/pending` with its best figure and cause. The
 decode_pack figures come from the scripts of commit 260786b (dp-7), the
 bank's revision A figures from 624dadf (gb-27), the top's revision A layout
-figures from 3c46126 (top-20, which is top-19 of 994a36b with the hold
-repair stage of 3c46126 on its routed database; top-12, from 51f6832, was
-the final layout before them), and the revision B figures from the ECO
+figures from 9f87f45 (top-20r, which is top-19 of 994a36b with the hold
+repair stage of 9f87f45 on its routed database; top-20, with that stage's
+four routing rounds of 3c46126, and top-12, from 51f6832, were the final
+layouts before it), and the revision B figures from the ECO
 stage of 59e160a (bank, gb-27-revb3, and top, top-20-revb, built on
 top-20).
 
@@ -107,7 +108,7 @@ finish the bank in a session, and guides from the CUGR engine, which
 routed the top, left more markers after two rounds (gb-38,
 runs/gather_bank_floorplans.rst, section 11).
 
-The top's final layout is top-20 (runs/svd_top_hold_repair.rst): top-19
+The top's final layout is top-20r (runs/svd_top_hold_repair.rst): top-19
 (runs/svd_top_third_route.rst, section 7), the committed floorplan, which
 follows a routing budget for every bus (specification, section 8.4) and was
 reviewed twice (doc/design_review.rst, section 3), globally routed by the
@@ -118,8 +119,9 @@ route, -1,402.4 ps after the rounds), because they sent single nets round
 the die. With CUGR, detailed routing ends at 4 markers in five rounds
 (top-12: 2,946 in its sign-off). The eco stage of the top now repairs hold
 on the routed wires (`flow/scripts/eco_repair.tcl`), holding setup 40 ps
-clear, and routes only the changed nets: 370 buffers, 4 markers again. The
-sign-off of top-20 reads setup -641.6 ps (top-19: -638.4 ps; top-12:
+clear, and routes only the changed nets: 370 buffers, and in up to seven
+rounds no routing marker (top-20r; four rounds left top-19's two M6
+shorts, top-20). The sign-off of top-20r reads setup -641.6 ps (top-19: -638.4 ps; top-12:
 -1,182.6 ps), hold -53.2 ps at FF at 179 endpoints (top-19: 326), hold at SS
 and output hold met, 953 DRC markers (1,141) and IR drop within 2% on both
 rails; structure, crossings, equivalence, gate-level simulation, port
@@ -146,8 +148,9 @@ clock root among each stream's port registers (top-21b) cut the hold
 misses at FF from 473 to 5 and the port skew by 44% at the global route,
 but lost 132 ps of setup, so it is not committed
 (runs/svd_top_ingress_tree.rst). Both revisions' hand-off views are
-rebuilt on top-20 (runs/handoff_views.rst), and doc/integration.rst gives
-top-20's pin spans, drop and clock figures.
+rebuilt on top-20r (runs/handoff_views.rst). doc/integration.rst gives
+top-20's pin spans, drop and clock figures, which top-20r repeats (same
+cells, pins and excerpts).
 LVS cannot complete at the top on this machine. It was run again on
 top-20, whose 2 shorts replace top-12's 366, alone on the machine for its
 last 14 minutes and without swap, and the out-of-memory handler killed it
@@ -167,19 +170,19 @@ The table gives the targets against what has been measured for revision A.
 | Conflict-free line latency | at most 14 cycles | 11 at RTL and on the final netlists of every level | `make check-latency`, runs/bench_latency.rst |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | runs/coverage.rst |
 | Mutants | 26 of 30 and 14 of 20 caught | top's draw: 28 of 30 and 20 of 20; decode_pack's own draw: 26 of 30 and 20 of 20 (one catch holds at seed 1 only) | `signoff run --only mutants` at the top |
-| Gate-level simulation | every run from random starts | every run passes on the final netlists of decode_pack (dp-7) and the bank (gb-27); every run passes on the top's final netlist (top-20) | `signoff run`, gatesim |
-| Setup at SS, 1.0 GHz | met | decode_pack +6.3 ps in sign-off (dp-7); bank -56.3 ps in sign-off (gb-27); top -641.6 ps, from `u_bank0`'s return line to decode_pack (top-20; top-19 -638.4 ps, top-12 -1,182.6 ps); flat timing -1,543.4 ps on the same path | runs/signoff.csv |
-| Hold at FF | met | decode_pack +4.2 ps (dp-7); bank -54.4 ps (gb-27); top -53.2 ps at 179 endpoints, the DMA and view ingress port registers, met at SS, output hold met (top-20, after the hold repair on the routed database; top-19 -53.9 ps at 326); flat timing -148.8 ps | runs/signoff.csv |
+| Gate-level simulation | every run from random starts | every run passes on the final netlists of decode_pack (dp-7) and the bank (gb-27); every run passes on the top's final netlist (top-20r) | `signoff run`, gatesim |
+| Setup at SS, 1.0 GHz | met | decode_pack +6.3 ps in sign-off (dp-7); bank -56.3 ps in sign-off (gb-27); top -641.6 ps, from `u_bank0`'s return line to decode_pack (top-20r, as top-20; top-19 -638.4 ps, top-12 -1,182.6 ps); flat timing -1,543.4 ps on the same path | runs/signoff.csv |
+| Hold at FF | met | decode_pack +4.2 ps (dp-7); bank -54.4 ps (gb-27); top -53.2 ps at 179 endpoints, the DMA and view ingress port registers, met at SS, output hold met (top-20r, after the hold repair on the routed database; top-19 -53.9 ps at 326); flat timing -148.8 ps | runs/signoff.csv |
 | Utilization | 52% bank, 46% decode_pack | decode_pack 46.8% (dp-7); bank 55.4% (gb-27), which the own check fails | `make check-final-LEVEL` |
-| SLVT share | at most 28% of cells | decode_pack 1.4% (dp-7); bank 13.6% after 1,805 swaps (gb-27); top 2.7% and the whole block 6.7% (top-20) | flow/checks/final_targets.tcl |
-| Cells | 19,000 bank, 25,000 decode_pack, 11,000 top (locked ceilings 38,000, 60,000, 22,000) | bank 18,398 placed (gb-27); decode_pack 80,293 placed (dp-7), whose logic cells pass the size check (1.5 times the ceiling); top 21,071 own cells placed (top-20) | runs/runs.csv |
-| Scan | full scan, balanced chains | 15 chains of 68 to 2,018 flip-flops; shift simulation passes on the final netlists of decode_pack (dp-7), the bank (gb-27) and the top, through all 15 chains (top-20) | flow/checks/scan_shift.sh |
+| SLVT share | at most 28% of cells | decode_pack 1.4% (dp-7); bank 13.6% after 1,805 swaps (gb-27); top 2.7% and the whole block 6.7% (top-20r) | flow/checks/final_targets.tcl |
+| Cells | 19,000 bank, 25,000 decode_pack, 11,000 top (locked ceilings 38,000, 60,000, 22,000) | bank 18,398 placed (gb-27); decode_pack 80,293 placed (dp-7), whose logic cells pass the size check (1.5 times the ceiling); top 21,071 own cells placed (top-20r) | runs/runs.csv |
+| Scan | full scan, balanced chains | 15 chains of 68 to 2,018 flip-flops; shift simulation passes on the final netlists of decode_pack (dp-7), the bank (gb-27) and the top, through all 15 chains (top-20r) | flow/checks/scan_shift.sh |
 | Four-state simulation | no unknown control output after reset | pass | `make check-four-state` |
-| Global-route overflow | none | decode_pack 0 (dp-7); bank 694 after the tree, and 22,115 markers after three detailed-routing rounds (gb-27); top: FastRoute left 14,905 in the final table (1,245 caused by nets) after 25 rounds on the committed floorplan (top-17a); CUGR counts 4,628 of wire overflow, and detailed routing ends at 4 markers in five rounds (top-19), and again at 4 after the hold repair (top-20) | runs/gather_bank_floorplans.rst, runs/svd_top_second_route.rst, runs/svd_top_third_route.rst |
+| Global-route overflow | none | decode_pack 0 (dp-7); bank 694 after the tree, and 22,115 markers after three detailed-routing rounds (gb-27); top: FastRoute left 14,905 in the final table (1,245 caused by nets) after 25 rounds on the committed floorplan (top-17a); CUGR counts 4,628 of wire overflow, and detailed routing ends at 4 markers in five rounds (top-19), and again at 4 after the hold repair (top-20), then at none after seven rounds (top-20r) | runs/gather_bank_floorplans.rst, runs/svd_top_second_route.rst, runs/svd_top_third_route.rst |
 | Early constraint checks | pass | pass at every level | `make ci` |
-| Routing, IR drop, DRC, LVS | as specified | decode_pack passes all four (DRC on 61 of 304 windows, dp-7); the bank passes IR drop and fails the other three on its routing markers (gb-27); the top passes IR drop (1.97%) and fails routing (4 markers, 2 shorts) and DRC (953 markers), and its LVS cannot complete on this machine (killed at 46.7 GiB on top-20, as on top-12), which a `tool:` row records (top-20) | runs/signoff.csv |
-| Slew, port buffers, port skew | as specified | decode_pack passes all three (port skew 25.6 ps, dp-7); the bank misses slew (260 pins up to 0.486 ns) and port skew (101.3 ps) (gb-27); the top passes port buffers and misses slew (239 pins up to 1.041 ns), capacitance (18 pins), port skew (111.5 ps) and clock slew (103.7 ps at 2 pins) (top-20) | `signoff/pending` |
-| Flat timing, channels, outline, M7 reservation | as specified; die at most 115,000 um² | outline 1.50:1 and 103,823 um², five channels and the M7 share (34.5%) pass, and no signal wire lies in the reserved M7 tracks (top-20; top-12 had 32 shapes there); flat timing fails (func SS setup -1,543.4 ps, hold -133.8 ps; shift hold -138.3 ps at SS and -154.3 ps at FF), with every loaded driver extracted and every register clocked in both modes | `make check-floorplan` |
+| Routing, IR drop, DRC, LVS | as specified | decode_pack passes all four (DRC on 61 of 304 windows, dp-7); the bank passes IR drop and fails the other three on its routing markers (gb-27); the top passes routing (no marker, top-20r) and IR drop (1.97%) and fails DRC (953 markers), and its LVS cannot complete on this machine (killed at 46.7 GiB on top-20, as on top-12), which a `tool:` row records (top-20) | runs/signoff.csv |
+| Slew, port buffers, port skew | as specified | decode_pack passes all three (port skew 25.6 ps, dp-7); the bank misses slew (260 pins up to 0.486 ns) and port skew (101.3 ps) (gb-27); the top passes port buffers and misses slew (239 pins up to 1.041 ns), capacitance (18 pins), port skew (111.5 ps) and clock slew (103.7 ps at 2 pins) (top-20r) | `signoff/pending` |
+| Flat timing, channels, outline, M7 reservation | as specified; die at most 115,000 um² | outline 1.50:1 and 103,823 um², five channels and the M7 share (34.5%) pass, and no signal wire lies in the reserved M7 tracks (top-20r; top-12 had 32 shapes there); flat timing fails (func SS setup -1,543.4 ps, hold -133.8 ps; shift hold -138.3 ps at SS and -154.3 ps at FF), with every loaded driver extracted and every register clocked in both modes | `make check-floorplan` |
 | Revision B ECO | at most 300 cells added or moved per level | bank 239 (gb-27-revb3), top 179 (top-20-revb), both within; equivalence with the synthesized RTL passes at both | `eco_count.tcl`, `signoff run`, equiv |
 | Revision B scan | shift passes at every level | passes: the bank's chain of 1,845 and the top's 15 chains (top-20-revb) | `make check-scan-revb` |
 
