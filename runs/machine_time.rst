@@ -78,18 +78,19 @@ threads, 27.6 of them in detailed routing's five rounds, and the sign-off
 Revision B adds these steps to ``make signoff``. The table gives each as it
 last ran, on pinned cores beside other runs; the bank's ECO and views and
 its sign-off run are those of gb-27-revb3, the top's ECO, ``make
-handoff-B`` and the top's sign-off run those of top-20-revb.
+handoff-B`` and the top's sign-off run those of top-20r-revb, and ``make
+handoff-A`` that of top-20r.
 
 =========================================  =======  ========
 Step                                       Threads  Time
 =========================================  =======  ========
 bank ECO on gb-27, to its count            8        20 min
 bank revision B views, three corners       8        1 min
-top ECO on top-20, to its count            8        35 min
-``make handoff-A`` (top only, top-20)       2        2 min
+top ECO on top-20r, five rounds, to count  8        32 min
+``make handoff-A`` (top only, top-20r)      2        2 min
 ``make handoff-B`` (the top only)          1        2 min
 ``signoff run`` of the bank, revision B    4        13 min
-``signoff run`` of the top, no ``lvs``     7        53 min
+``signoff run`` of the top, no ``lvs``     7        47 min
 ``signoff run --release`` of decode_pack   3        42 min
 =========================================  =======  ========
 

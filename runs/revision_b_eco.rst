@@ -160,54 +160,51 @@ this form, listed in section 8.
 4 Top
 =====
 
-Revision B of the top is now top-20-revb: the same stage and recipe
-(scripts of 59e160a, unchanged since) on top-20, the top's final layout of
-revision A (top-19 with the hold repair of 3c46126,
-runs/svd_top_hold_repair.rst), with the bank's revision B views of
-gb-27-revb3. It ran in about 35 minutes on eight threads, and its
-sign-off without ``lvs`` took 53 minutes on seven cores, nearly all of it
-the DRC check. A run of the same stage on top-19 (top-19-revb), made
-before the hold repair landed, is kept in runs/runs.csv and in the table
-below. Setup is at
-SS and hold at FF from the sign-off runs.
+Revision B of the top is now top-20r-revb: the same stage and recipe
+(scripts of 59e160a) with five detailed-routing rounds instead of two
+(9f87f45), on top-20r, the top's final layout of revision A (top-19 with
+the hold repair of 9f87f45, runs/svd_top_hold_repair.rst, section 8), with
+the bank's revision B views of gb-27-revb3. It ran in 32 minutes on eight
+threads, and its sign-off without ``lvs`` took 47 minutes on seven cores,
+nearly all of it the DRC check. The table gives it against its base and
+against top-20-revb, the two-round stage on top-20. Setup is at SS and hold
+at FF from the sign-off runs.
 
 =====================================  ===============  ===============  ===============
-Figure                                 top-20           top-19-revb      top-20-revb
+Figure                                 top-20r          top-20-revb      top-20r-revb
 =====================================  ===============  ===============  ===============
 Cells added, removed, moved            none             179, 42, 0       179, 42, 0
-Cells resized in place                 none             37               52
-Routing markers, shorts                4, 2             97, 34           80, 23
-DRC markers                            953              1,035            1,032
-Setup, SS                              -641.6 ps        -641.2 ps        -644.6 ps
-Hold, FF                               -53.2 ps (179)   -53.1 ps (309)   -52.7 ps (181)
-Hold at SS, output hold                met              -28.6 ps, -28.1  met
-Equivalence with the synthesized RTL   pass             pass (6 of 6)    pass (6 of 6)
-Frozen ports, pins, tree, outline      not judged       pass (6 of 6)    pass (6 of 6)
-IR drop within 2%                      pass             pass (1)         pass (1)
+Cells resized in place                 none             52               52
+Routing markers, shorts                none             80, 23           none
+DRC markers                            953              1,032            1,026
+Setup, SS                              -641.6 ps        -644.6 ps        -644.6 ps
+Hold, FF                               -53.2 ps (179)   -52.7 ps (181)   -52.7 ps (184)
+Hold at SS, output hold                met              met              met
+Equivalence with the synthesized RTL   pass             pass (6 of 6)    pass
+Frozen ports, pins, tree, outline      not judged       pass (6 of 6)    pass
+IR drop within 2%                      pass             pass (1)         pass
 =====================================  ===============  ===============  ===============
 
 (1) The drop is within 2%, and the recorded check failed only because the
 pending row that top-12's drop had needed was still listed.
 
-The count line of top-20-revb reads::
+The count line of top-20r-revb reads::
 
     eco_count: 179 added, 42 removed, 0 moved, 52 resized in place
     eco_count: PASS, 179 cells added or moved, within the limit of 300
 
-The patch's 175 cells and four cells that repair added make the 179. The stage's two detailed-routing rounds leave 80 markers: 74 in the
-top's south strip (x 7 to 215 um, y under 30 um) among the patch's nets,
-the base tables and the APB port, two M5 spacing markers at ``u_bank2``'s
-edge on nets of revision A, and top-20's two M6 shorts. The DRC markers
-rise from 953 to 1,032, some of the new ones in the same strip, and hold
-at FF misses at 181 endpoints against top-20's 179. top-20 itself routes to 4 markers, so
-further rounds of the stage would likely clear most of the 74. They
-were not run: the round count lies in ``flow/eco_revb.mk``, and a change
-to that file gives the bank's revision B stage a new key, which reruns it. The worst paths are top-20's own; the
-patch's paths do not bind. The pending row of the IR drop, which top-12's
-drop needed, no longer applies and is removed. The scan shift simulation
-passes through all 15 chains of top-20-revb: chain 0 now holds 1,600
-flip-flops, since both new flip-flops took their places there, and chain 1
-1,598.
+The patch's 175 cells and four cells that repair added make the 179. The
+five rounds went from 1,473 markers to 82, 41 and none, and also cleared
+the two M6 shorts that top-20 had kept. The two rounds of top-20-revb had
+left 80 markers, 74 of them in the top's south strip among the patch's
+nets. A run of the five-round stage on top-20 (top-20-revb2), made before
+top-20r, also routed to no marker, with 1,026 DRC markers, and is kept in
+runs/runs.csv. The worst paths are top-20r's own, and the patch's paths do
+not bind. The routing check fails only on the pending row of top-20-revb's
+markers, which is removed. The scan shift simulation passes through all 15
+chains of top-20r-revb: chain 0 now holds 1,600 flip-flops, since both new
+flip-flops took their places there, and chain 1 1,598. The top-19-revb run,
+made before the hold repair landed, stays in runs/runs.csv.
 
 The rest of this section describes the stage's first application, on
 top-12.

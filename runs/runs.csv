@@ -83,7 +83,9 @@ top-20a,svd_top,eco repair on top-19's routed database (hold with setup held to 
 top-20r,svd_top,final (top-19 with the hold repair of 9f87f45 on its routed database; seven routing rounds),-641.6,-14040,-53.2,4628 wire overflow by CUGR's own count (top-19's global route),0 routing markers; 953 DRC markers,2986.4,21071,,2.7,svd_top_hold_repair.rst
 top-20,svd_top,top-19 with the hold repair of 3c46126 on its routed database (final until top-20r),-641.6,-14040,-53.2,4628 wire overflow by CUGR's own count (top-19's global route),4 routing markers; 953 DRC markers,2986.4,21071,,2.7,svd_top_hold_repair.rst
 top-19-revb,svd_top,revision B ECO on top-19 (stage of 59e160a; replaced by top-20-revb),-641.2,-14080,-53.1,not run,97 routing markers; 1035 DRC markers,2962.2,20838 (179 added),,not kept,revision_b_eco.rst
-top-20-revb,svd_top,revision B ECO (final; top-20 with the stage of 59e160a on the bank views of gb-27-revb3),-644.6,-13980,-52.7,not run,80 routing markers; 1032 DRC markers,2999.8,21208 (179 added),,not kept,revision_b_eco.rst
+top-20r-revb,svd_top,revision B ECO (final; top-20r with the stage of 59e160a and the five routing rounds of 9f87f45 on the bank views of gb-27-revb3),-644.6,-13930,-52.7,not run,0 routing markers; 1026 DRC markers,2999.8,21208 (179 added),,not kept,revision_b_eco.rst
+top-20-revb2,svd_top,revision B ECO (top-20 with the five-round stage; replaced by top-20r-revb),-644.6,-13940,-52.6,not run,0 routing markers; 1026 DRC markers,2999.8,21208 (179 added),,not kept,revision_b_eco.rst
+top-20-revb,svd_top,revision B ECO (top-20 with the stage of 59e160a on the bank views of gb-27-revb3; replaced by top-20r-revb),-644.6,-13980,-52.7,not run,80 routing markers; 1032 DRC markers,2999.8,21208 (179 added),,not kept,revision_b_eco.rst
 top-20g,svd_top,global-route repair trial on top-20's global route (setup repair on the route's parasitics; stopped by GRT-0232 after 620 passes; not kept),-657.8,-18607,-84.2,incremental,not run,not kept,not kept (48 added),,not kept,svd_top_return_detour.rst
 top-20w,svd_top,global-route trial on top-20's global route (buffers on every wire over 100 um; not kept),-659.1,-28374,-132.5,incremental,not run,not kept,not kept (1926 added),,not kept,svd_top_return_detour.rst
 top-21,svd_top,grt (committed scripts rebuilt from the tree; trial baseline),-753.8,not kept,-84.2,not recorded (CUGR),not run,not kept,not kept,,not kept,svd_top_ingress_tree.rst

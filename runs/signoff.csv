@@ -104,11 +104,11 @@ svd_top.revb,die_area_um2,103823
 svd_top.revb,eco_cells,179
 svd_top.revb,excepted_endpoints,8700
 svd_top.revb,exceptions,16
-svd_top.revb,hold_slack_ns,-0.052621
+svd_top.revb,hold_slack_ns,-0.052678
 svd_top.revb,max_delays_ns,1
 svd_top.revb,period_ns,1
-svd_top.revb,power_mw,176.922
-svd_top.revb,setup_slack_ns,-0.644596
+svd_top.revb,power_mw,176.921
+svd_top.revb,setup_slack_ns,-0.644602
 svd_top.revb,synth_cells,17169
 svd_top.revb,timed_endpoints,18328
-svd_top.revb,wire_length_um,470127
+svd_top.revb,wire_length_um,470124

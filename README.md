@@ -25,7 +25,7 @@ verdict with the run and the commit of its scripts.
 |---|---|---|
 | `decode_pack` | **SIGNOFF PASS**, also with `--release` (dp-7, scripts of 260786b); setup +6.3 ps, hold +4.2 ps | the same layout and views |
 | `gather_bank` | not signed off (gb-27, 624dadf): routing, DRC, LVS, setup -56.3 ps, hold -54.4 ps, clocks, slew | not signed off (gb-27-revb3, gb-27 with the recipe ECO of 59e160a): 239 cells added, equivalence and the frozen ports, pins, clock tree and outline pass; setup -230.0 ps on a revision A path that the patch's rewiring routed again, hold -54.8 ps, 522 slew pins, routing (23,771 markers), DRC, LVS, clocks |
-| `svd_top` | not signed off (top-20r: top-19 of 994a36b with the hold repair of 9f87f45): setup -641.6 ps, hold -53.2 ps at FF (179 endpoints), DRC (953 markers), slew, port skew, clock slew; routing, hold at SS, output hold, IR drop, equivalence, gate-level simulation and scan shift pass; LVS cannot complete here (killed at 46.7 GiB on top-20, whose layout differs from top-20r only in the routing of the shorts) | not signed off (top-20-revb, top-20 with the recipe ECO of 59e160a, on the bank's views of gb-27-revb3): 179 cells added; equivalence, frozen, macro and port-buffer checks pass and IR drop is within 2%; setup -644.6 ps, hold -52.7 ps at FF, routing (80 markers), DRC (1,032 markers), slew, port skew as top-20; run without LVS |
+| `svd_top` | not signed off (top-20r: top-19 of 994a36b with the hold repair of 9f87f45): setup -641.6 ps, hold -53.2 ps at FF (179 endpoints), DRC (953 markers), slew, port skew, clock slew; routing, hold at SS, output hold, IR drop, equivalence, gate-level simulation and scan shift pass; LVS cannot complete here (killed at 46.7 GiB on top-20, whose layout differs from top-20r only in the routing of the shorts) | not signed off (top-20r-revb, top-20r with the recipe ECO of 59e160a in the five routing rounds of 9f87f45, on the bank's views of gb-27-revb3): 179 cells added; equivalence, frozen, macro, port-buffer and routing checks pass and IR drop is within 2%; setup -644.6 ps, hold -52.7 ps at FF, DRC (1,026 markers), slew, port skew as top-20r; run without LVS |
 
 `signoff run --release` was run once at every level of revision A, with
 top-12 as the top's layout.
@@ -44,8 +44,8 @@ figures from 9f87f45 (top-20r, which is top-19 of 994a36b with the hold
 repair stage of 9f87f45 on its routed database; top-20, with that stage's
 four routing rounds of 3c46126, and top-12, from 51f6832, were the final
 layouts before it), and the revision B figures from the ECO
-stage of 59e160a (bank, gb-27-revb3, and top, top-20-revb, built on
-top-20).
+stage of 59e160a (bank, gb-27-revb3) and of 9f87f45 (top, top-20r-revb,
+built on top-20r).
 
 ### Revision B
 
@@ -78,10 +78,9 @@ routed again, longer, on gb-27's unfinished routing. The slew misses grew
 to 522 pins (gb-27: 260), among them the patch's own inputs on the held
 class nets, which the stage does not buffer. The top's ECO
 first gives the bank master in its database the bank's revision B abstract,
-and its timing misses are top-20's own. Its two detailed-routing rounds
-leave 76 routing markers more than top-20's 4, 74 of them in the south
-strip around the patch and 2 at a bank edge, and the DRC markers rise from
-953 to 1,032 (top-20-revb). A clearing write to `STATUS` and a malformed
+and its timing misses are top-20r's own. Its five detailed-routing rounds
+leave no routing marker (two rounds had left 80 on top-20, top-20-revb),
+and the DRC markers rise from 953 to 1,026 (top-20r-revb). A clearing write to `STATUS` and a malformed
 view in the same cycle now have a test, which catches the hand-made mutant
 that once survived (runs/revision_b_function.rst, section 5.2).
 
@@ -156,9 +155,10 @@ top-20, whose 2 shorts replace top-12's 366, alone on the machine for its
 last 14 minutes and without swap, and the out-of-memory handler killed it
 after 34 minutes at 46.7 GiB, as on every earlier layout; on top-12, with
 88 GB of swap added, it had reached a virtual size of 153 GB
-(runs/svd_top_second_route.rst, section 4). It stands as a `tool:` row,
-with the partitions' LVS, the flat-timing check and the routing check's
-shorts standing in.
+(runs/svd_top_second_route.rst, section 4). It was not run on top-20r,
+which differs from top-20 only in the routing round two shorts, with the
+same sign-off version. It stands as a `tool:` row, with the partitions'
+LVS, the flat-timing check and the routing check's shorts standing in.
 
 The table gives the targets against what has been measured for revision A.
 
@@ -183,8 +183,8 @@ The table gives the targets against what has been measured for revision A.
 | Routing, IR drop, DRC, LVS | as specified | decode_pack passes all four (DRC on 61 of 304 windows, dp-7); the bank passes IR drop and fails the other three on its routing markers (gb-27); the top passes routing (no marker, top-20r) and IR drop (1.97%) and fails DRC (953 markers), and its LVS cannot complete on this machine (killed at 46.7 GiB on top-20, as on top-12), which a `tool:` row records (top-20) | runs/signoff.csv |
 | Slew, port buffers, port skew | as specified | decode_pack passes all three (port skew 25.6 ps, dp-7); the bank misses slew (260 pins up to 0.486 ns) and port skew (101.3 ps) (gb-27); the top passes port buffers and misses slew (239 pins up to 1.041 ns), capacitance (18 pins), port skew (111.5 ps) and clock slew (103.7 ps at 2 pins) (top-20r) | `signoff/pending` |
 | Flat timing, channels, outline, M7 reservation | as specified; die at most 115,000 um² | outline 1.50:1 and 103,823 um², five channels and the M7 share (34.5%) pass, and no signal wire lies in the reserved M7 tracks (top-20r; top-12 had 32 shapes there); flat timing fails (func SS setup -1,543.4 ps, hold -133.8 ps; shift hold -138.3 ps at SS and -154.3 ps at FF), with every loaded driver extracted and every register clocked in both modes | `make check-floorplan` |
-| Revision B ECO | at most 300 cells added or moved per level | bank 239 (gb-27-revb3), top 179 (top-20-revb), both within; equivalence with the synthesized RTL passes at both | `eco_count.tcl`, `signoff run`, equiv |
-| Revision B scan | shift passes at every level | passes: the bank's chain of 1,845 and the top's 15 chains (top-20-revb) | `make check-scan-revb` |
+| Revision B ECO | at most 300 cells added or moved per level | bank 239 (gb-27-revb3), top 179 (top-20r-revb), both within; equivalence with the synthesized RTL passes at both | `eco_count.tcl`, `signoff run`, equiv |
+| Revision B scan | shift passes at every level | passes: the bank's chain of 1,845 and the top's 15 chains (top-20r-revb) | `make check-scan-revb` |
 
 ## Required tools
 
