@@ -160,6 +160,24 @@ it after 64 minutes. The kernel's line and the timing summary read::
 The top's LVS therefore needs more than about 135 GB in the sign-off's
 process, and the ``tool:`` row stays.
 
+A fifth run, on top-20 (2 shorts) without swap, began beside the last 16
+minutes of another sign-off run and was alone on the machine for its last
+14 minutes; it was killed after 34 minutes at 46.7 GiB. The sixth ran on
+the final layout of revision A, top-20r (no routing marker), with signoff
+1.6d, without swap and with nothing else on the machine from start to end
+(``signoff run signoff/svd_top.toml --only lvs``, its score set so that the
+handler would pick it). Its resident size rose to about 7 GB in the first
+two minutes, stayed near 5 GB for about ten, and then grew by about 1.8 GB
+every 30 seconds until the handler killed it after 27 minutes 45 seconds,
+still in the sign-off's own process::
+
+    Out of memory: Killed process 6044 (python3) total-vm:49827764kB, anon-rss:48958932kB
+    Elapsed (wall clock) time (h:mm:ss or m:ss): 27:44.82
+    Maximum resident set size (kbytes): 48958948
+
+The run gave no verdict. The shorts are not what fills the memory, since
+a layout without any routing marker fails in the same way.
+
 5 Open
 ======
 

@@ -25,7 +25,7 @@ verdict with the run and the commit of its scripts.
 |---|---|---|
 | `decode_pack` | **SIGNOFF PASS**, also with `--release` (dp-7, scripts of 260786b); setup +6.3 ps, hold +4.2 ps | the same layout and views |
 | `gather_bank` | not signed off (gb-27, 624dadf): routing, DRC, LVS, setup -56.3 ps, hold -54.4 ps, clocks, slew | not signed off (gb-27-revb3, gb-27 with the recipe ECO of 59e160a): 239 cells added, equivalence and the frozen ports, pins, clock tree and outline pass; setup -230.0 ps on a revision A path that the patch's rewiring routed again, hold -54.8 ps, 522 slew pins, routing (23,771 markers), DRC, LVS, clocks |
-| `svd_top` | not signed off (top-20r: top-19 of 994a36b with the hold repair of 9f87f45): setup -641.6 ps, hold -53.2 ps at FF (179 endpoints), DRC (953 markers), slew, port skew, clock slew; routing, hold at SS, output hold, IR drop, equivalence, gate-level simulation and scan shift pass; LVS cannot complete here (killed at 46.7 GiB on top-20, whose layout differs from top-20r only in the routing of the shorts) | not signed off (top-20r-revb, top-20r with the recipe ECO of 59e160a in the five routing rounds of 9f87f45, on the bank's views of gb-27-revb3): 179 cells added; equivalence, frozen, macro, port-buffer and routing checks pass and IR drop is within 2%; setup -644.6 ps, hold -52.7 ps at FF, DRC (1,026 markers), slew, port skew as top-20r; run without LVS |
+| `svd_top` | not signed off (top-20r: top-19 of 994a36b with the hold repair of 9f87f45): setup -641.6 ps, hold -53.2 ps at FF (179 endpoints), DRC (953 markers), slew, port skew, clock slew; routing, hold at SS, output hold, IR drop, equivalence, gate-level simulation and scan shift pass; LVS cannot complete here (killed at 46.7 GiB on top-20r, alone on the machine) | not signed off (top-20r-revb, top-20r with the recipe ECO of 59e160a in the five routing rounds of 9f87f45, on the bank's views of gb-27-revb3): 179 cells added; equivalence, frozen, macro, port-buffer and routing checks pass and IR drop is within 2%; setup -644.6 ps, hold -52.7 ps at FF, DRC (1,026 markers), slew, port skew as top-20r; run without LVS |
 
 `signoff run --release` was run once at every level of revision A, with
 top-12 as the top's layout.
@@ -150,15 +150,14 @@ but lost 132 ps of setup, so it is not committed
 rebuilt on top-20r (runs/handoff_views.rst). doc/integration.rst gives
 top-20's pin spans, drop and clock figures, which top-20r repeats (same
 cells, pins and excerpts).
-LVS cannot complete at the top on this machine. It was run again on
-top-20, whose 2 shorts replace top-12's 366, alone on the machine for its
-last 14 minutes and without swap, and the out-of-memory handler killed it
-after 34 minutes at 46.7 GiB, as on every earlier layout; on top-12, with
-88 GB of swap added, it had reached a virtual size of 153 GB
-(runs/svd_top_second_route.rst, section 4). It was not run on top-20r,
-which differs from top-20 only in the routing round two shorts, with the
-same sign-off version. It stands as a `tool:` row, with the partitions'
-LVS, the flat-timing check and the routing check's shorts standing in.
+LVS cannot complete at the top on this machine. Run once more on the final
+layout, top-20r (no routing marker), with nothing else on the machine from
+start to end and without swap, it was killed by the out-of-memory handler
+after 27 minutes 45 seconds at 46.7 GiB, in the sign-off's own process, as
+on every earlier layout; on top-12, with 88 GB of swap added, it had reached
+a virtual size of 153 GB (runs/svd_top_second_route.rst, section 4). It
+stands as a `tool:` row, with the partitions' LVS, the flat-timing check and
+the routing check's shorts standing in.
 
 The table gives the targets against what has been measured for revision A.
 
@@ -180,7 +179,7 @@ The table gives the targets against what has been measured for revision A.
 | Four-state simulation | no unknown control output after reset | pass | `make check-four-state` |
 | Global-route overflow | none | decode_pack 0 (dp-7); bank 694 after the tree, and 22,115 markers after three detailed-routing rounds (gb-27); top: FastRoute left 14,905 in the final table (1,245 caused by nets) after 25 rounds on the committed floorplan (top-17a); CUGR counts 4,628 of wire overflow, and detailed routing ends at 4 markers in five rounds (top-19), and again at 4 after the hold repair (top-20), then at none after seven rounds (top-20r) | runs/gather_bank_floorplans.rst, runs/svd_top_second_route.rst, runs/svd_top_third_route.rst |
 | Early constraint checks | pass | pass at every level | `make ci` |
-| Routing, IR drop, DRC, LVS | as specified | decode_pack passes all four (DRC on 61 of 304 windows, dp-7); the bank passes IR drop and fails the other three on its routing markers (gb-27); the top passes routing (no marker, top-20r) and IR drop (1.97%) and fails DRC (953 markers), and its LVS cannot complete on this machine (killed at 46.7 GiB on top-20, as on top-12), which a `tool:` row records (top-20) | runs/signoff.csv |
+| Routing, IR drop, DRC, LVS | as specified | decode_pack passes all four (DRC on 61 of 304 windows, dp-7); the bank passes IR drop and fails the other three on its routing markers (gb-27); the top passes routing (no marker, top-20r) and IR drop (1.97%) and fails DRC (953 markers), and its LVS cannot complete on this machine (killed at 46.7 GiB on top-20r, alone on the machine, as on top-20 and top-12), which a `tool:` row records (top-20r) | runs/signoff.csv |
 | Slew, port buffers, port skew | as specified | decode_pack passes all three (port skew 25.6 ps, dp-7); the bank misses slew (260 pins up to 0.486 ns) and port skew (101.3 ps) (gb-27); the top passes port buffers and misses slew (239 pins up to 1.041 ns), capacitance (18 pins), port skew (111.5 ps) and clock slew (103.7 ps at 2 pins) (top-20r) | `signoff/pending` |
 | Flat timing, channels, outline, M7 reservation | as specified; die at most 115,000 um² | outline 1.50:1 and 103,823 um², five channels and the M7 share (34.5%) pass, and no signal wire lies in the reserved M7 tracks (top-20r; top-12 had 32 shapes there); flat timing fails (func SS setup -1,543.4 ps, hold -133.8 ps; shift hold -138.3 ps at SS and -154.3 ps at FF), with every loaded driver extracted and every register clocked in both modes | `make check-floorplan` |
 | Revision B ECO | at most 300 cells added or moved per level | bank 239 (gb-27-revb3), top 179 (top-20r-revb), both within; equivalence with the synthesized RTL passes at both | `eco_count.tcl`, `signoff run`, equiv |
@@ -194,8 +193,8 @@ SIGNOFF PASS), OpenROAD-flow-scripts with OpenROAD and Yosys (with
 `read_slang`), Verilator, Icarus Verilog, Python 3 and GNU make. `make model`
 also needs Debian's `rumur` package and a C compiler. The sign-off's
 `lvs` check needs more memory than the build machine has at the top (with
-signoff 1.6d it was killed at 46.6 GiB without swap, and after 64 minutes at
-153 GB with 88 GB of swap); it is listed as a `tool:` row in
+signoff 1.6d it was killed at 46.7 GiB without swap on the final layout,
+alone on the machine, and after 64 minutes at 153 GB with 88 GB of swap); it is listed as a `tool:` row in
 `signoff/pending`, and the checks named there stand in for it. Since the check runs inside the sign-off's own
 process, a whole run of the top ends with it, so the top's runs leave `lvs`
 out with `--only`.
