@@ -163,7 +163,8 @@ $(call stamp,$(1),grt): $(call stamp,$(1),cts)
 	$(call orfs,$(1)) clean_route
 	$(if $(GRT_SCRIPT_$(1)), \
 	  $(call orfs,$(1)) GLOBAL_ROUTE_ARGS='$(or $(GLOBAL_ROUTE_ARGS_$(1)),$(GLOBAL_ROUTE_ARGS))' \
-	    CLOCK_NDR='$(CLOCK_NDR_$(1))' run RUN_SCRIPT=$(CURDIR)/$(GRT_SCRIPT_$(1)) \
+	    CLOCK_NDR='$(CLOCK_NDR_$(1))' GRT_LAYER_ADJUSTMENTS='$(GRT_LAYER_ADJUSTMENTS_$(1))' \
+	    run RUN_SCRIPT=$(CURDIR)/$(GRT_SCRIPT_$(1)) \
 	    RUN_LOG_NAME_STEM=5_1_grt, \
 	  $(call orfs,$(1)) GLOBAL_ROUTE_ARGS='$(or $(GLOBAL_ROUTE_ARGS_$(1)),$(GLOBAL_ROUTE_ARGS))' do-5_1_grt)
 	touch $$@

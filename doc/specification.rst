@@ -620,6 +620,15 @@ of a register within 10 ps of it, behind the same clock gate and at most
 20 um away. A move of 72 um gave the bank its clock slew of 281.5 ps
 (gb-27).
 
+At the top, the 256 port registers of each stream's data (``dma_tdata``
+behind the DMA beat clock gate, ``view_tdata`` on the plain tree) first get
+a local root: a ``BUFx16f`` placed at the mean of their clock pins and
+joined to their clock net, so that the builder takes each band as one sink
+with a tree of its own instead of spanning it with the rest. The DMA band
+stands 232 um north of its clock gate, and without the local roots its
+registers arrived over a spread of 133 ps at the slow corner
+(runs/svd_top_ingress_tree.rst).
+
 The table gives the targets of each tree at the slow corner.
 
 ===============  ===============================  ================================
@@ -787,7 +796,11 @@ therefore cross the die only in the band above ``decode_pack`` and the
 north strip, or in the south strip, and every bus is planned in a region
 whose tracks run its way. The global router keeps 70% of the M2 tracks and
 85% of the others (layer adjustments 0.30 and 0.15), and the M7 reservation
-leaves two thirds of the M7 tracks everywhere. The table gives the tracks
+leaves two thirds of the M7 tracks everywhere. The budget counts with those
+shares. The top's own global route keeps only M2's share for pin access
+and takes every track above it, since with 15% off M3 to M7 the router
+sent single return and DMA nets round ``decode_pack`` through channels
+that the count shows not full (runs/svd_top_layer_adjustments.rst). The table gives the tracks
 per um of each direction that remain.
 
 ===================  ===========================  ===========================

@@ -12,4 +12,9 @@
 # so it runs up to seven. The partitions' routed databases keep their own
 # hold repair.
 ECO_REPAIR_LEVELS   := svd_top
-ECO_REPAIR_SETTINGS := ECO_REPAIR_HOLD_MARGIN=10 ECO_REPAIR_SETUP_MARGIN=40 ECO_REPAIR_DROUTE_ITER=6
+# Nets whose global route runs more than 150 um beyond their pins' box get a
+# buffer in the nearer side channel before the hold repair (top-22 kept 64
+# such nets, among them the worst setup path, u_bank0/ret_data[5] at
+# -789.7 ps; runs/svd_top_layer_adjustments.rst).
+ECO_REPAIR_SETTINGS := ECO_REPAIR_HOLD_MARGIN=10 ECO_REPAIR_SETUP_MARGIN=40 ECO_REPAIR_DROUTE_ITER=6 \
+                       ECO_DETOUR_UM=150 ECO_DETOUR_BUFFER=BUFx12f_ASAP7_75t_SL

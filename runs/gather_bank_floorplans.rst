@@ -475,6 +475,16 @@ Round   gb-37 (FastRoute)     gb-38 (CUGR)
 
 gb-38 was stopped in its second round.
 
+At the top, CUGR's detours came from the layer adjustments: with 0.30 kept
+on M2 and none above it, the top's nets stayed in their channels
+(runs/svd_top_layer_adjustments.rst). gb-39 routed gb-27's tree the same
+way (CUGR, 0.30 on M2, 0 on M3 to M6), on 7 threads. CUGR counted 6,010 of
+wire overflow against the larger capacity (gb-38: 15,169 against the
+committed one) and 293,404 um of wire (gb-38: 307,246 um), but the first
+detailed-routing round left 36,929 markers, more than on either earlier
+guide, so the run was stopped there. In the bank the channels are full,
+and taking the margin off the layers moves more wire into them.
+
 12 Open
 =======
 

@@ -95,3 +95,14 @@ top-21c,svd_top,grt (top-21b and a branch trim from both corners; not kept),-826
 top-20b,svd_top,eco repair trial on top-20 (repair_design ahead of the hold repair; flow's own timing; not kept),-651.5,not kept,-59.0,incremental,4 routing markers (no DRC run),not kept,not kept (326 added or resized),,not kept,svd_top_hold_repair.rst
 gb-37,gather_bank,droute (gb-27's global route to the router's own end; stopped in the fifth round; not kept),not kept,not kept,not kept,694 after the tree (gb-25's route),15778 markers after the fourth round,not kept,not kept,,not kept,gather_bank_floorplans.rst
 gb-38,gather_bank,droute (gb-27's tree globally routed by CUGR; stopped in the second round; not kept),-500.8,not kept,-105.5,15169 wire overflow by CUGR's own count,26918 markers at 70% of the second round,not kept,not kept,,not kept,gather_bank_floorplans.rst
+top-22-w0,svd_top,grt (top-19's tree; committed global route repeated as the trials' baseline; not kept),-755.5,-27712,-84.2,4628 wire overflow by CUGR's own count,not run,not kept,not kept,,not kept,svd_top_layer_adjustments.rst
+top-22-w1,svd_top,grt (top-19's tree; region adjustments of 0 in the side channels; not read by CUGR; not kept),-755.5,-27712,-84.2,4628 wire overflow by CUGR's own count,not run,not kept,not kept,,not kept,svd_top_layer_adjustments.rst
+top-22-w2,svd_top,grt (top-19's tree; no layer adjustments; not kept),-607.9,-15688,-40.1,5317 wire overflow by CUGR's own count,not run,not kept,not kept,,not kept,svd_top_layer_adjustments.rst
+top-22-w3,svd_top,grt (top-19's tree; 259 detoured nets marked for the incremental route; no change; not kept),-755.5,-27712,-84.2,4628 wire overflow by CUGR's own count,not run,not kept,not kept,,not kept,svd_top_layer_adjustments.rst
+top-22-w4,svd_top,grt (top-19's tree; 0.30 on M2 and none above; not kept),-650.1,-15580,-40.1,2781 wire overflow by CUGR's own count,not run,not kept,not kept,,not kept,svd_top_layer_adjustments.rst
+top-22-w5,svd_top,grt (top-19's tree; 0.30 on M2 and 0.05 above; not kept),-576.9,-20570,-66.5,3381 wire overflow by CUGR's own count,not run,not kept,not kept,,not kept,svd_top_layer_adjustments.rst
+top-22-w6,svd_top,grt (top-21b's tree; 0.30 on M2 and none above; as top-22),-623.2,-11283,-16.1,2602 wire overflow by CUGR's own count,not run,not kept,not kept,,not kept,svd_top_layer_adjustments.rst
+top-22-w7,svd_top,grt (top-22-w6 with -critical_nets_percentage 5; not kept),-589.8,-13141,-26.6,3058 wire overflow by CUGR's own count,not run,not kept,not kept,,not kept,svd_top_layer_adjustments.rst
+top-22,svd_top,final (local clock roots and the M2-only global route from the tree; eco without detour buffers; replaced by top-22e),-789.7,-7417,-34.4,2602 wire overflow by CUGR's own count,3 routing markers; 953 DRC markers,2962.3,20831,,not kept,svd_top_layer_adjustments.rst
+gb-39,gather_bank,droute (gb-27's tree globally routed by CUGR with 0.30 on M2 and none above; stopped after the first round; not kept),not kept,not kept,not kept,6010 wire overflow by CUGR's own count,36929 markers after the first round,not kept,not kept,,not kept,gather_bank_floorplans.rst
+top-23,svd_top,place (DMA ingress in a placement region; stopped by RSZ-2008 in global placement; not kept),not run,not run,not run,not run,not run,not kept,not kept,,not kept,svd_top_layer_adjustments.rst

@@ -65,6 +65,69 @@ puts "cts_prepare: $resized clock gates resized to ICGx4"
 # cts_finish.tcl balances the branches against each other.
 if {[$block getName] eq "svd_top"} {
   source [file join [file dirname [info script]] plan.tcl]
+
+  # Local roots of the stream registers
+  # The view and DMA data ports are registered in bands along the south and
+  # north edges. The builder spans each band's clock net with one H-tree over
+  # sinks far outside the band (the DMA beat gate stands at the south edge,
+  # 230 um from its band), so the band's leaves hang from long wires of
+  # unequal length and arrive up to 130 ps apart. A buffer placed in the
+  # band becomes the root of a tree of its own, which the builder balances
+  # against the rest as one sink.
+  set root_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+  set roots 0
+  foreach stream {view_tdata dma_tdata} {
+    set groups [dict create]
+    set queue {}
+    foreach bterm [$block getBTerms] {
+      if {![string match ${stream}* [$bterm getName]]} continue
+      lappend queue [$bterm getNet]
+    }
+    while {[llength $queue]} {
+      set queue [lassign $queue net]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[regexp {^(BUF|HB)} [$master getName]]} {
+          lappend queue [[$inst findITerm Y] getNet]
+        } elseif {[$master isSequential] && ![$master isBlock]} {
+          set clock_pin [$inst findITerm CLK]
+          if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+          dict set groups [[$clock_pin getNet] getName] [$inst getName] $clock_pin
+        }
+      }
+    }
+
+    dict for {net_name registers} $groups {
+      set clock_pins [dict values $registers]
+      set count [llength $clock_pins]
+      if {$count < 64} continue
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $clock_pins {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      incr roots
+      set root [odb::dbInst_create $block $root_master clock_local_$roots]
+      set net  [odb::dbNet_create $block clock_local_${roots}_net]
+      $net setSigType CLOCK
+      [$root findITerm A] connect [$block findNet $net_name]
+      [$root findITerm Y] connect $net
+      foreach iterm $clock_pins {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $root setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+      $root setPlacementStatus PLACED
+      puts [format "cts_prepare: clock_local_%d roots %d %s registers on %s at (%.1f, %.1f)" \
+        $roots $count $stream $net_name \
+        [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
+    }
+  }
+
   set clock_net [[$block findBTerm clk] getNet]
   set pack_box  [[$block findInst u_decode_pack] getBBox]
   set side      [ord::microns_to_dbu [expr {$::plan(top,channel) / 2}]]

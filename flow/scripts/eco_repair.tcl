@@ -60,6 +60,86 @@ foreach inst [$block getInsts] {
   dict set before $inst [[$inst getMaster] getName]
 }
 
+# Detoured nets
+# The global route sends a few top-level nets round decode_pack, and no
+# repair before routing sees it (runs/svd_top_layer_adjustments.rst). With
+# ECO_DETOUR_UM set, every signal net of two to four pins and no port whose
+# route guides exceed its pins' box by more than that gets a buffer ahead of
+# its farthest load, in the side channel nearer to its pins and half way
+# between them in height. Each piece is then a short run along that
+# channel, and the incremental route below routes both pieces again.
+if {[info exists ::env(ECO_DETOUR_UM)] && $::env(ECO_DETOUR_UM) ne ""} {
+  source [file join [file dirname [info script]] plan.tcl]
+  set pack_box [[$block findInst u_decode_pack] getBBox]
+  set half_channel [ord::microns_to_dbu [expr {$::plan(top,channel) / 2}]]
+  set channel_x [list [expr {[$pack_box xMin] - $half_channel}] \
+                      [expr {[$pack_box xMax] + $half_channel}]]
+  set middle_x [expr {([$pack_box xMin] + [$pack_box xMax]) / 2}]
+  set limit [ord::microns_to_dbu $::env(ECO_DETOUR_UM)]
+  set detoured {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] < 2 || [llength $iterms] > 4} continue
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set box [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set guide 0
+    foreach g [$net getGuides] {
+      set b [$g getBox]
+      incr guide [expr {max([$b xMax] - [$b xMin], [$b yMax] - [$b yMin])}]
+    }
+    if {$guide - $box > $limit} {
+      lappend detoured [list $net $guide $box]
+    }
+  }
+  set buffered 0
+  foreach item $detoured {
+    lassign $item net guide box
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] == 0} continue
+    lassign [$driver getAvgXY] found dx dy
+    set far ""
+    set far_distance -1
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      if {$distance > $far_distance} {
+        set far_distance $distance
+        set far $iterm
+        set fx $x
+        set fy $y
+      }
+    }
+    set x [lindex $channel_x [expr {($dx + $fx) / 2 < $middle_x ? 0 : 1}]]
+    set y [expr {($dy + $fy) / 2}]
+    set load_name [[$far getInst] getName]/[[$far getMTerm] getName]
+    note [format "detour: %s, %.1f um of guides over a box of %.1f um, buffer at (%.1f, %.1f) ahead of %s" \
+            [$net getName] [ord::dbu_to_microns $guide] [ord::dbu_to_microns $box] \
+            [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $load_name]
+    insert_buffer -buffer_cell $::env(ECO_DETOUR_BUFFER) -net [get_nets [$net getName]] \
+      -load_pins [get_pins $load_name] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name detour_buffer -net_name detour_net
+    incr buffered
+  }
+  note "$buffered detoured nets buffered"
+}
+
 # Hold, with setup held at a margin, so that no hold buffer lands on a path
 # that setup needs. Routing the buffers costs setup: with a margin of 0,
 # 42 endpoints that had met setup missed it afterwards, 38 of them port

@@ -23,6 +23,15 @@ if {[info exists ::env(CLOCK_NDR)] && $::env(CLOCK_NDR) eq "none"} {
   puts "grt_congested: non-default rule taken off $cleared clock nets"
 }
 
+# GRT_LAYER_ADJUSTMENTS (pairs of layer and share) replaces the floorplan's
+# layer adjustments (flow/scripts/fastroute.tcl) for this route only.
+if {[info exists ::env(GRT_LAYER_ADJUSTMENTS)] && $::env(GRT_LAYER_ADJUSTMENTS) ne ""} {
+  foreach {layer share} $::env(GRT_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $share
+  }
+  puts "grt_congested: layer adjustments $::env(GRT_LAYER_ADJUSTMENTS)"
+}
+
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
