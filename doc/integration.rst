@@ -9,21 +9,20 @@ Bharani-SVD integration notes
 Bharani-SVD is delivered as a hard block, ``svd_top``, with four
 ``gather_bank`` partitions and one ``decode_pack`` partition inside it. The
 accelerator carries two instances, one per query pipeline, built from the
-same views. The views of revision A come from the final layouts top-20r,
+same views. The views of revision A come from the final layouts top-22d,
 gb-27 and dp-7, and the top's outline is 393.984 x 263.520 um (103,823 um²,
 1.50:1, specification, section 8.2). The pin spans, M7 reservations, drop
-and clock figures below were measured on top-20 and are the same on
-top-20r, which differs from it only in the routing of the nets around two
-shorts; the LEF that ``make handoff-A`` writes gives the pins that count. Both revisions are
+and clock figures below were measured on top-22d; the LEF that ``make
+handoff-A`` writes gives the pins that count. Both revisions are
 delivered. Revision A is the design at netlist freeze and revision B adds
-the two late changes (section 9); its top views are built on top-20r with
+the two late changes (section 9); its top views are built on top-22d with
 the bank's revision B views.
 
 1 Pins
 ======
 
 Every signal pin lies on the die edge. The table gives the pins of the
-top-20 layout by edge, with their span along the edge measured from the
+top-22d layout by edge, with their span along the edge measured from the
 south-west corner, as ``flow/scripts/pin_spans.py`` writes it from the LEF
 of ``make handoff-A``.
 
@@ -51,13 +50,13 @@ The block routes signals on M1 to M7, and M8 and M9 carry its supply mesh.
 A third of the M7 tracks over the whole outline is left to the chip's host
 buses. The block holds 32 of every 96 M7 tracks (2.048 um of every
 6.144 um) free, repeating from the west edge across the die and running its
-full height. In the top-20 layout and its LEF, 65 columns of M7 stay
+full height. In the top-22d layout and its LEF, 65 columns of M7 stay
 open: 64 of 2.112 um, each a reservation and the next track, which the
 floorplan keeps free so that no via pad reaches into a reservation, and
 0.768 um at the east edge, where the die cuts the 65th reservation; 135.936
 um of its 393.984 um width in all. In the top's LEF, M1 to M6, M8 and M9 are obstructed over
 the whole outline, and M7 everywhere but on the reserved tracks, where the
-chip may route north to south. No wire or via of top-20 reaches into a
+chip may route north to south. No wire or via of top-22d reaches into a
 reserved track (the floorplan check on the routed layout); where one did,
 as 32 via pads of an earlier layout did, the LEF would obstruct it too. The
 chip routes no other signal over the block.
@@ -82,7 +81,7 @@ layouts.
 ===============  =====  ====================================  =====
 Level            Share  Result                                Run
 ===============  =====  ====================================  =====
-``svd_top``      2.0%   ``VSS`` 1.972%, ``VDD`` 1.820%, pass  top-20r
+``svd_top``      2.0%   ``VSS`` 1.972%, ``VDD`` 1.820%, pass  top-22d
 ``gather_bank``  1.0%   passes                                gb-27
 ``decode_pack``  1.0%   passes                                dp-7
 ===============  =====  ====================================  =====
@@ -116,21 +115,26 @@ latency, so each clock-to-output arc and each setup and hold check contains
 the level's own clock insertion delay from its ``clk`` pin. Each view also
 gives the shortest and longest clock path from that pin to a register. The
 chip's tree balances to the ``clk`` pin of ``svd_top``. The table gives the
-rising paths of the views of record (gb-27, dp-7 and top-20).
+rising paths of the views of record (gb-27, dp-7 and top-22d).
 
 ===============  ===================  ===================  ===================
 Level            slow (ps)            typical (ps)         fast (ps)
 ===============  ===================  ===================  ===================
 ``gather_bank``  176.7 to 328.0       133.9 to 268.0       109.9 to 234.4
 ``decode_pack``  226.6 to 367.0       177.8 to 305.2       149.5 to 270.1
-``svd_top``      451.9 to 1,049.6     335.0 to 826.2       271.3 to 701.0
+``svd_top``      428.9 to 953.7       315.1 to 735.4       252.2 to 390.3
 ===============  ===================  ===================  ===================
 
-The top's spread of about 600 ps at the slow corner runs from its shortest
+The top's spread of about 525 ps at the slow corner runs from its shortest
 branches to the registers inside the partitions, which the views' own
-insertion delays add to. Its port registers behind the DMA ingress's beat
-clock gate are clocked apart from the reference of the port budgets, which
-the sign-off reports as a port skew of 111.5 ps (top-20, signoff/pending).
+insertion delays add to. The fast view's longest path, 390.3 ps, lies below
+the mean clock arrival at the top's port registers that the sign-off
+reports at FF (506.4 ps), so that figure is not consistent with the layout;
+on top-20 it read 701.0 ps. Why was not examined, and the fast view's
+longest clock path should not be relied on until it is. The DMA ingress's
+control registers are clocked apart from the reference of the port
+budgets, which the sign-off reports as a port skew of 88.1 ps (top-22d,
+signoff/pending).
 
 5 Port budgets and environment
 ==============================

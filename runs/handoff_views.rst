@@ -10,7 +10,7 @@ Hand-off views of revisions A and B
 =====
 
 The hand-off views of revision A were written from the final layouts of
-record, gb-27, dp-7 and top-20r, by the following command.
+record, gb-27, dp-7 and top-22d, by the following command.
 
 ::
 
@@ -27,10 +27,14 @@ replaced top-12 as the top's final layout, the same command (on three
 cores) found the partitions' views up to date and wrote the top's again in
 2 minutes, and so did it when top-20 replaced top-19 (``NUM_CORES=2
 CPU_SET=12-13``, 2 min 12 s) and when top-20r replaced top-20 (``NUM_CORES=2
-CPU_SET=14``), whose excerpt is the same byte for byte.
+CPU_SET=14``), whose excerpt is the same byte for byte. When top-22d replaced
+top-20r (``NUM_CORES=2 CPU_SET=0-1``), the abstract check found 65
+reservations with no wire shape inside them, and the excerpt changed only in
+the top's ``data_tvalid`` arc (1,040.1 ps at the slow corner against
+1,071.7 ps), since the tree is new.
 
 The partition views are byte for byte those of the views stage on which
-top-12, top-19, top-20 and top-20r were built. The table gives what the run wrote for each level. Each
+top-12, top-19, top-20, top-20r and top-22d were built. The table gives what the run wrote for each level. Each
 abstract also has a ``VDD`` and a ``VSS`` pin.
 
 ===============  ===================  ===========  ===================  ===========
@@ -138,7 +142,7 @@ from the port bits of the level's netlist.
         timing_type : rising_edge;
         cell_rise(template_1) {
           index_1("1.44000,  2.88000,  5.76000,  11.52000,  23.04000,  46.08000,  92.16000");
-          values("1071.73132,1076.19348,1084.00330,1098.85461,1128.02393,1186.42346,1303.53894");
+          values("1040.11523,1044.50159,1052.26282,1067.11121,1096.30774,1154.66150,1271.78137");
 
 The table gives the arc's rising delay at the smallest load in each corner.
 
@@ -151,9 +155,9 @@ Level            Pin              Corner   Voltage  Temperature  Load (fF)  Dela
 ``decode_pack``  ``data_tvalid``  slow     0.63 V   100 C        1.44       545.1
 ``decode_pack``  ``data_tvalid``  typical  0.70 V   25 C         1.44       395.9
 ``decode_pack``  ``data_tvalid``  fast     0.77 V   0 C          1.44       313.6
-``svd_top``      ``data_tvalid``  slow     0.63 V   100 C        1.44       1,071.7
-``svd_top``      ``data_tvalid``  typical  0.70 V   25 C         1.44       781.3
-``svd_top``      ``data_tvalid``  fast     0.77 V   0 C          1.44       622.6
+``svd_top``      ``data_tvalid``  slow     0.63 V   100 C        1.44       1,040.1
+``svd_top``      ``data_tvalid``  typical  0.70 V   25 C         1.44       756.1
+``svd_top``      ``data_tvalid``  fast     0.77 V   0 C          1.44       599.6
 ===============  ===============  =======  =======  ===========  =========  ==========
 
 The fast views carry their own clock-to-output delays, 38% to 43% below
@@ -238,7 +242,7 @@ Area left open              none                            64 columns of 2.048 
                                                             the 393.984 um width, less 32 via pads
 ==========================  ==============================  =========================================
 
-On top-20 and top-20r the script reports::
+On top-20, top-20r and top-22d the script reports::
 
     abstract_m7: 65 reservations, 0 wire shapes inside them
 
@@ -265,14 +269,14 @@ and both modes keep the crossings' ``set_max_delay`` and
 
 Revision B's views were written from the bank's and the top's revision B
 databases of the committed ECO stage (gb-27-revb3, scripts of 59e160a, and
-top-20r-revb, scripts of 9f87f45, runs/revision_b_eco.rst), by the command below, in 2 min 10 s
+top-22d-revb, scripts of 9f87f45 on top-22d, runs/revision_b_eco.rst), by the command below,
 on one core for the top (the bank's views were up to date). ``decode_pack`` is copied from revision A. The two
 ``ECO_REVB_BASE`` settings name the routed revision A databases, so that
-make takes them as they are. The top's path holds top-20r's database.
+make takes them as they are. The top's path holds top-22d's database.
 
 ::
 
-    make handoff-B HANDOFF_LAYOUTS=existing NUM_CORES=1 CPU_SET=14 \
+    make handoff-B HANDOFF_LAYOUTS=existing NUM_CORES=1 CPU_SET=0 \
       ECO_REVB_BASE_gather_bank=build/flow/gather_bank/results/asap7/gather_bank/base/6_final.odb \
       ECO_REVB_BASE_svd_top=build/flow/svd_top/results/asap7/svd_top/base/6_final.odb
 
@@ -280,17 +284,16 @@ The excerpt check passed. The abstracts keep revision A's outlines and pin
 counts (462, 1,314 and 1,033 signal pins), and the top's GDS was merged with
 the bank's revision B layout. The table gives the rising clock-to-output
 arc at the smallest load and the slow corner, as the excerpt script wrote it
-for each revision. The top's columns are top-20r and top-20r-revb (top-20
-and top-20-revb gave the same to 0.1 ps); on
-top-12 and top-12-revb3 they were 1,491.8 and 1,493.0 ps, on top-19
-1,065.5 ps.
+for each revision. The top's columns are top-22d and top-22d-revb; on
+top-20r and top-20r-revb they were both 1,071.7 ps, on top-12 and
+top-12-revb3 1,491.8 and 1,493.0 ps, and on top-19 1,065.5 ps.
 
 ===============  ===============  ==============  ==============
 Level            Pin              Revision A      Revision B
 ===============  ===============  ==============  ==============
 ``gather_bank``  ``ret_valid``    427.9 ps        430.5 ps
 ``decode_pack``  ``data_tvalid``  545.1 ps        545.1 ps
-``svd_top``      ``data_tvalid``  1,071.7 ps      1,071.7 ps
+``svd_top``      ``data_tvalid``  1,040.1 ps      1,040.1 ps
 ===============  ===============  ==============  ==============
 
 The bank's arc moved by 2.6 ps with the resizing and the threshold swaps of

@@ -70,7 +70,14 @@ extraction after them. top-20's sign-off without ``lvs`` took 52 minutes
 on 8 cores, nearly all of it the DRC check, which runs beside the others.
 With up to seven rounds (top-20r) the stage took 32.5 minutes on 8
 threads, 27.6 of them in detailed routing's five rounds, and the sign-off
-47 minutes on 7 cores.
+47 minutes on 7 cores. top-22d, rebuilt from its placement on 8 threads, took
+about 5 minutes to its global route (the tree 1 min 54 s), 24 min 52 s for
+detailed routing's five rounds, and 24 minutes for the eco stage,
+its detour buffers and seven routing rounds included, and the final
+report and GDS; its sign-off without ``lvs`` took 33.5 minutes on 7 cores,
+and the top's revision B ECO on it 21 minutes on 8 threads. The top's LVS
+alone on the machine ran 27 min 45 s before it was killed
+(runs/svd_top_second_route.rst, section 4).
 
 3 Revision B and the hand-off
 =============================

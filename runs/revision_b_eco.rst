@@ -160,7 +160,34 @@ this form, listed in section 8.
 4 Top
 =====
 
-Revision B of the top is now top-20r-revb: the same stage and recipe
+Revision B of the top is now top-22d-revb: the same stage and recipe
+(scripts of 59e160a, five routing rounds of 9f87f45) on top-22d, the top's
+final layout of revision A (runs/svd_top_layer_adjustments.rst), with the
+bank's revision B views of gb-27-revb3. It ran in 21 minutes on eight
+threads, and its sign-off without ``lvs`` took 34 minutes on seven cores.
+Setup is at SS and hold at FF from the sign-off runs.
+
+=====================================  ===============  ===============
+Figure                                 top-22d          top-22d-revb
+=====================================  ===============  ===============
+Cells added, removed, moved            none             179, 42, 0
+Cells resized in place                 none             62
+Routing markers                        3 (M6 shorts)    3, the same
+DRC markers                            1,194            1,274
+Setup, SS                              -330.1 ps (46)   -330.1 ps (36)
+Hold, FF                               -26.2 ps (7)     -26.0 ps (6)
+Hold at SS, output hold                met              met
+Equivalence with the synthesized RTL   pass             pass
+Frozen ports, pins, tree, outline      not judged       pass
+IR drop within 2%                      pass             pass
+=====================================  ===============  ===============
+
+The five rounds went from 1,577 markers to 66, 36, 3 and 3, the three M6
+shorts of top-22d, which the patch's nets do not touch. The worst paths are
+top-22d's own. The scan shift simulation passes through all 15 chains of
+top-22d-revb (chain 0 with 1,600 flip-flops).
+
+Before it, revision B of the top was top-20r-revb: the same stage and recipe
 (scripts of 59e160a) with five detailed-routing rounds instead of two
 (9f87f45), on top-20r, the top's final layout of revision A (top-19 with
 the hold repair of 9f87f45, runs/svd_top_hold_repair.rst, section 8), with

@@ -74,19 +74,19 @@ svd_top,bench_long_unbalanced_bytes_per_kcycle,30125
 svd_top,bench_long_window_end_ns,6997
 svd_top,bench_long_window_start_ns,2507
 svd_top,bench_view_admit_cycles,3
-svd_top,cell_area_um2,2986.39
+svd_top,cell_area_um2,2978.93
 svd_top,core_area_um2,102407
 svd_top,die_area_um2,103823
 svd_top,excepted_endpoints,8694
 svd_top,exceptions,16
-svd_top,hold_slack_ns,-0.053218
+svd_top,hold_slack_ns,-0.026245
 svd_top,max_delays_ns,1
 svd_top,period_ns,1
-svd_top,power_mw,176.436
-svd_top,setup_slack_ns,-0.641642
+svd_top,power_mw,176.355
+svd_top,setup_slack_ns,-0.330101
 svd_top,synth_cells,17095
 svd_top,timed_endpoints,18383
-svd_top,wire_length_um,465935
+svd_top,wire_length_um,440949
 svd_top.revb,bench_cycles,11401
 svd_top.revb,bench_first_data_latency_cycles,24
 svd_top.revb,bench_inline_views_per_kcycle,2000
@@ -98,17 +98,17 @@ svd_top.revb,bench_long_window_start_ns,2507
 svd_top.revb,bench_merge_stream_first_delay_cycles,3
 svd_top.revb,bench_merge_stream_second_delay_cycles,3
 svd_top.revb,bench_view_admit_cycles,3
-svd_top.revb,cell_area_um2,2999.82
+svd_top.revb,cell_area_um2,2992.34
 svd_top.revb,core_area_um2,102407
 svd_top.revb,die_area_um2,103823
 svd_top.revb,eco_cells,179
 svd_top.revb,excepted_endpoints,8700
 svd_top.revb,exceptions,16
-svd_top.revb,hold_slack_ns,-0.052678
+svd_top.revb,hold_slack_ns,-0.026046
 svd_top.revb,max_delays_ns,1
 svd_top.revb,period_ns,1
-svd_top.revb,power_mw,176.921
-svd_top.revb,setup_slack_ns,-0.644602
+svd_top.revb,power_mw,176.845
+svd_top.revb,setup_slack_ns,-0.330077
 svd_top.revb,synth_cells,17169
 svd_top.revb,timed_endpoints,18328
-svd_top.revb,wire_length_um,470124
+svd_top.revb,wire_length_um,445191

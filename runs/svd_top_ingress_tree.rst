@@ -110,3 +110,9 @@ signed off, so none of these figures is a sign-off figure. top-21b is the
 candidate for the next rebuild of the top once its setup loss is
 understood. Its change is about 60 lines in ``cts_prepare.tcl``, limited to
 the top.
+
+top-21b's setup loss came from the DMA beat nets that the global route sent
+round ``decode_pack``. With the global route's layer adjustments changed,
+the same tree lost nothing against the committed one (top-22-w6,
+runs/svd_top_layer_adjustments.rst), and its change is now part of the
+flow (top-22).

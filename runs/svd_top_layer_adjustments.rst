@@ -32,7 +32,7 @@ channel is not full by this count, yet the return nets that the router did
 not put there (``ret_data[8]``, ``[49]``, ``[66]``, ``ret_slot[5]``) each
 took 530 to 553 um of guide beyond their pins' box, and 17 DMA beat nets to
 the lower banks 560 to 765 um. Over the whole top, 77 nets took more than
-200 um beyond their pins' box (script of section 5).
+200 um beyond their pins' box (script of section 7).
 
 Each trial below loaded top-19's tree (``4_cts.odb``, or top-21b's, see
 runs/svd_top_ingress_tree.rst), changed one setting, ran the committed
@@ -153,7 +153,7 @@ markers out again and routed them from their guides
 (``runs/trials/top22e_clean_rounds.patch``, top-22e) reproduced top-22d's
 rounds exactly up to its 3 markers, and its first clean-up route then left
 6; it was stopped in its second, and it is not part of the flow.
-top-22d is the final layout of revision A (section 7).
+top-22d is the final layout of revision A (section 6).
 
 4 The DMA ingress control paths
 ===============================
@@ -186,9 +186,9 @@ leave it -75 ps before any logic::
 A gate placed in the DMA band, where top-21b's local root stands, would
 sit below most of that tree. Keeping the DMA ingress's logic next to its
 ports (a placement region over ``decode_pack``'s column, north of it) is
-the trial of section 6.
+the trial of section 5.
 
-6 Trial: the DMA ingress in a placement region (top-23)
+5 Trial: the DMA ingress in a placement region (top-23)
 =======================================================
 
 top-23 started from top-22's scripts and the committed floorplan, and
@@ -203,7 +203,43 @@ timing-driven repair stopped during the placement::
 
 so the trial was not judged, and the region is not part of the flow.
 
-5 Scripts
+6 Final layout (top-22d)
+========================
+
+top-22d is revision A's final layout of the top, built by the committed
+scripts of b9fe200 (the eco stage gave top-22d's results again, round for
+round, in the first part of top-22e). Its sign-off ran every check but
+``lvs`` on 7 cores in 33.5 minutes.
+
+============================  ======================  ======================
+Figure                        top-20r                 top-22d
+============================  ======================  ======================
+Setup at SS                   -641.6 ps (71)          -330.1 ps (46, -6.6 ns)
+Setup at TT                   -415.1 ps               -166.4 ps (16)
+Hold at FF                    -53.2 ps (179)          -26.2 ps (7)
+Hold at TT                    -29.9 ps (23)           -6.3 ps (2)
+Hold at SS                    met                     met (+12.4 ps)
+Port skew at SS               111.5 ps                88.1 ps (17 over)
+Clock slew at TT              103.7 ps (2 pins)       123.6 ps (6 pins)
+Slew at SS, pins over         239                     204
+Capacitance at SS, pins over  18                      0
+Routing markers               0                       3 (M6 shorts)
+DRC markers                   953                     1,194
+IR drop (VSS, VDD)            1.972%, 1.820%          1.972%, 1.820%
+Top's own placed cells        21,071                  20,893
+SLVT share (own check)        2.7%                    2.1%
+============================  ======================  ======================
+
+Structure, crossings, equivalence, gate-level simulation, port buffers,
+IR drop and the bench pass, the scan shift simulation passes through all
+15 chains, the floorplan check passes on the routed layout, and no wire
+lies in the reserved M7 tracks (65 reservations, the abstract's check).
+The flat-timing check on top-22d, gb-27 and dp-7 reads func setup -400.3 ps
+at SS (``u_dma_ingress/bank_row[3]`` to ``u_bank2``'s DMA row register;
+top-20r: -1,543.4 ps), hold -62.9 ps at SS and -74.0 ps at FF, and shift hold
+-72.0 and -77.1 ps, with every loaded driver extracted.
+
+7 Scripts
 =========
 
 The cut-line and detour counts came from two scratch scripts that are not

@@ -25,7 +25,7 @@ verdict with the run and the commit of its scripts.
 |---|---|---|
 | `decode_pack` | **SIGNOFF PASS**, also with `--release` (dp-7, scripts of 260786b); setup +6.3 ps, hold +4.2 ps | the same layout and views |
 | `gather_bank` | not signed off (gb-27, 624dadf): routing, DRC, LVS, setup -56.3 ps, hold -54.4 ps, clocks, slew | not signed off (gb-27-revb3, gb-27 with the recipe ECO of 59e160a): 239 cells added, equivalence and the frozen ports, pins, clock tree and outline pass; setup -230.0 ps on a revision A path that the patch's rewiring routed again, hold -54.8 ps, 522 slew pins, routing (23,771 markers), DRC, LVS, clocks |
-| `svd_top` | not signed off (top-20r: top-19 of 994a36b with the hold repair of 9f87f45): setup -641.6 ps, hold -53.2 ps at FF (179 endpoints), DRC (953 markers), slew, port skew, clock slew; routing, hold at SS, output hold, IR drop, equivalence, gate-level simulation and scan shift pass; LVS cannot complete here (killed at 46.7 GiB on top-20r, alone on the machine) | not signed off (top-20r-revb, top-20r with the recipe ECO of 59e160a in the five routing rounds of 9f87f45, on the bank's views of gb-27-revb3): 179 cells added; equivalence, frozen, macro, port-buffer and routing checks pass and IR drop is within 2%; setup -644.6 ps, hold -52.7 ps at FF, DRC (1,026 markers), slew, port skew as top-20r; run without LVS |
+| `svd_top` | not signed off (top-22d, scripts of b9fe200): setup -330.1 ps, hold -26.2 ps at FF (7 endpoints), routing (3 M6 shorts), DRC (1,194 markers), slew, port skew, clock slew; hold at SS, output hold, capacitance, IR drop, equivalence, gate-level simulation and scan shift pass; LVS cannot complete here (killed at 46.7 GiB on top-20r, alone on the machine) | not signed off (top-22d-revb, top-22d with the recipe ECO of 59e160a in the five routing rounds of 9f87f45, on the bank's views of gb-27-revb3): 179 cells added; equivalence, frozen, macro, port-buffer checks pass and IR drop is within 2%; setup -330.1 ps, hold -26.0 ps at FF, routing (top-22d's 3 shorts), DRC (1,274 markers), slew, port skew as top-22d; run without LVS |
 
 `signoff run --release` was run once at every level of revision A, with
 top-12 as the top's layout.
@@ -40,12 +40,10 @@ its wall time is not measured.
 Every miss stands in `signoff/pending` with its best figure and cause. The
 decode_pack figures come from the scripts of commit 260786b (dp-7), the
 bank's revision A figures from 624dadf (gb-27), the top's revision A layout
-figures from 9f87f45 (top-20r, which is top-19 of 994a36b with the hold
-repair stage of 9f87f45 on its routed database; top-20, with that stage's
-four routing rounds of 3c46126, and top-12, from 51f6832, were the final
-layouts before it), and the revision B figures from the ECO
-stage of 59e160a (bank, gb-27-revb3) and of 9f87f45 (top, top-20r-revb,
-built on top-20r).
+figures from b9fe200 (top-22d; top-20r, top-19 of 994a36b with the hold
+repair stage of 9f87f45, and top-12, from 51f6832, were the final layouts
+before it), and the revision B figures from the ECO stage of 59e160a (bank,
+gb-27-revb3) and of 9f87f45 (top, top-22d-revb, built on top-22d).
 
 ### Revision B
 
@@ -78,9 +76,9 @@ routed again, longer, on gb-27's unfinished routing. The slew misses grew
 to 522 pins (gb-27: 260), among them the patch's own inputs on the held
 class nets, which the stage does not buffer. The top's ECO
 first gives the bank master in its database the bank's revision B abstract,
-and its timing misses are top-20r's own. Its five detailed-routing rounds
-leave no routing marker (two rounds had left 80 on top-20, top-20-revb),
-and the DRC markers rise from 953 to 1,026 (top-20r-revb). A clearing write to `STATUS` and a malformed
+and its timing misses are top-22d's own. Its five detailed-routing rounds
+leave none of their own (top-22d's 3 shorts stay), and the DRC markers rise
+from 1,194 to 1,274 (top-22d-revb). A clearing write to `STATUS` and a malformed
 view in the same cycle now have a test, which catches the hand-made mutant
 that once survived (runs/revision_b_function.rst, section 5.2).
 
@@ -105,53 +103,51 @@ the committed three rounds (gb-37) cut the markers to 15,778 in a fourth
 round of 52 minutes on 8 threads, so more rounds are not expected to
 finish the bank in a session, and guides from the CUGR engine, which
 routed the top, left more markers after two rounds (gb-38,
-runs/gather_bank_floorplans.rst, section 11).
+runs/gather_bank_floorplans.rst, section 11), as did CUGR with only M2's
+layer share, which cleared the top's detours: 36,929 markers after the
+first round (gb-39).
 
-The top's final layout is top-20r (runs/svd_top_hold_repair.rst): top-19
-(runs/svd_top_third_route.rst, section 7), the committed floorplan, which
-follows a routing budget for every bus (specification, section 8.4) and was
-reviewed twice (doc/design_review.rst, section 3), globally routed by the
-router's CUGR engine, with a hold repair on its routed database. A rebuild
-of the committed scripts (top-17a) showed that the 25 FastRoute rounds added
-about 970 ps of setup to the same tree (-435.8 ps on the unroutable first
-route, -1,402.4 ps after the rounds), because they sent single nets round
-the die. With CUGR, detailed routing ends at 4 markers in five rounds
-(top-12: 2,946 in its sign-off). The eco stage of the top now repairs hold
-on the routed wires (`flow/scripts/eco_repair.tcl`), holding setup 40 ps
-clear, and routes only the changed nets: 370 buffers, and in up to seven
-rounds no routing marker (top-20r; four rounds left top-19's two M6
-shorts, top-20). The sign-off of top-20r reads setup -641.6 ps (top-19: -638.4 ps; top-12:
--1,182.6 ps), hold -53.2 ps at FF at 179 endpoints (top-19: 326), hold at SS
-and output hold met, 953 DRC markers (1,141) and IR drop within 2% on both
-rails; structure, crossings, equivalence, gate-level simulation, port
-buffers and the scan shift simulation through all 15 chains pass, and no
-signal wire lies in the reserved M7 tracks. The hold misses left are port
-registers of the DMA and view ingress, whose clock the tree delivers 120 ps
-after the port budgets' reference register at FF and before it at SS, so
-that a further hold buffer breaks setup; that is the same cause as the port
-skew miss, and it needs a rebuild of the tree. A trial that also repaired
-slew and load in the same round (top-20b) took the flow's slew misses from
-239 to 19, but on wire-load estimates, and after routing the worst slew
-grew to 1.6 ns and setup lost 10 ps, so it is not kept. Holding the DMA ingress in
-its column, turning the lower banks, or spreading the banks' DMA pins
-changed FastRoute's result only a little, each raising the overflow of its
-report file (top-17b, top-17c, top-18). The setup miss itself comes
-from single unbuffered nets that the global route sends round
-decode_pack: `ret_data[66]` takes about 665 um of route between pins
-154 um apart, 939 ps of wire, and the flow repairs setup only on
-placement's Steiner estimates. A setup repair on the global route's
-parasitics left that path at -657.8 ps (top-20g), and buffers on every wire
-over 100 um fixed it but not the total, since the router's incremental
-route detoured new pieces in turn (top-20w, runs/svd_top_return_detour.rst). A local
-clock root among each stream's port registers (top-21b) cut the hold
-misses at FF from 473 to 5 and the port skew by 44% at the global route,
-but lost 132 ps of setup, so it is not committed
-(runs/svd_top_ingress_tree.rst). Both revisions' hand-off views are
-rebuilt on top-20r (runs/handoff_views.rst). doc/integration.rst gives
-top-20's pin spans, drop and clock figures, which top-20r repeats (same
-cells, pins and excerpts).
-LVS cannot complete at the top on this machine. Run once more on the final
-layout, top-20r (no routing marker), with nothing else on the machine from
+The top's final layout is top-22d (runs/svd_top_layer_adjustments.rst),
+built by the committed scripts of b9fe200 from top-19's floorplan and
+placement (runs/svd_top_third_route.rst, section 7; the floorplan follows a
+routing budget for every bus, specification, section 8.4, and was reviewed
+twice, doc/design_review.rst, section 3). Three changes went in, each at a
+cause found in the route guides and the paths:
+
+- The global route (CUGR) keeps only M2's layer share for pin access. With
+  15% off M3 to M7 it had sent single return and DMA nets round
+  decode_pack (`ret_data[66]`: about 665 um of guides between pins 154 um
+  apart, 885 ps of wire) through a side channel that held about 140 nets on
+  its 298 M3 tracks. On the same tree the route's setup at SS went from
+  -755.5 ps to -650.1 ps and TNS from -27.7 ns to -15.6 ns, with less
+  overflow by CUGR's own count (2,781 against 4,628).
+- Each stream's 256 port registers get a local clock root before the tree
+  is built (runs/svd_top_ingress_tree.rst); on the committed route this
+  had cut the hold misses at FF from 473 to 5 (top-21b).
+- The eco stage buffers the 64 nets whose route guides still run more than
+  150 um beyond their pins' box, in the nearer side channel, before its
+  hold repair. Without it (top-22) the worst path was `ret_data[5]` at
+  -789.7 ps.
+
+The sign-off of top-22d reads setup -330.1 ps at SS (46 endpoints;
+top-20r, the final layout before it: -641.6 ps, 71), hold -26.2 ps at FF at 7
+endpoints (179) and -6.3 ps at TT, hold at SS and output hold met, port
+skew 88.1 ps (111.5 ps), and IR drop 1.97%; structure, crossings,
+equivalence, gate-level simulation, port buffers and the scan shift
+simulation through all 15 chains pass. It loses against top-20r in three
+places: 3 M6 shorts at the pin edges of decode_pack and `u_bank0` (top-20r:
+none; routing the named nets again from their guides raised them to 6,
+top-22e), 1,194 DRC markers at the east banks' pin edges (953), and clock
+slew 123.6 ps at 6 pins (103.7 ps at 2). The worst setup paths now run from
+`dma_tvalid` into the DMA ingress's control: its beat clock gate stands at
+the root of its registers' tree, so its clock arrives about 460 ps before
+the port budgets' reference, and that control logic stands on the south
+edge and in the west bank channel, about 260 um from its ports. A placement
+region for the DMA ingress stopped in global placement (RSZ-2008, top-23).
+Both revisions' hand-off views are rebuilt on top-22d
+(runs/handoff_views.rst).
+LVS cannot complete at the top on this machine. Run once more on top-20r
+(no routing marker), the final layout before top-22d, with nothing else on the machine from
 start to end and without swap, it was killed by the out-of-memory handler
 after 27 minutes 45 seconds at 46.7 GiB, in the sign-off's own process, as
 on every earlier layout; on top-12, with 88 GB of swap added, it had reached
@@ -169,21 +165,21 @@ The table gives the targets against what has been measured for revision A.
 | Conflict-free line latency | at most 14 cycles | 11 at RTL and on the final netlists of every level | `make check-latency`, runs/bench_latency.rst |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | runs/coverage.rst |
 | Mutants | 26 of 30 and 14 of 20 caught | top's draw: 28 of 30 and 20 of 20; decode_pack's own draw: 26 of 30 and 20 of 20 (one catch holds at seed 1 only) | `signoff run --only mutants` at the top |
-| Gate-level simulation | every run from random starts | every run passes on the final netlists of decode_pack (dp-7) and the bank (gb-27); every run passes on the top's final netlist (top-20r) | `signoff run`, gatesim |
-| Setup at SS, 1.0 GHz | met | decode_pack +6.3 ps in sign-off (dp-7); bank -56.3 ps in sign-off (gb-27); top -641.6 ps, from `u_bank0`'s return line to decode_pack (top-20r, as top-20; top-19 -638.4 ps, top-12 -1,182.6 ps); flat timing -1,543.4 ps on the same path | runs/signoff.csv |
-| Hold at FF | met | decode_pack +4.2 ps (dp-7); bank -54.4 ps (gb-27); top -53.2 ps at 179 endpoints, the DMA and view ingress port registers, met at SS, output hold met (top-20r, after the hold repair on the routed database; top-19 -53.9 ps at 326); flat timing -148.8 ps | runs/signoff.csv |
+| Gate-level simulation | every run from random starts | every run passes on the final netlists of decode_pack (dp-7) and the bank (gb-27); every run passes on the top's final netlist (top-22d) | `signoff run`, gatesim |
+| Setup at SS, 1.0 GHz | met | decode_pack +6.3 ps in sign-off (dp-7); bank -56.3 ps in sign-off (gb-27); top -330.1 ps at 46 endpoints, from `dma_tvalid` to the DMA ingress's beat clock gate (top-22d; top-20r -641.6 ps, top-12 -1,182.6 ps); flat timing -400.3 ps, the DMA row address to `u_bank2` | runs/signoff.csv |
+| Hold at FF | met | decode_pack +4.2 ps (dp-7); bank -54.4 ps (gb-27); top -26.2 ps at 7 endpoints, DMA port registers, met at SS, output hold met (top-22d; top-20r -53.2 ps at 179); flat timing -74.0 ps | runs/signoff.csv |
 | Utilization | 52% bank, 46% decode_pack | decode_pack 46.8% (dp-7); bank 55.4% (gb-27), which the own check fails | `make check-final-LEVEL` |
-| SLVT share | at most 28% of cells | decode_pack 1.4% (dp-7); bank 13.6% after 1,805 swaps (gb-27); top 2.7% and the whole block 6.7% (top-20r) | flow/checks/final_targets.tcl |
-| Cells | 19,000 bank, 25,000 decode_pack, 11,000 top (locked ceilings 38,000, 60,000, 22,000) | bank 18,398 placed (gb-27); decode_pack 80,293 placed (dp-7), whose logic cells pass the size check (1.5 times the ceiling); top 21,071 own cells placed (top-20r) | runs/runs.csv |
-| Scan | full scan, balanced chains | 15 chains of 68 to 2,018 flip-flops; shift simulation passes on the final netlists of decode_pack (dp-7), the bank (gb-27) and the top, through all 15 chains (top-20r) | flow/checks/scan_shift.sh |
+| SLVT share | at most 28% of cells | decode_pack 1.4% (dp-7); bank 13.6% after 1,805 swaps (gb-27); top 2.1% and the whole block 6.6% (top-22d) | flow/checks/final_targets.tcl |
+| Cells | 19,000 bank, 25,000 decode_pack, 11,000 top (locked ceilings 38,000, 60,000, 22,000) | bank 18,398 placed (gb-27); decode_pack 80,293 placed (dp-7), whose logic cells pass the size check (1.5 times the ceiling); top 20,893 own cells placed (top-22d) | runs/runs.csv |
+| Scan | full scan, balanced chains | 15 chains of 68 to 2,018 flip-flops; shift simulation passes on the final netlists of decode_pack (dp-7), the bank (gb-27) and the top, through all 15 chains (top-22d) | flow/checks/scan_shift.sh |
 | Four-state simulation | no unknown control output after reset | pass | `make check-four-state` |
-| Global-route overflow | none | decode_pack 0 (dp-7); bank 694 after the tree, and 22,115 markers after three detailed-routing rounds (gb-27); top: FastRoute left 14,905 in the final table (1,245 caused by nets) after 25 rounds on the committed floorplan (top-17a); CUGR counts 4,628 of wire overflow, and detailed routing ends at 4 markers in five rounds (top-19), and again at 4 after the hold repair (top-20), then at none after seven rounds (top-20r) | runs/gather_bank_floorplans.rst, runs/svd_top_second_route.rst, runs/svd_top_third_route.rst |
+| Global-route overflow | none | decode_pack 0 (dp-7); bank 694 after the tree, and 22,115 markers after three detailed-routing rounds (gb-27); top: FastRoute left 14,905 in the final table (1,245 caused by nets) after 25 rounds on the committed floorplan (top-17a); CUGR counts 2,602 of wire overflow with only M2's layer share (4,628 with 15% off M3 to M7, top-19), and detailed routing ends at 5 markers in five rounds, 3 after the eco stage (top-22d) | runs/gather_bank_floorplans.rst, runs/svd_top_third_route.rst, runs/svd_top_layer_adjustments.rst |
 | Early constraint checks | pass | pass at every level | `make ci` |
-| Routing, IR drop, DRC, LVS | as specified | decode_pack passes all four (DRC on 61 of 304 windows, dp-7); the bank passes IR drop and fails the other three on its routing markers (gb-27); the top passes routing (no marker, top-20r) and IR drop (1.97%) and fails DRC (953 markers), and its LVS cannot complete on this machine (killed at 46.7 GiB on top-20r, alone on the machine, as on top-20 and top-12), which a `tool:` row records (top-20r) | runs/signoff.csv |
-| Slew, port buffers, port skew | as specified | decode_pack passes all three (port skew 25.6 ps, dp-7); the bank misses slew (260 pins up to 0.486 ns) and port skew (101.3 ps) (gb-27); the top passes port buffers and misses slew (239 pins up to 1.041 ns), capacitance (18 pins), port skew (111.5 ps) and clock slew (103.7 ps at 2 pins) (top-20r) | `signoff/pending` |
-| Flat timing, channels, outline, M7 reservation | as specified; die at most 115,000 um² | outline 1.50:1 and 103,823 um², five channels and the M7 share (34.5%) pass, and no signal wire lies in the reserved M7 tracks (top-20r; top-12 had 32 shapes there); flat timing fails (func SS setup -1,543.4 ps, hold -133.8 ps; shift hold -138.3 ps at SS and -154.3 ps at FF), with every loaded driver extracted and every register clocked in both modes | `make check-floorplan` |
-| Revision B ECO | at most 300 cells added or moved per level | bank 239 (gb-27-revb3), top 179 (top-20r-revb), both within; equivalence with the synthesized RTL passes at both | `eco_count.tcl`, `signoff run`, equiv |
-| Revision B scan | shift passes at every level | passes: the bank's chain of 1,845 and the top's 15 chains (top-20r-revb) | `make check-scan-revb` |
+| Routing, IR drop, DRC, LVS | as specified | decode_pack passes all four (DRC on 61 of 304 windows, dp-7); the bank passes IR drop and fails the other three on its routing markers (gb-27); the top passes IR drop (1.97%) and fails routing (3 M6 shorts; top-20r had none) and DRC (1,194 markers; top-20r 953) (top-22d), and its LVS cannot complete on this machine (killed at 46.7 GiB on top-20r, alone on the machine, as on top-20 and top-12), which a `tool:` row records | runs/signoff.csv |
+| Slew, port buffers, port skew | as specified | decode_pack passes all three (port skew 25.6 ps, dp-7); the bank misses slew (260 pins up to 0.486 ns) and port skew (101.3 ps) (gb-27); the top passes port buffers and capacitance and misses slew (204 pins up to 1.093 ns), port skew (88.1 ps) and clock slew (123.6 ps at 6 pins) (top-22d) | `signoff/pending` |
+| Flat timing, channels, outline, M7 reservation | as specified; die at most 115,000 um² | outline 1.50:1 and 103,823 um², five channels and the M7 share (34.5%) pass, and no signal wire lies in the reserved M7 tracks (top-22d; top-12 had 32 shapes there); flat timing fails (func SS setup -400.3 ps, hold -62.9 ps; func FF hold -74.0 ps; shift hold -72.0 ps at SS and -77.1 ps at FF), with every loaded driver extracted and every register clocked in both modes | `make check-floorplan` |
+| Revision B ECO | at most 300 cells added or moved per level | bank 239 (gb-27-revb3), top 179 (top-22d-revb), both within; equivalence with the synthesized RTL passes at both | `eco_count.tcl`, `signoff run`, equiv |
+| Revision B scan | shift passes at every level | passes: the bank's chain of 1,845 and the top's 15 chains (top-22d-revb) | `make check-scan-revb` |
 
 ## Required tools
 
