@@ -19,12 +19,12 @@ CLOCK_NDR_svd_top       := none
 
 # CUGR reads the floorplan's layer adjustments (15% of the tracks off M3 to
 # M7), and with them it sent single return and DMA nets round
-# decode_pack: u_bank0/ret_data[66] took about 665 um of guides between pins
+# decode_pack: u_bank0/ret_data[66] took about 690 um of guides between pins
 # 154 um apart (885 ps of wire at SS) while the side channel it avoided held
 # about 140 nets on M3 against its 298 tracks. With only M2's share kept
 # for pin access, the same tree routes with less overflow by CUGR's own
 # count (2,781 against 4,628), 3.5% less wire, and ret_data[66] straight
-# down the side channel (59 ps of wire); setup at SS on the route's
+# down the side channel (66 ps of wire); setup at SS on the route's
 # parasitics improves from -755.5 ps to -650.1 ps and TNS from -27.7 ns to
 # -15.6 ns (runs/svd_top_layer_adjustments.rst).
 GRT_LAYER_ADJUSTMENTS_svd_top := M2 0.30 M3 0 M4 0 M5 0 M6 0 M7 0

@@ -71,7 +71,7 @@ on 8 cores, nearly all of it the DRC check, which runs beside the others.
 With up to seven rounds (top-20r) the stage took 32.5 minutes on 8
 threads, 27.6 of them in detailed routing's five rounds, and the sign-off
 47 minutes on 7 cores. top-22d, rebuilt from its placement on 8 threads, took
-about 5 minutes to its global route (the tree 1 min 54 s), 24 min 52 s for
+about 3 minutes to its global route (the tree 1 min 54 s), 24 min 52 s for
 detailed routing's five rounds, and 24 minutes for the eco stage,
 its detour buffers and seven routing rounds included, and the final
 report and GDS; its sign-off without ``lvs`` took 33.5 minutes on 7 cores,

@@ -103,7 +103,7 @@ top-22-w4,svd_top,grt (top-19's tree; 0.30 on M2 and none above; not kept),-650.
 top-22-w5,svd_top,grt (top-19's tree; 0.30 on M2 and 0.05 above; not kept),-576.9,-20570,-66.5,3381 wire overflow by CUGR's own count,not run,not kept,not kept,,not kept,svd_top_layer_adjustments.rst
 top-22-w6,svd_top,grt (top-21b's tree; 0.30 on M2 and none above; as top-22),-623.2,-11283,-16.1,2602 wire overflow by CUGR's own count,not run,not kept,not kept,,not kept,svd_top_layer_adjustments.rst
 top-22-w7,svd_top,grt (top-22-w6 with -critical_nets_percentage 5; not kept),-589.8,-13141,-26.6,3058 wire overflow by CUGR's own count,not run,not kept,not kept,,not kept,svd_top_layer_adjustments.rst
-top-22,svd_top,final (local clock roots and the M2-only global route from the tree; eco without detour buffers; replaced by top-22e),-789.7,-7417,-34.4,2602 wire overflow by CUGR's own count,3 routing markers; 953 DRC markers,2962.3,20831,,not kept,svd_top_layer_adjustments.rst
+top-22,svd_top,final (local clock roots and the M2-only global route from the tree; eco without detour buffers; replaced by top-22d),-789.7,-7417,-34.4,2602 wire overflow by CUGR's own count,3 routing markers; 953 DRC markers,2962.3,20831,,not kept,svd_top_layer_adjustments.rst
 gb-39,gather_bank,droute (gb-27's tree globally routed by CUGR with 0.30 on M2 and none above; stopped after the first round; not kept),not kept,not kept,not kept,6010 wire overflow by CUGR's own count,36929 markers after the first round,not kept,not kept,,not kept,gather_bank_floorplans.rst
 top-23,svd_top,place (DMA ingress in a placement region; stopped by RSZ-2008 in global placement; not kept),not run,not run,not run,not run,not run,not kept,not kept,,not kept,svd_top_layer_adjustments.rst
 top-22d,svd_top,final (committed scripts of b9fe200: top-22 with the eco stage's detour buffers on 64 nets),-330.1,-6577,-26.2,2602 wire overflow by CUGR's own count,3 routing markers; 1194 DRC markers,2978.9,20893,,2.1,svd_top_layer_adjustments.rst

@@ -64,11 +64,11 @@ their pins' box for the router's incremental mode gave exactly the
 committed figures.
 
 With M2's share alone, the router keeps ``ret_data[66]`` in the side
-channel (30.7 fF and 59.4 ps of wire, against 122.9 fF and 885.3 ps), the
+channel (32.6 fF and 65.8 ps of wire, against 122.9 fF and 885.3 ps), the
 nets with more than 200 um of detour fall from 77 to 43, and CUGR's own
 overflow falls although the capacity that it counts against grows. The worst
 paths left in top-22-w4 are three DMA beat nets to ``u_bank1`` (-525 to -650 ps)
-and the DMA ingress's control registers behind ``dma_tvalid`` (-350 to
+and the DMA ingress's control registers behind ``dma_tvalid`` (-334 to
 -371 ps, the port's input budget and its logic, runs/svd_top_return_detour.rst,
 section 1). On top-21b's tree (top-22-w6), which gives the DMA and view port
 registers local clock roots, hold at FF is almost clear (4 endpoints
@@ -144,7 +144,7 @@ Routing markers               3                       3
 ============================  ======================  ======================
 
 The 3 markers of top-22d are M6 shorts where new wires meet the pin edges
-of ``decode_pack`` (x = 121.4 um) and ``u_bank0`` (x = 110.5 um); they stayed
+of ``decode_pack`` (x = 121.3 to 121.5 um) and ``u_bank0`` (x = 110.5 um); they stayed
 through the last two of the stage's seven rounds. They are not the
 detour buffers' own nets: top-22's stage, without the buffers, left three
 shorts of the same two nets at the same two edges (``net5125`` and
@@ -180,6 +180,7 @@ leave it -75 ps before any logic::
                       550.0 1490.9 v input external delay
                             1748.9   data arrival time
                       481.5 1481.5   clock network delay (propagated)
+                      -30.0 1451.5   clock uncertainty
                       -35.4 1416.1   library setup time
                             -332.9   slack (VIOLATED)
 

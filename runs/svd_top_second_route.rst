@@ -163,7 +163,7 @@ process, and the ``tool:`` row stays.
 A fifth run, on top-20 (2 shorts) without swap, began beside the last 16
 minutes of another sign-off run and was alone on the machine for its last
 14 minutes; it was killed after 34 minutes at 46.7 GiB. The sixth ran on
-the final layout of revision A, top-20r (no routing marker), with signoff
+top-20r (no routing marker), then the final layout of revision A, with signoff
 1.6d, without swap and with nothing else on the machine from start to end
 (``signoff run signoff/svd_top.toml --only lvs``, its score set so that the
 handler would pick it). Its resident size rose to about 7 GB in the first

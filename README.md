@@ -116,7 +116,7 @@ cause found in the route guides and the paths:
 
 - The global route (CUGR) keeps only M2's layer share for pin access. With
   15% off M3 to M7 it had sent single return and DMA nets round
-  decode_pack (`ret_data[66]`: about 665 um of guides between pins 154 um
+  decode_pack (`ret_data[66]`: about 690 um of guides between pins 154 um
   apart, 885 ps of wire) through a side channel that held about 140 nets on
   its 298 M3 tracks. On the same tree the route's setup at SS went from
   -755.5 ps to -650.1 ps and TNS from -27.7 ns to -15.6 ns, with less
