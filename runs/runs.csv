@@ -108,3 +108,4 @@ gb-39,gather_bank,droute (gb-27's tree globally routed by CUGR with 0.30 on M2 a
 top-23,svd_top,place (DMA ingress in a placement region; stopped by RSZ-2008 in global placement; not kept),not run,not run,not run,not run,not run,not kept,not kept,,not kept,svd_top_layer_adjustments.rst
 top-22d,svd_top,final (committed scripts of b9fe200: top-22 with the eco stage's detour buffers on 64 nets),-330.1,-6577,-26.2,2602 wire overflow by CUGR's own count,3 routing markers; 1194 DRC markers,2978.9,20893,,2.1,svd_top_layer_adjustments.rst
 top-22e,svd_top,eco trial (top-22d's stage with the marker nets routed again from their guides; stopped in the second clean-up route; not kept),not kept,not kept,not kept,as top-22d,6 routing markers after the first clean-up route (no DRC run),not kept,not kept,,not kept,svd_top_layer_adjustments.rst
+top-23b,svd_top,place (top-23 with the placer's timing-driven mode off; diverged with GPL-0305 in global placement; not kept),not run,not run,not run,not run,not run,not kept,not kept,,not kept,svd_top_layer_adjustments.rst

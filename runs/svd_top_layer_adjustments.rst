@@ -202,7 +202,12 @@ timing-driven repair stopped during the placement::
 
     [CRITICAL RSZ-2008] buffering pin input297/Y: wire step options empty
 
-so the trial was not judged, and the region is not part of the flow.
+A second start with the placer's timing-driven mode off (top-23b, only to
+see the region's effect) diverged instead::
+
+    [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
+
+so neither trial was judged, and the region is not part of the flow.
 
 6 Final layout (top-22d)
 ========================
