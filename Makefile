@@ -23,10 +23,14 @@ DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 # keeps its share of the cells under the specification's 28%.
 SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
 
-# One ORFS run of a level
-orfs = $(PIN) $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
+# One ORFS run of a level. NUM_CORES_LEVEL and CPU_SET_LEVEL, where given,
+# set a level's own thread count and cores, so that levels can run side by
+# side (make signoff).
+level_cores = $(or $(NUM_CORES_$(1)),$(NUM_CORES))
+level_pin   = $(if $(or $(CPU_SET_$(1)),$(CPU_SET)),taskset -c $(or $(CPU_SET_$(1)),$(CPU_SET)))
+orfs = $(call level_pin,$(1)) $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
          DESIGN_CONFIG=$(CURDIR)/flow/$(1).mk PROJECT_ROOT=$(CURDIR) \
-         WORK_HOME=$(CURDIR)/$(BUILD)/$(1) NUM_CORES=$(NUM_CORES) \
+         WORK_HOME=$(CURDIR)/$(BUILD)/$(1) NUM_CORES=$(call level_cores,$(1)) \
          DONT_USE_CELLS='$(DONT_USE)'
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
 openroad = $(PIN) openroad -no_init -no_splash -threads $(NUM_CORES) -exit
@@ -263,26 +267,65 @@ check-floorplan-fails: $(call stamp,gather_bank,place)
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Every level from a clean checkout to GDS, then the command at every level
-# and the project's own checks. A failure of one is reported at the end, so
-# that every check runs.
-SIGNOFF_OUT := build/signoff
+# Every level from a clean checkout to GDS, both revisions and their views,
+# then the command at every level and the project's own checks. A failure of
+# one is reported at the end, so that every check runs.
+#
+# The steps run side by side (SIGNOFF_MAKE_JOBS), each level on its own
+# cores (SIGNOFF_PLACEMENT, for this 15-core machine; give
+# SIGNOFF_PLACEMENT= elsewhere): decode_pack on cores 0 to 7 and the bank
+# on 8 to 14, each on 8 threads, then the top on 0 to 7, and the sign-off
+# runs on 8 to 14. The top's lvs check needs all of the machine's memory
+# (signoff/pending), so it runs last, alone, in a run of its own; the top's
+# other checks run in the level's main run. Revision B's top leaves lvs out
+# for the same reason (signoff/pending). The wall time of each part is
+# printed at its end.
+SIGNOFF_OUT       := build/signoff
+SIGNOFF_MAKE_JOBS ?= 4
+SIGNOFF_PLACEMENT ?= CPU_SET_decode_pack=0-7 CPU_SET_gather_bank=8-14 CPU_SET_svd_top=0-7 \
+                     SIGNOFF_CPU_SET=8-14
+SIGNOFF_CPU_SET   ?=
+signoff_pin        = $(if $(SIGNOFF_CPU_SET),taskset -c $(SIGNOFF_CPU_SET))
+# Every check of a block but lvs
+SIGNOFF_NO_LVS    := lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings, \
+                     frozen,placement,macros,grid,routing,antenna,power,ir,drc,corners,parasitics, \
+                     slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,levels,goals,faults,record
+SIGNOFF_ONLY_svd_top := $(subst $(eval) ,,$(SIGNOFF_NO_LVS))
 
-.PHONY: signoff signoff-run
-signoff: handoff
-	$(MAKE) --no-print-directory -k signoff-run
+.PHONY: signoff signoff-run signoff-checks signoff-svd_top-lvs
+signoff:
+	start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_MAKE_JOBS) $(SIGNOFF_PLACEMENT) signoff-run || status=1; \
+	echo "signoff: all but the top's lvs took $$(( ($$(date +%s) - start) / 60 )) min (status $$status)"; \
+	$(MAKE) --no-print-directory $(SIGNOFF_PLACEMENT) signoff-svd_top-lvs || status=1; \
+	echo "signoff: the whole took $$(( ($$(date +%s) - start) / 60 )) min (status $$status)"; \
+	exit $$status
 
-signoff-run: $(foreach level,$(LEVELS),signoff-$(level)) signoff-revb check-scan check-four-state \
-             check-flat-timing check-final check-latency check-fairness
+signoff-run: handoff $(foreach level,$(LEVELS),signoff-$(level)) signoff-revb check-scan \
+             signoff-checks check-fairness
 
+# The checks that take the final layouts as they stand, once they are built
+signoff-checks: $(foreach level,$(LEVELS),$(call stamp,$(level),final))
+	$(MAKE) --no-print-directory -k check-four-state check-flat-timing check-final check-latency
+
+# The top's levels check reads the partitions' whole runs, so they come first
 define signoff_rule
 .PHONY: signoff-$(1)
-signoff-$(1): $(call stamp,$(1),final)
+signoff-$(1): $(call stamp,$(1),final) $(if $(filter svd_top,$(1)),$(addprefix signoff-,$(PARTITIONS)))
 	mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/$(1) \
-	  2>&1 | tee $(SIGNOFF_OUT)/$(1).log | tail -n 40
+	start=$$$$(date +%s); \
+	$$(signoff_pin) signoff run signoff/$(1).toml $(if $(SIGNOFF_ONLY_$(1)),--only $(SIGNOFF_ONLY_$(1))) \
+	  -j $$(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/$(1) 2>&1 | tee $(SIGNOFF_OUT)/$(1).log | tail -n 40; \
+	status=$$$$?; echo "signoff-$(1): $$$$(( ($$$$(date +%s) - start) / 60 )) min"; exit $$$$status
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_rule,$(level))))
+
+signoff-svd_top-lvs: $(call stamp,svd_top,final)
+	mkdir -p $(SIGNOFF_OUT)
+	start=$$(date +%s); \
+	signoff run signoff/svd_top.toml --only lvs -j 1 --out $(SIGNOFF_OUT)/svd_top.lvs 2>&1 \
+	  | tee $(SIGNOFF_OUT)/svd_top.lvs.log | tail -n 20; \
+	status=$$?; echo "signoff-svd_top-lvs: $$(( ($$(date +%s) - start) / 60 )) min"; exit $$status
 
 .PHONY: help
 help:

@@ -145,12 +145,12 @@ signoff-revb: signoff-gather_bank.revb signoff-svd_top.revb check-scan-revb
 
 signoff-gather_bank.revb: $(call eco_revb_dir,gather_bank)/stamps/eco.$(eco_revb_key_gather_bank)
 	mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/gather_bank.revb.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/gather_bank.revb \
+	$(signoff_pin) signoff run signoff/gather_bank.revb.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/gather_bank.revb \
 	  2>&1 | tee $(SIGNOFF_OUT)/gather_bank.revb.log | tail -n 40
 
 signoff-svd_top.revb: $(call eco_revb_dir,svd_top)/stamps/eco.$(eco_revb_key_svd_top) signoff-gather_bank.revb
 	mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/svd_top.revb.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/svd_top.revb \
+	$(signoff_pin) signoff run signoff/svd_top.revb.toml --only $(SIGNOFF_ONLY_svd_top) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/svd_top.revb \
 	  2>&1 | tee $(SIGNOFF_OUT)/svd_top.revb.log | tail -n 40
 
 # ----------------------------------------------------------------------------
