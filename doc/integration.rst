@@ -127,14 +127,33 @@ Level            slow (ps)            typical (ps)         fast (ps)
 
 The top's spread of about 525 ps at the slow corner runs from its shortest
 branches to the registers inside the partitions, which the views' own
-insertion delays add to. The fast view's longest path, 390.3 ps, lies below
-the mean clock arrival at the top's port registers that the sign-off
-reports at FF (506.4 ps), so that figure is not consistent with the layout;
-on top-20 it read 701.0 ps. Why was not examined, and the fast view's
-longest clock path should not be relied on until it is. The DMA ingress's
-control registers are clocked apart from the reference of the port
-budgets, which the sign-off reports as a port skew of 88.1 ps (top-22d,
-signoff/pending).
+insertion delays add to. The fast view's longest path, 390.3 ps, is not
+consistent with the layout. A probe (runs/trials/fast_view_clock_paths.tcl,
+on top-22d through the hand-off views of revision A, one corner a session)
+timed the same database with the same views and wrote the model again from
+that session, with the same figures as the view. Its arrivals, in ps:
+
+=====================================  =======  =======  =======  =======
+Clock arrival                          SS mean  SS max   FF mean  FF max
+=====================================  =======  =======  =======  =======
+Every register clock pin of the top    873.5    1,001.4  525.6    643.8
+Registers capturing from input ports   794.1    917.7    486.8    576.8
+Partition clock pins                   456.5    609.7    268.5    409.8
+The model's max_clock_tree_path                 953.7             390.3
+=====================================  =======  =======  =======  =======
+
+For the partition clock pins, the mean columns give the least arrival,
+not a mean. At the slow corner the model's longest path lies between the
+longest arrival at a register that captures from an input port and the
+longest of all. At the fast corner it lies below even the mean arrival at
+those registers, near the clock pin of ``u_bank1`` (389.9 ps), so at that
+corner alone the figure does not cover the longest branches. Why was not
+found. Until it is, take the top's longest clock path at the fast corner
+as 643.8 ps from this table, not from the view.
+
+The DMA ingress's control registers are clocked apart from the reference
+of the port budgets, which the sign-off reports as a port skew of 88.1 ps
+(top-22d, signoff/pending).
 
 5 Port budgets and environment
 ==============================
