@@ -295,7 +295,13 @@ SIGNOFF_ONLY_svd_top := $(subst $(eval) ,,$(SIGNOFF_NO_LVS))
 .PHONY: signoff signoff-run signoff-checks signoff-svd_top-lvs
 signoff:
 	start=$$(date +%s); status=0; \
-	$(MAKE) --no-print-directory -k -j$(SIGNOFF_MAKE_JOBS) $(SIGNOFF_PLACEMENT) signoff-run || status=1; \
+	rm -f $(foreach level,$(LEVELS),$(SIGNOFF_OUT)/$(level).status); \
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_MAKE_JOBS) $(SIGNOFF_PLACEMENT) SIGNOFF_KEEP_GOING=1 \
+	  signoff-run || status=1; \
+	for level in $(LEVELS); do \
+	  test "$$(cat $(SIGNOFF_OUT)/$$level.status 2>/dev/null)" = 0 || \
+	    { echo "signoff: $$level's run did not pass"; status=1; }; \
+	done; \
 	echo "signoff: all but the top's lvs took $$(( ($$(date +%s) - start) / 60 )) min (status $$status)"; \
 	$(MAKE) --no-print-directory $(SIGNOFF_PLACEMENT) signoff-svd_top-lvs || status=1; \
 	echo "signoff: the whole took $$(( ($$(date +%s) - start) / 60 )) min (status $$status)"; \
@@ -308,7 +314,10 @@ signoff-run: handoff $(foreach level,$(LEVELS),signoff-$(level)) signoff-revb ch
 signoff-checks: $(foreach level,$(LEVELS),$(call stamp,$(level),final))
 	$(MAKE) --no-print-directory -k check-four-state check-flat-timing check-final check-latency
 
-# The top's levels check reads the partitions' whole runs, so they come first
+# The top's levels check reads the partitions' whole runs, so they come
+# first. Under make signoff (SIGNOFF_KEEP_GOING) a run that does not pass
+# leaves its exit status in LEVEL.status and lets the runs after it go on;
+# make signoff fails on it at the end.
 define signoff_rule
 .PHONY: signoff-$(1)
 signoff-$(1): $(call stamp,$(1),final) $(if $(filter svd_top,$(1)),$(addprefix signoff-,$(PARTITIONS)))
@@ -316,7 +325,8 @@ signoff-$(1): $(call stamp,$(1),final) $(if $(filter svd_top,$(1)),$(addprefix s
 	start=$$$$(date +%s); \
 	$$(signoff_pin) signoff run signoff/$(1).toml $(if $(SIGNOFF_ONLY_$(1)),--only $(SIGNOFF_ONLY_$(1))) \
 	  -j $$(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/$(1) 2>&1 | tee $(SIGNOFF_OUT)/$(1).log | tail -n 40; \
-	status=$$$$?; echo "signoff-$(1): $$$$(( ($$$$(date +%s) - start) / 60 )) min"; exit $$$$status
+	status=$$$$?; echo "signoff-$(1): $$$$(( ($$$$(date +%s) - start) / 60 )) min"; \
+	echo $$$$status > $(SIGNOFF_OUT)/$(1).status; $$(if $$(SIGNOFF_KEEP_GOING),true,exit $$$$status)
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_rule,$(level))))
 
@@ -337,6 +347,8 @@ help:
 include flow/ci.mk
 include flow/revision_b.mk
 include flow/eco_revb.mk
+# Revision B's top is synthesized on the partitions' views, as revision A's
+$(call eco_revb_dir,svd_top)/stamps/synth.$(eco_revb_synth_key_svd_top): $(synth_needs_svd_top)
 include flow/handoff.mk
 -include flow/checks_sim.mk
 -include flow/checks_layout.mk
