@@ -9,14 +9,18 @@ Bharani-SVD integration notes
 Bharani-SVD is delivered as a hard block, ``svd_top``, with four
 ``gather_bank`` partitions and one ``decode_pack`` partition inside it. The
 accelerator carries two instances, one per query pipeline, built from the
-same views. The views of revision A come from the final layouts top-22d,
-gb-27 and dp-7, and the top's outline is 393.984 x 263.520 um (103,823 um²,
-1.50:1, specification, section 8.2). The pin spans, M7 reservations, drop
-and clock figures below were measured on top-22d; the LEF that ``make
-handoff-A`` writes gives the pins that count. Both revisions are
-delivered. Revision A is the design at netlist freeze and revision B adds
-the two late changes (section 9); its top views are built on top-22d with
-the bank's revision B views.
+same views. ``make handoff`` writes the views from the final layouts that
+the flow builds; in the release run of make signoff (rel-1) these were
+top-rel1, gb-rel1 and dp-rel1. The top's outline is 393.984 x 263.520 um
+(103,823 um², 1.50:1, specification, section 8.2). The pin spans below are
+those of both top-22d's LEF, the layout of record before rel-1, and
+top-rel1's (``pin_spans.py`` gives the same table for both); the M7
+reservations were measured on top-22d, and top-rel1's abstract has the
+same 65 reservations with no wire inside them; the drop and clock figures
+are rel-1's. The LEF that ``make handoff-A`` writes gives the pins that count.
+Both revisions are delivered. Revision A is the design at netlist freeze
+and revision B adds the two late changes (section 9); its top views are
+built on the top's revision B layout with the bank's revision B views.
 
 1 Pins
 ======
@@ -81,9 +85,9 @@ layouts.
 ===============  =====  ====================================  =====
 Level            Share  Result                                Run
 ===============  =====  ====================================  =====
-``svd_top``      2.0%   ``VSS`` 1.972%, ``VDD`` 1.820%, pass  top-22d
-``gather_bank``  1.0%   passes                                gb-27
-``decode_pack``  1.0%   passes                                dp-7
+``svd_top``      2.0%   ``VSS`` 1.971%, ``VDD`` 1.819%, pass  top-rel1
+``gather_bank``  1.0%   ``VSS`` 0.554%, pass                  gb-rel1
+``decode_pack``  1.0%   ``VSS`` 0.482%, pass                  dp-rel1
 ===============  =====  ====================================  =====
 
 4 Clocks and resets
@@ -115,45 +119,47 @@ latency, so each clock-to-output arc and each setup and hold check contains
 the level's own clock insertion delay from its ``clk`` pin. Each view also
 gives the shortest and longest clock path from that pin to a register. The
 chip's tree balances to the ``clk`` pin of ``svd_top``. The table gives the
-rising paths of the views of record (gb-27, dp-7 and top-22d).
+rising paths of the views that make signoff wrote in the release run
+(rel-1: gb-rel1, dp-rel1 and top-rel1).
 
 ===============  ===================  ===================  ===================
 Level            slow (ps)            typical (ps)         fast (ps)
 ===============  ===================  ===================  ===================
-``gather_bank``  176.7 to 328.0       133.9 to 268.0       109.9 to 234.4
-``decode_pack``  226.6 to 367.0       177.8 to 305.2       149.5 to 270.1
-``svd_top``      428.9 to 953.7       315.1 to 735.4       252.2 to 390.3
+``gather_bank``  178.4 to 295.4       136.3 to 231.7       112.6 to 199.4
+``decode_pack``  237.5 to 375.1       183.3 to 307.9       150.3 to 271.2
+``svd_top``      415.7 to 580.0       308.2 to 449.9       248.9 to 381.2
 ===============  ===================  ===================  ===================
 
-The top's spread of about 525 ps at the slow corner runs from its shortest
-branches to the registers inside the partitions, which the views' own
-insertion delays add to. The fast view's longest path, 390.3 ps, is not
-consistent with the layout. A probe (runs/trials/fast_view_clock_paths.tcl,
-on top-22d through the hand-off views of revision A, one corner a session)
-timed the same database with the same views and wrote the model again from
-that session, with the same figures as the view. Its arrivals, in ps:
+The top's longest paths in this table are not the longest clock paths of
+the layout. A probe (runs/trials/fast_view_clock_paths.tcl) timed top-rel1
+through the same hand-off views, one corner a session as views.tcl does,
+and wrote the model again from that session, with the same figures as the
+view. Its arrivals, in ps:
 
 =====================================  =======  =======  =======  =======
 Clock arrival                          SS mean  SS max   FF mean  FF max
 =====================================  =======  =======  =======  =======
-Every register clock pin of the top    873.5    1,001.4  525.6    643.8
-Registers capturing from input ports   794.1    917.7    486.8    576.8
-Partition clock pins                   456.5    609.7    268.5    409.8
-The model's max_clock_tree_path                 953.7             390.3
+Every register clock pin of the top    812.2    903.1    495.2    578.0
+Registers capturing from input ports   743.2    876.0    467.2    555.8
+Partition clock pins                   443.1    609.0    265.4    400.3
+The model's max_clock_tree_path                 580.0             381.2
 =====================================  =======  =======  =======  =======
 
 For the partition clock pins, the mean columns give the least arrival,
-not a mean. At the slow corner the model's longest path lies between the
-longest arrival at a register that captures from an input port and the
-longest of all. At the fast corner it lies below even the mean arrival at
-those registers, near the clock pin of ``u_bank1`` (389.9 ps), so at that
-corner alone the figure does not cover the longest branches. Why was not
-found. Until it is, take the top's longest clock path at the fast corner
-as 643.8 ps from this table, not from the view.
+not a mean. The model's longest path lies among the partitions' clock pins
+at both corners, below the longest arrival at the top's own registers by
+323 ps at SS and 197 ps at FF, and below even the mean arrival at the
+registers that capture from the input ports. On top-22d the same probe gave
+a model figure of 953.7 ps at SS, between that layout's input-capture
+maximum (917.7 ps) and its register maximum (1,001.4 ps), and 390.3 ps at
+FF, below its input-capture mean (486.8 ps). Why the writer of the timing
+model gives these figures was not found. Until it is, take the top's
+longest clock path from the probe's table (903.1 ps at SS and 578.0 ps at
+FF for rel-1), not from the view.
 
 The DMA ingress's control registers are clocked apart from the reference
-of the port budgets, which the sign-off reports as a port skew of 88.1 ps
-(top-22d, signoff/pending).
+of the port budgets, which the sign-off reports as a port skew of 69.3 ps
+(top-rel1; top-22d: 88.1 ps; signoff/pending).
 
 5 Port budgets and environment
 ==============================

@@ -304,8 +304,37 @@ clock neighbours, had moved the bank's arc by 4.2 ps.
 7 Not run
 =========
 
-- The hand-off from a clean checkout (``HANDOFF_LAYOUTS=flow``), which
-  rebuilds every level, was resolved by ``make -n`` and not run.
+- The hand-off from a clean checkout (``HANDOFF_LAYOUTS=flow``) ran once,
+  inside the release run's make signoff (section 8).
 - No check compares the timing models with the layouts. The sign-off does
   not judge a block's Liberty against its layout, and the views were not
   read into a chip-level session.
+
+8 Views of the release run
+==========================
+
+The first whole make signoff from a clean clone (rel-1, runs/release_run.rst)
+wrote both revisions' views from its own layouts (gb-rel1, dp-rel1,
+top-rel1 and their revision B), with ``HANDOFF_LAYOUTS=flow``: revision A's
+at 1:05 (bank), 1:54 (decode_pack) and 2:47 (top) after the run's start,
+and revision B's top at 3:42, in the continuation. The excerpt check passed
+for both revisions, the outlines and pin counts are those of section 1, and
+``abstract_m7.tcl`` found 65 reservations with no wire shape inside them in
+both revisions. Against the excerpts of top-22d's views, only the arcs of
+the new layouts and the bank's ``ret_valid`` load changed; the table gives
+the rising clock-to-output arc at the smallest load, in ps.
+
+===============  ===============  =======  ============  ============
+Level            Pin              Corner   Before (A)    rel-1 (A / B)
+===============  ===============  =======  ============  ============
+``gather_bank``  ``ret_valid``    slow     427.9         443.4 / 444.6
+``gather_bank``  ``ret_valid``    fast     264.1         274.3 / 275.0
+``decode_pack``  ``data_tvalid``  slow     545.1         543.9 / 543.9
+``decode_pack``  ``data_tvalid``  fast     313.6         314.0 / 314.0
+``svd_top``      ``data_tvalid``  slow     1,040.1       1,041.6 / 1,041.6
+``svd_top``      ``data_tvalid``  fast     599.6         603.4 / 603.4
+===============  ===============  =======  ============  ============
+
+The bank's ``ret_valid`` pin capacitance rose from 3.43 fF to 4.24 fF. The
+views of decode_pack's dp-8 (runs/release_run.rst, section 4) were not
+written.

@@ -45,8 +45,8 @@ of their congestion.
 2 A whole sign-off run
 ======================
 
-A whole ``make signoff`` from a clean checkout has not been timed, so the
-6 h goal is not shown to be met. Its steps were timed in separate runs:
+This section gives the steps as they were timed in separate runs before
+the first whole run (section 4):
 ``decode_pack`` to GDS in about 3 h (detailed route 1 h 25 min on 8
 threads), the bank to its global route in about 40 min on 4 threads
 (gb-30, gb-31) and its three detailed-routing rounds in 44 min on 8 threads
@@ -101,6 +101,37 @@ top ECO on top-20r, five rounds, to count  8        32 min
 ``signoff run --release`` of decode_pack   3        42 min
 =========================================  =======  ========
 
-With the two ECOs and revision B's runs, a whole ``make signoff`` would take
-about 8 h (estimate), so it was not run within one session, and its wall
-time is not measured.
+With the two ECOs and revision B's runs, these steps added up to about
+8 h when run one after another (estimate). Section 4 gives the first whole
+run, side by side.
+
+4 The first whole run
+=====================
+
+``make signoff`` ran from a clean clone of d122e98 with ``build/`` empty
+(rel-1, runs/release_run.rst, which gives every step). Both partitions
+ran side by side on 8 threads each (``decode_pack`` on cores 0 to 7, the
+bank on 8 to 14), the top on 0 to 7 after them, and the sign-off runs on 8
+to 14. The table gives the main times, from the run's stamps.
+
+=====================================================  ==========
+Part                                                   Wall time
+=====================================================  ==========
+``decode_pack`` to its views (detailed route 74 min)   1 h 53 min
+Bank to its views (detailed route 43 min, 3 rounds)    1 h 5 min
+Top from its synthesis to its final layout             53 min
+Everything but the top's ``lvs`` (make's own count)    2 h 51 min
+The top's ``lvs`` alone, killed at 46.7 GiB            26 min
+Whole run                                              3 h 17 min
+=====================================================  ==========
+
+``decode_pack``'s detailed route took 74 minutes on 8 threads, against
+dp-7's 85 and dp-5's 3 h 14 min. The run left out the top's sign-off run and
+revision B's top, through two faults of make signoff that 556ba65 mends;
+run afterwards, they took 59 minutes (the top's run, on cores shared with
+other runs), 21 minutes (the top's ECO) and the top's revision B run
+(runs/release_run.rst, section 5). With the faults mended these start at
+the top's final layout, 2 h 47 min into the run, so a whole run would take
+about 4 h 10 min to 4 h 35 min (estimate from the parts), within the 6 h
+goal. That has not been timed as one run.
+

@@ -109,3 +109,7 @@ top-23,svd_top,place (DMA ingress in a placement region; stopped by RSZ-2008 in 
 top-22d,svd_top,final (committed scripts of b9fe200: top-22 with the eco stage's detour buffers on 64 nets),-330.1,-6577,-26.2,2602 wire overflow by CUGR's own count,3 routing markers; 1194 DRC markers,2978.9,20893,,2.1,svd_top_layer_adjustments.rst
 top-22e,svd_top,eco trial (top-22d's stage with the marker nets routed again from their guides; stopped in the second clean-up route; not kept),not kept,not kept,not kept,as top-22d,6 routing markers after the first clean-up route (no DRC run),not kept,not kept,,not kept,svd_top_layer_adjustments.rst
 top-23b,svd_top,place (top-23 with the placer's timing-driven mode off; diverged with GPL-0305 in global placement; not kept),not run,not run,not run,not run,not run,not kept,not kept,,not kept,svd_top_layer_adjustments.rst
+gb-rel1,gather_bank,final (release run: make signoff from a clean clone of d122e98),-86.7,-3317,-3.7,979 after the tree,14797 routing markers (15436 by the router) and 3210 shorts; 1468 DRC markers,2369.3,18378,55.4,11.8,release_run.rst
+dp-rel1,decode_pack,final (release run: make signoff from a clean clone of d122e98; port skew 99.7 ps at 2 registers),3.4,0.0,0.8,0,0 routing markers; 0 DRC markers,12374.9,80293,46.8,1.5,release_run.rst
+top-rel1,svd_top,final (release run: make signoff from a clean clone of d122e98; on the views of gb-rel1 and dp-rel1),-390.3,-5358,-35.4,2634 wire overflow by CUGR's own count,0 routing markers; 884 DRC markers,2970.5,20857,,2.5,release_run.rst
+gb-rel1-revb,gather_bank,revision B ECO (release run: the recipe ECO on gb-rel1),-235.8,-14130,-4.3,not run,18480 routing markers and 4355 shorts; 1543 DRC markers,2402.4,239 added (239 added or moved),not kept,not kept,release_run.rst

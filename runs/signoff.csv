@@ -8,18 +8,18 @@ decode_pack,bench_long_unbalanced_bytes_per_kcycle,30125
 decode_pack,bench_long_window_end_ns,6997
 decode_pack,bench_long_window_start_ns,2507
 decode_pack,bench_view_admit_cycles,3
-decode_pack,cell_area_um2,12374.4
+decode_pack,cell_area_um2,12374.9
 decode_pack,core_area_um2,27766.2
 decode_pack,die_area_um2,28495.2
 decode_pack,excepted_endpoints,0
 decode_pack,exceptions,4
-decode_pack,hold_slack_ns,0.004229
+decode_pack,hold_slack_ns,0.000845
 decode_pack,period_ns,1
-decode_pack,power_mw,58.8963
-decode_pack,setup_slack_ns,0.006269
+decode_pack,power_mw,58.871
+decode_pack,setup_slack_ns,0.003374
 decode_pack,synth_cells,76075
 decode_pack,timed_endpoints,66224
-decode_pack,wire_length_um,552263
+decode_pack,wire_length_um,552424
 gather_bank,bench_cycles,11401
 gather_bank,bench_first_data_latency_cycles,24
 gather_bank,bench_inline_views_per_kcycle,2000
@@ -29,18 +29,18 @@ gather_bank,bench_long_unbalanced_bytes_per_kcycle,30125
 gather_bank,bench_long_window_end_ns,6997
 gather_bank,bench_long_window_start_ns,2507
 gather_bank,bench_view_admit_cycles,3
-gather_bank,cell_area_um2,2370.45
+gather_bank,cell_area_um2,2369.25
 gather_bank,core_area_um2,9970.85
 gather_bank,die_area_um2,10408
 gather_bank,excepted_endpoints,0
 gather_bank,exceptions,4
-gather_bank,hold_slack_ns,-0.054403
+gather_bank,hold_slack_ns,-0.003682
 gather_bank,period_ns,1
-gather_bank,power_mw,27.7192
-gather_bank,setup_slack_ns,-0.056298
+gather_bank,power_mw,27.4141
+gather_bank,setup_slack_ns,-0.086712
 gather_bank,synth_cells,16115
 gather_bank,timed_endpoints,8687
-gather_bank,wire_length_um,241627
+gather_bank,wire_length_um,232462
 gather_bank.revb,bench_cycles,11401
 gather_bank.revb,bench_first_data_latency_cycles,24
 gather_bank.revb,bench_inline_views_per_kcycle,2000
@@ -52,19 +52,19 @@ gather_bank.revb,bench_long_window_start_ns,2507
 gather_bank.revb,bench_merge_stream_first_delay_cycles,3
 gather_bank.revb,bench_merge_stream_second_delay_cycles,3
 gather_bank.revb,bench_view_admit_cycles,3
-gather_bank.revb,cell_area_um2,2403.56
+gather_bank.revb,cell_area_um2,2402.35
 gather_bank.revb,core_area_um2,9970.85
 gather_bank.revb,die_area_um2,10408
 gather_bank.revb,eco_cells,239
 gather_bank.revb,excepted_endpoints,0
 gather_bank.revb,exceptions,4
-gather_bank.revb,hold_slack_ns,-0.0548
+gather_bank.revb,hold_slack_ns,-0.004335
 gather_bank.revb,period_ns,1
-gather_bank.revb,power_mw,27.8363
-gather_bank.revb,setup_slack_ns,-0.229999
+gather_bank.revb,power_mw,27.5116
+gather_bank.revb,setup_slack_ns,-0.235764
 gather_bank.revb,synth_cells,16289
 gather_bank.revb,timed_endpoints,8815
-gather_bank.revb,wire_length_um,261308
+gather_bank.revb,wire_length_um,251537
 svd_top,bench_cycles,11401
 svd_top,bench_first_data_latency_cycles,24
 svd_top,bench_inline_views_per_kcycle,2000
@@ -74,19 +74,19 @@ svd_top,bench_long_unbalanced_bytes_per_kcycle,30125
 svd_top,bench_long_window_end_ns,6997
 svd_top,bench_long_window_start_ns,2507
 svd_top,bench_view_admit_cycles,3
-svd_top,cell_area_um2,2978.93
+svd_top,cell_area_um2,2970.53
 svd_top,core_area_um2,102407
 svd_top,die_area_um2,103823
 svd_top,excepted_endpoints,8694
 svd_top,exceptions,16
-svd_top,hold_slack_ns,-0.026245
+svd_top,hold_slack_ns,-0.035382
 svd_top,max_delays_ns,1
 svd_top,period_ns,1
-svd_top,power_mw,176.355
-svd_top,setup_slack_ns,-0.330101
+svd_top,power_mw,174.947
+svd_top,setup_slack_ns,-0.390332
 svd_top,synth_cells,17095
 svd_top,timed_endpoints,18383
-svd_top,wire_length_um,440949
+svd_top,wire_length_um,440936
 svd_top.revb,bench_cycles,11401
 svd_top.revb,bench_first_data_latency_cycles,24
 svd_top.revb,bench_inline_views_per_kcycle,2000

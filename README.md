@@ -17,33 +17,46 @@ Release 1.0 holds two revisions. Revision A is the RTL frozen at commit
 7eab373. Revision B adds the two late changes of the specification, section
 9 (bank fairness, and malformed views with `ID` at `32'h5356_0002`), as ECOs
 on revision A's routed databases. `make handoff` builds the views of both
-revisions (doc/integration.rst). Only `decode_pack` is signed off, in both
-revisions, since revision B leaves it unchanged. The table gives each level's
-verdict with the run and the commit of its scripts.
+revisions (doc/integration.rst).
+
+`make signoff` was run once from a clean clone of commit d122e98 with
+`build/` empty (rel-1, runs/release_run.rst). In 197 minutes it built every
+level of revision A and revision B's bank with their views, ran `signoff
+run` at both partitions and at revision B's bank, ran the project's own
+checks, and ran the top's `lvs` check last and alone. It found two faults
+in make signoff itself, mended in 556ba65: the partitions' failed runs kept
+the top's run from starting, and revision B's top started its synthesis
+before `decode_pack`'s views existed. The steps that they had left out (the
+top's sign-off run, and revision B's top with its ECO, views and sign-off
+run) were run after it in the same clone at 556ba65, whose stage keys are
+d122e98's. With the faults mended, a whole run is estimated at about 4 h
+10 min to 4 h 35 min from its parts, within the 6 h goal; that has not been
+timed in one run. The table gives each level's verdict in that
+run. No level is signed off.
 
 | Level | Revision A | Revision B |
 |---|---|---|
-| `decode_pack` | **SIGNOFF PASS**, also with `--release` (dp-7, scripts of 260786b); setup +6.3 ps, hold +4.2 ps | the same layout and views |
-| `gather_bank` | not signed off (gb-27, 624dadf): routing, DRC, LVS, setup -56.3 ps, hold -54.4 ps, clocks, slew | not signed off (gb-27-revb3, gb-27 with the recipe ECO of 59e160a): 239 cells added, equivalence and the frozen ports, pins, clock tree and outline pass; setup -230.0 ps on a revision A path that the patch's rewiring routed again, hold -54.8 ps, 522 slew pins, routing (23,771 markers), DRC, LVS, clocks |
-| `svd_top` | not signed off (top-22d, scripts of b9fe200): setup -330.1 ps, hold -26.2 ps at FF (7 endpoints), routing (3 M6 shorts), DRC (1,194 markers), slew, port skew, clock slew; hold at SS, output hold, capacitance, IR drop, equivalence, gate-level simulation and scan shift pass; LVS cannot complete here (killed at 46.7 GiB on top-20r, alone on the machine) | not signed off (top-22d-revb, top-22d with the recipe ECO of 59e160a in the five routing rounds of 9f87f45, on the bank's views of gb-27-revb3): 179 cells added; equivalence, frozen, macro, port-buffer checks pass and IR drop is within 2%; setup -330.1 ps, hold -26.0 ps at FF, routing (top-22d's 3 shorts), DRC (1,274 markers), slew, port skew as top-22d; run without LVS |
+| `decode_pack` | not signed off (dp-rel1): port skew 99.7 ps at 2 of 1,591 port registers, every other check passes (setup +3.4 ps, hold +0.8 ps); dp-8, built again from the clock tree with the 25 um reach of 134937d, gives the same 13 port-register moves as dp-7; its route and sign-off run were not finished at this commit | unchanged; revision A's layout and views |
+| `gather_bank` | not signed off (gb-rel1): routing (14,797 markers in the sign-off, 15,436 by the router after three rounds), DRC, LVS, setup -86.7 ps, hold -3.7 ps, port skew 66.1 ps, slew; its run said FAIL on a pending row with nothing left under it (clock slew) and on a miss without a row (output setup -0.5 ps), both since mended in signoff/pending | not signed off (gb-rel1-revb, 239 cells added): OPEN, every miss pending; equivalence, frozen and scan pass; setup -235.8 ps, hold -4.3 ps, routing, DRC, LVS, port skew, slew |
+| `svd_top` | not signed off (top-rel1): routing clean; setup -390.3 ps, hold -35.4 ps at FF (189 endpoints), DRC 884 markers, port skew 69.3 ps, clock slew 136.7 ps, slew; IR drop, equivalence, gate-level simulation and scan pass; LVS killed at 46.7 GiB after 26 minutes alone on the machine | not signed off (top-rel1-revb, top-rel1 with the recipe ECO): 179 cells added, count PASS, scan shift passes; its sign-off run was not finished at this commit |
+
+`decode_pack`'s port skew is a regression of the scripts: its port
+registers may take a clock leaf at most 20 um away since the limit was set
+for the bank, and two of them needed 21.8 and 22.2 um, as in dp-7, which
+was signed off before the limit. Commit 134937d gives `decode_pack` 25 um
+(dp-8, runs/release_run.rst, section 4).
 
 `signoff run --release` was run once at every level of revision A, with
-top-12 as the top's layout.
-`decode_pack` ended in SIGNOFF PASS (28 checks passed, in 42 minutes).
-`gather_bank` ended in SIGNOFF FAIL on routing, DRC, LVS, slack, clocks and
-electrical. At `svd_top` the run was killed by the out-of-memory handler in
-its LVS check after 31 minutes, as every LVS run of the top has been, so it
-gave no verdict. A whole `make signoff` from a clean clone has not been run
-(with revision B its steps add up to about 8 h, runs/machine_time.rst), so
-its wall time is not measured.
+dp-7, gb-27 and top-12 as the layouts: `decode_pack` ended in SIGNOFF PASS
+(28 checks passed, in 42 minutes), `gather_bank` in SIGNOFF FAIL on
+routing, DRC, LVS, slack, clocks and electrical, and at `svd_top` the run
+was killed by the out-of-memory handler in its LVS check after 31 minutes,
+so it gave no verdict. It was not run again on rel-1's layouts.
 
-Every miss stands in `signoff/pending` with its best figure and cause. The
-decode_pack figures come from the scripts of commit 260786b (dp-7), the
-bank's revision A figures from 624dadf (gb-27), the top's revision A layout
-figures from b9fe200 (top-22d; top-20r, top-19 of 994a36b with the hold
-repair stage of 9f87f45, and top-12, from 51f6832, were the final layouts
-before it), and the revision B figures from the ECO stage of 59e160a (bank,
-gb-27-revb3) and of 9f87f45 (top, top-22d-revb, built on top-22d).
+Every miss stands in `signoff/pending` with its figure from rel-1 and its
+cause. The runs of record before rel-1 (dp-7 of 260786b, gb-27 of 624dadf,
+top-22d of b9fe200, and their revision B) are kept in runs/ with their
+figures; the sections below give their history.
 
 ### Revision B
 
@@ -84,10 +97,12 @@ that once survived (runs/revision_b_function.rst, section 5.2).
 
 ### Closure
 
-`decode_pack` is closed. The bank stands its four macros in a row with
-every port on its north edge. Its final layout (gb-27,
-runs/gather_bank_floorplans.rst) keeps an overflow of 694 after the tree and
-22,115 routing markers. Eight later trials did not route better: a compact
+`decode_pack` was signed off as dp-7; the committed scripts give dp-rel1, which misses port skew alone (see above). The bank stands its four macros in a row with every port on
+its north edge. The committed scripts give gb-rel1 (runs/release_run.rst),
+with an overflow of 979 after the tree and 15,436 routing markers after
+three rounds; its layout of record before that, gb-27
+(runs/gather_bank_floorplans.rst), kept 694 and 22,115. Eight later trials
+on gb-27's floorplan did not route better: a compact
 logic spine between the macro pairs overflowed by 2,865 (gb-31); a scheduler
 that reads the age matrix with four searches instead of six, proved equal
 to the frozen one, overflowed by 4,305 and 2,793 (gb-33, gb-34), since the
@@ -107,7 +122,10 @@ runs/gather_bank_floorplans.rst, section 11), as did CUGR with only M2's
 layer share, which cleared the top's detours: 36,929 markers after the
 first round (gb-39).
 
-The top's final layout is top-22d (runs/svd_top_layer_adjustments.rst),
+The top's layout of the committed scripts is top-rel1, built in the
+release run on gb-rel1's and dp-rel1's views, which routes clean and whose
+figures stand in the tables above. Its layout of record before that was
+top-22d (runs/svd_top_layer_adjustments.rst),
 built by the committed scripts of b9fe200 from top-19's floorplan and
 placement (runs/svd_top_third_route.rst, section 7; the floorplan follows a
 routing budget for every bus, specification, section 8.4, and was reviewed
@@ -146,40 +164,41 @@ edge and in the west bank channel, about 260 um from its ports. A placement
 region for the DMA ingress stopped in global placement (RSZ-2008, top-23).
 Both revisions' hand-off views are rebuilt on top-22d
 (runs/handoff_views.rst).
-LVS cannot complete at the top on this machine. Run once more on top-20r
-(no routing marker), the final layout before top-22d, with nothing else on the machine from
-start to end and without swap, it was killed by the out-of-memory handler
-after 27 minutes 45 seconds at 46.7 GiB, in the sign-off's own process, as
-on every earlier layout; on top-12, with 88 GB of swap added, it had reached
+LVS cannot complete at the top on this machine. Run last and alone in the
+release run on top-rel1 (no routing marker), it was killed by the
+out-of-memory handler after 26 minutes at 46.7 GiB, in the sign-off's own
+process, as on top-20r (27 minutes 45 seconds, alone) and every earlier
+layout; on top-12, with 88 GB of swap added, it had reached
 a virtual size of 153 GB (runs/svd_top_second_route.rst, section 4). It
 stands as a `tool:` row, with the partitions' LVS, the flat-timing check and
 the routing check's shorts standing in.
 
-The table gives the targets against what has been measured for revision A.
+The table gives the targets against what has been measured for revision A,
+from the release run (rel-1) where it gives the figure.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Inline throughput | 2,000 views per 1,000 cycles | 2,000 | bench `test=workload` |
 | Long-string throughput | 32,000 bytes per 1,000 cycles | 32,000 (seed 1); seeds 2 and 3 give 31,710 and 31,879 | bench `test=workload`, runs/bench_throughput.rst |
-| Bench runs | all pass | 11 of 11 pass at every level; revision B 12 of 12 at the bank and the top | `signoff run --only bench` |
-| Conflict-free line latency | at most 14 cycles | 11 at RTL and on the final netlists of every level | `make check-latency`, runs/bench_latency.rst |
-| Coverage | 90% of lines and branches | 100% and 100% at every level | runs/coverage.rst |
-| Mutants | 26 of 30 and 14 of 20 caught | top's draw: 28 of 30 and 20 of 20; decode_pack's own draw: 26 of 30 and 20 of 20 (one catch holds at seed 1 only) | `signoff run --only mutants` at the top |
-| Gate-level simulation | every run from random starts | every run passes on the final netlists of decode_pack (dp-7) and the bank (gb-27); every run passes on the top's final netlist (top-22d) | `signoff run`, gatesim |
-| Setup at SS, 1.0 GHz | met | decode_pack +6.3 ps in sign-off (dp-7); bank -56.3 ps in sign-off (gb-27); top -330.1 ps at 46 endpoints, from `dma_tvalid` to the DMA ingress's beat clock gate (top-22d; top-20r -641.6 ps, top-12 -1,182.6 ps); flat timing -400.3 ps, the DMA row address to `u_bank2` | runs/signoff.csv |
-| Hold at FF | met | decode_pack +4.2 ps (dp-7); bank -54.4 ps (gb-27); top -26.2 ps at 7 endpoints, DMA port registers, met at SS, output hold met (top-22d; top-20r -53.2 ps at 179); flat timing -74.0 ps | runs/signoff.csv |
-| Utilization | 52% bank, 46% decode_pack | decode_pack 46.8% (dp-7); bank 55.4% (gb-27), which the own check fails | `make check-final-LEVEL` |
-| SLVT share | at most 28% of cells | decode_pack 1.4% (dp-7); bank 13.6% after 1,805 swaps (gb-27); top 2.1% and the whole block 6.6% (top-22d) | flow/checks/final_targets.tcl |
-| Cells | 19,000 bank, 25,000 decode_pack, 11,000 top (locked ceilings 38,000, 60,000, 22,000) | bank 18,398 placed (gb-27); decode_pack 80,293 placed (dp-7), whose logic cells pass the size check (1.5 times the ceiling); top 20,893 own cells placed (top-22d) | runs/runs.csv |
-| Scan | full scan, balanced chains | 15 chains of 68 to 2,018 flip-flops; shift simulation passes on the final netlists of decode_pack (dp-7), the bank (gb-27) and the top, through all 15 chains (top-22d) | flow/checks/scan_shift.sh |
-| Four-state simulation | no unknown control output after reset | pass | `make check-four-state` |
-| Global-route overflow | none | decode_pack 0 (dp-7); bank 694 after the tree, and 22,115 markers after three detailed-routing rounds (gb-27); top: FastRoute left 14,905 in the final table (1,245 caused by nets) after 25 rounds on the committed floorplan (top-17a); CUGR counts 2,602 of wire overflow with only M2's layer share (4,628 with 15% off M3 to M7, top-19), and detailed routing ends at 5 markers in five rounds, 3 after the eco stage (top-22d) | runs/gather_bank_floorplans.rst, runs/svd_top_third_route.rst, runs/svd_top_layer_adjustments.rst |
+| Bench runs | all pass | every run passes at every level of both revisions (rel-1) | `signoff run`, bench |
+| Conflict-free line latency | at most 14 cycles | 11 at RTL and on the final netlists of every level (rel-1) | `make check-latency`, runs/bench_latency.rst |
+| Coverage | 90% of lines and branches | 100% and 100% at every level (rel-1) | runs/coverage.rst |
+| Mutants | 26 of 30 and 14 of 20 caught | rel-1: top 28 of 30 and 20 of 20; decode_pack 27 of 30 (one more proved equivalent) and 20 of 20; bank 29 of 30 and 18 of 20 (revision B 29 of 30 and 20 of 20) | `signoff run`, mutants |
+| Gate-level simulation | every run from random starts | every run passes on the final netlists of every level in rel-1, and of revision B's bank | `signoff run`, gatesim |
+| Setup at SS, 1.0 GHz | met | rel-1: decode_pack +3.4 ps; bank -86.7 ps at 76 endpoints (gb-27 -56.3 ps); top -390.3 ps at 34 endpoints, from `dma_tvalid` to the DMA ingress's beat clock gate (top-22d -330.1 ps, top-12 -1,182.6 ps); flat timing -336.3 ps | runs/signoff.csv, runs/release_run.rst |
+| Hold at FF | met | rel-1: decode_pack +0.8 ps; bank -3.7 ps (gb-27 -54.4 ps); top -35.4 ps at 189 endpoints, DMA port registers, met at SS, output hold met (top-22d -26.2 ps at 7); flat timing -58.4 ps | runs/signoff.csv |
+| Utilization | 52% bank, 46% decode_pack | rel-1: decode_pack 46.8%; bank 55.4%, which the own check fails | `make check-final-LEVEL` |
+| SLVT share | at most 28% of cells | rel-1: decode_pack 1.5%; bank 11.8%; top 2.5% and the whole block 6.0% | flow/checks/final_targets.tcl |
+| Cells | 19,000 bank, 25,000 decode_pack, 11,000 top (locked ceilings 38,000, 60,000, 22,000) | rel-1: bank 18,378 placed; decode_pack 80,293 placed, whose logic cells pass the size check (1.5 times the ceiling); top 20,857 own cells placed | runs/runs.csv |
+| Scan | full scan, balanced chains | 15 chains of 68 to 2,018 flip-flops; shift simulation passes through every chain on the final netlists of every level of both revisions (rel-1) | flow/checks/scan_shift.sh |
+| Four-state simulation | no unknown control output after reset | pass (rel-1) | `make check-four-state` |
+| Global-route overflow | none | decode_pack 0 (dp-7); bank 979 after the tree, and 15,436 markers after three detailed-routing rounds (rel-1; gb-27: 694 and 22,115); top: CUGR with only M2's layer share, detailed routing ends at 12 markers and the eco stage's rounds at none (rel-1; top-22d: 3 left) | runs/gather_bank_floorplans.rst, runs/svd_top_layer_adjustments.rst, runs/release_run.rst |
 | Early constraint checks | pass | pass at every level | `make ci` |
-| Routing, IR drop, DRC, LVS | as specified | decode_pack passes all four (DRC on 61 of 304 windows, dp-7); the bank passes IR drop and fails the other three on its routing markers (gb-27); the top passes IR drop (1.97%) and fails routing (3 M6 shorts; top-20r had none) and DRC (1,194 markers; top-20r 953) (top-22d), and its LVS cannot complete on this machine (killed at 46.7 GiB on top-20r, alone on the machine, as on top-20 and top-12), which a `tool:` row records | runs/signoff.csv |
-| Slew, port buffers, port skew | as specified | decode_pack passes all three (port skew 25.6 ps, dp-7); the bank misses slew (260 pins up to 0.486 ns) and port skew (101.3 ps) (gb-27); the top passes port buffers and capacitance and misses slew (204 pins up to 1.093 ns), port skew (88.1 ps) and clock slew (123.6 ps at 6 pins) (top-22d) | `signoff/pending` |
-| Flat timing, channels, outline, M7 reservation | as specified; die at most 115,000 um² | outline 1.50:1 and 103,823 um², five channels and the M7 share (34.5%) pass, and no signal wire lies in the reserved M7 tracks (top-22d; top-12 had 32 shapes there); flat timing fails (func SS setup -400.3 ps, hold -62.9 ps; func FF hold -74.0 ps; shift hold -72.0 ps at SS and -77.1 ps at FF), with every loaded driver extracted and every register clocked in both modes | `make check-floorplan` |
-| Revision B ECO | at most 300 cells added or moved per level | bank 239 (gb-27-revb3), top 179 (top-22d-revb), both within; equivalence with the synthesized RTL passes at both | `eco_count.tcl`, `signoff run`, equiv |
-| Revision B scan | shift passes at every level | passes: the bank's chain of 1,845 and the top's 15 chains (top-22d-revb) | `make check-scan-revb` |
+| Routing, IR drop, DRC, LVS | as specified | rel-1: decode_pack passes all four; the bank passes IR drop (0.55%) and fails the other three on its routing markers; the top passes routing and IR drop (1.97%), fails DRC (884 markers at the east banks' pin edges), and its LVS cannot complete on this machine (killed at 46.7 GiB after 26 minutes, alone on the machine, as on every earlier layout), which a `tool:` row records | runs/release_run.rst |
+| Slew, port buffers, port skew | as specified | rel-1: decode_pack passes slew and port buffers and misses port skew (99.7 ps at 2 registers, section above); the bank misses slew (197 pins up to 0.640 ns) and port skew (66.1 ps), and its clock slew now passes; the top passes port buffers and capacitance and misses slew (211 pins up to 0.924 ns), port skew (69.3 ps at 1 register) and clock slew (136.7 ps at 7 pins) | `signoff/pending` |
+| Flat timing, channels, outline, M7 reservation | as specified; die at most 115,000 um² | rel-1: outline 394.0 by 263.5 um (1.50:1, 103,823 um²), five channels and the M7 share (34.5%) pass, and no wire lies in the 65 reserved M7 columns; flat timing fails (func SS setup -336.3 ps, hold -15.6 ps; func FF hold -58.4 ps; shift hold -20.0 ps at SS and -60.9 ps at FF), with every loaded driver extracted and every register clocked in both modes | `make check-floorplan`, `make check-flat-timing` |
+| Revision B ECO | at most 300 cells added or moved per level | rel-1: bank 239, top 179, both within; equivalence with the synthesized RTL passes at the bank | `eco_count.tcl`, `signoff run`, equiv |
+| Revision B scan | shift passes at every level | passes: the bank's chain of 1,845 and the top's 15 chains (rel-1) | `make check-scan-revb` |
 
 ## Required tools
 
