@@ -72,7 +72,7 @@ svd_top revision B synthesis and ECO          3:19     3:40     21
 signoff run gather_bank.revb (again)          3:19     3:40     21
 hand-off B of the top, scan of revision B     3:40     3:42     2
 signoff run svd_top (all but lvs)             3:19     4:18     59
-signoff run svd_top.revb (all but lvs)        4:23     see 5
+signoff run svd_top.revb (all but lvs)        4:23     5:15     52
 ============================================  =======  =======  =======
 
 make reported 171 minutes for all but the top's ``lvs`` and 197 for the
@@ -197,13 +197,29 @@ that 556ba65 comes before it, and the change is 134937d). Its flow files
 and stage keys are those of 134937d, so its stages up to placement are the
 run's. Its CTS log gives the same 13 port-register moves as dp-7's, line for
 line (``1583 port registers, 13 beyond 25 ps of the mean, 13 moved, 0
-left``). Its route and sign-off run were not finished at this commit.
+left``). Its detailed route took 71 minutes and left no marker, and its
+``signoff run`` (24 minutes on cores 0 to 7) ended in **SIGNOFF PASS**
+(26 checks passed): setup +10.2 ps, hold +2.4 ps, port skew 34.5 ps, 80,282
+placed cells, IR drop 0.48%, no DRC marker. It is not dp-7: other stages'
+scripts changed since (among them the eco stage, which no longer swaps the
+clock tree's cells), and dp-8 has 11 fewer placed cells.
+Its views were not written, so top-rel1 stands on dp-rel1's, and the own
+final-layout check was not run on it. ``runs/decode_pack_routed.png`` is its
+final report's routing image, scaled to 423 pixels wide.
 
-5 Not finished in this record
-=============================
+5 Revision B's top
+==================
 
 The revision B top's sign-off run was started at 3:40 in the
 continuation, after the top's revision B ECO, and stopped by hand after 26
 minutes, when ``decode_pack``'s route for dp-8 and the two top runs
-together left 4.9 GB free; it was started again at 4:23 (00:36) and was not
-finished at this commit.
+together left 4.9 GB free. Started again at 4:23 (00:36), it took 52
+minutes on cores 8 to 14 beside dp-8's route and ended in SIGNOFF FAIL on
+routing and levels alone: the two routing rows of top-22d-revb had nothing
+under them, since top-rel1-revb routes clean, and ``decode_pack``'s run
+said FAIL. Equivalence with the patched RTL, the frozen check (no change to
+what ``[frozen]`` names), IR drop (1.971%), gate-level simulation and the
+port buffers pass. Its misses are top-rel1's: setup -388.8 ps at 28
+endpoints, hold -35.1 ps at FF at 185 and -10.3 ps at TT, port skew 69.5
+ps, clock slew 136.8 ps at 7 pins, slew at 212 pins and 769 DRC markers.
+The pending rows of revision B's top now follow this run.

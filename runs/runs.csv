@@ -113,3 +113,5 @@ gb-rel1,gather_bank,final (release run: make signoff from a clean clone of d122e
 dp-rel1,decode_pack,final (release run: make signoff from a clean clone of d122e98; port skew 99.7 ps at 2 registers),3.4,0.0,0.8,0,0 routing markers; 0 DRC markers,12374.9,80293,46.8,1.5,release_run.rst
 top-rel1,svd_top,final (release run: make signoff from a clean clone of d122e98; on the views of gb-rel1 and dp-rel1),-390.3,-5358,-35.4,2634 wire overflow by CUGR's own count,0 routing markers; 884 DRC markers,2970.5,20857,,2.5,release_run.rst
 gb-rel1-revb,gather_bank,revision B ECO (release run: the recipe ECO on gb-rel1),-235.8,-14130,-4.3,not run,18480 routing markers and 4355 shorts; 1543 DRC markers,2402.4,239 added (239 added or moved),not kept,not kept,release_run.rst
+top-rel1-revb,svd_top,revision B ECO (release run: the recipe ECO on top-rel1),-388.8,-4741,-35.1,as top-rel1,0 routing markers; 769 DRC markers,2983.9,179 added (179 added or moved),,not kept,release_run.rst
+dp-8,decode_pack,final (dp-rel1's placement built from the clock tree by the scripts of 134937d: port registers reach 25 um; SIGNOFF PASS),10.2,0.0,2.4,0,0 routing markers; 0 DRC markers,12373.5,80282,not measured,not measured,release_run.rst

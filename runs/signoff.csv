@@ -8,18 +8,18 @@ decode_pack,bench_long_unbalanced_bytes_per_kcycle,30125
 decode_pack,bench_long_window_end_ns,6997
 decode_pack,bench_long_window_start_ns,2507
 decode_pack,bench_view_admit_cycles,3
-decode_pack,cell_area_um2,12374.9
+decode_pack,cell_area_um2,12373.5
 decode_pack,core_area_um2,27766.2
 decode_pack,die_area_um2,28495.2
 decode_pack,excepted_endpoints,0
 decode_pack,exceptions,4
-decode_pack,hold_slack_ns,0.000845
+decode_pack,hold_slack_ns,0.002412
 decode_pack,period_ns,1
-decode_pack,power_mw,58.871
-decode_pack,setup_slack_ns,0.003374
+decode_pack,power_mw,58.8808
+decode_pack,setup_slack_ns,0.01024
 decode_pack,synth_cells,76075
 decode_pack,timed_endpoints,66224
-decode_pack,wire_length_um,552424
+decode_pack,wire_length_um,552460
 gather_bank,bench_cycles,11401
 gather_bank,bench_first_data_latency_cycles,24
 gather_bank,bench_inline_views_per_kcycle,2000
@@ -98,17 +98,17 @@ svd_top.revb,bench_long_window_start_ns,2507
 svd_top.revb,bench_merge_stream_first_delay_cycles,3
 svd_top.revb,bench_merge_stream_second_delay_cycles,3
 svd_top.revb,bench_view_admit_cycles,3
-svd_top.revb,cell_area_um2,2992.34
+svd_top.revb,cell_area_um2,2983.94
 svd_top.revb,core_area_um2,102407
 svd_top.revb,die_area_um2,103823
 svd_top.revb,eco_cells,179
 svd_top.revb,excepted_endpoints,8700
 svd_top.revb,exceptions,16
-svd_top.revb,hold_slack_ns,-0.026046
+svd_top.revb,hold_slack_ns,-0.035128
 svd_top.revb,max_delays_ns,1
 svd_top.revb,period_ns,1
-svd_top.revb,power_mw,176.845
-svd_top.revb,setup_slack_ns,-0.330077
+svd_top.revb,power_mw,175.355
+svd_top.revb,setup_slack_ns,-0.388773
 svd_top.revb,synth_cells,17169
 svd_top.revb,timed_endpoints,18328
-svd_top.revb,wire_length_um,445191
+svd_top.revb,wire_length_um,445115

@@ -31,20 +31,22 @@ top's sign-off run, and revision B's top with its ECO, views and sign-off
 run) were run after it in the same clone at 556ba65, whose stage keys are
 d122e98's. With the faults mended, a whole run is estimated at about 4 h
 10 min to 4 h 35 min from its parts, within the 6 h goal; that has not been
-timed in one run. The table gives each level's verdict in that
-run. No level is signed off.
+timed in one run. The table gives each level's verdict in that run and
+in dp-8, which rebuilt `decode_pack` from its clock tree with the fix of
+its port skew. `decode_pack` is signed off (dp-8); the bank and the top
+are not.
 
 | Level | Revision A | Revision B |
 |---|---|---|
-| `decode_pack` | not signed off (dp-rel1): port skew 99.7 ps at 2 of 1,591 port registers, every other check passes (setup +3.4 ps, hold +0.8 ps); dp-8, built again from the clock tree with the 25 um reach of 134937d, gives the same 13 port-register moves as dp-7; its route and sign-off run were not finished at this commit | unchanged; revision A's layout and views |
+| `decode_pack` | **SIGNOFF PASS** (dp-8, the committed scripts of 134937d, built from the clock tree on rel-1's placement): setup +10.2 ps, hold +2.4 ps, port skew 34.5 ps; in rel-1 (dp-rel1, d122e98) not signed off: port skew 99.7 ps at 2 of 1,591 port registers, every other check passing | unchanged; revision A's layout (in rel-1, dp-rel1's layout and views) |
 | `gather_bank` | not signed off (gb-rel1): routing (14,797 markers in the sign-off, 15,436 by the router after three rounds), DRC, LVS, setup -86.7 ps, hold -3.7 ps, port skew 66.1 ps, slew; its run said FAIL on a pending row with nothing left under it (clock slew) and on a miss without a row (output setup -0.5 ps), both since mended in signoff/pending | not signed off (gb-rel1-revb, 239 cells added): OPEN, every miss pending; equivalence, frozen and scan pass; setup -235.8 ps, hold -4.3 ps, routing, DRC, LVS, port skew, slew |
-| `svd_top` | not signed off (top-rel1): routing clean; setup -390.3 ps, hold -35.4 ps at FF (189 endpoints), DRC 884 markers, port skew 69.3 ps, clock slew 136.7 ps, slew; IR drop, equivalence, gate-level simulation and scan pass; LVS killed at 46.7 GiB after 26 minutes alone on the machine | not signed off (top-rel1-revb, top-rel1 with the recipe ECO): 179 cells added, count PASS, scan shift passes; its sign-off run was not finished at this commit |
+| `svd_top` | not signed off (top-rel1): routing clean; setup -390.3 ps, hold -35.4 ps at FF (189 endpoints), DRC 884 markers, port skew 69.3 ps, clock slew 136.7 ps, slew; IR drop, equivalence, gate-level simulation and scan pass; LVS killed at 46.7 GiB after 26 minutes alone on the machine | not signed off (top-rel1-revb, top-rel1 with the recipe ECO): 179 cells added, count PASS; equivalence, frozen, IR drop, gate-level simulation and scan pass, routing clean; setup -388.8 ps, hold -35.1 ps at FF (185 endpoints), DRC 769 markers, port skew 69.5 ps, clock slew 136.8 ps, slew; its run said FAIL on two routing rows with nothing left under them and on the levels check (dp-rel1's FAIL), rows since mended; run without LVS |
 
 `decode_pack`'s port skew is a regression of the scripts: its port
 registers may take a clock leaf at most 20 um away since the limit was set
 for the bank, and two of them needed 21.8 and 22.2 um, as in dp-7, which
-was signed off before the limit. Commit 134937d gives `decode_pack` 25 um
-(dp-8, runs/release_run.rst, section 4).
+was signed off before the limit. Commit 134937d gives `decode_pack` 25 um,
+and dp-8 signs off with it (runs/release_run.rst, section 4).
 
 `signoff run --release` was run once at every level of revision A, with
 dp-7, gb-27 and top-12 as the layouts: `decode_pack` ended in SIGNOFF PASS
@@ -97,7 +99,7 @@ that once survived (runs/revision_b_function.rst, section 5.2).
 
 ### Closure
 
-`decode_pack` was signed off as dp-7; the committed scripts give dp-rel1, which misses port skew alone (see above). The bank stands its four macros in a row with every port on
+`decode_pack` is signed off (dp-8, and dp-7 before it); the release run's dp-rel1, from the scripts before 134937d, missed port skew alone (see above). The bank stands its four macros in a row with every port on
 its north edge. The committed scripts give gb-rel1 (runs/release_run.rst),
 with an overflow of 979 after the tree and 15,436 routing markers after
 three rounds; its layout of record before that, gb-27
@@ -185,19 +187,19 @@ from the release run (rel-1) where it gives the figure.
 | Coverage | 90% of lines and branches | 100% and 100% at every level (rel-1) | runs/coverage.rst |
 | Mutants | 26 of 30 and 14 of 20 caught | rel-1: top 28 of 30 and 20 of 20; decode_pack 27 of 30 (one more proved equivalent) and 20 of 20; bank 29 of 30 and 18 of 20 (revision B 29 of 30 and 20 of 20) | `signoff run`, mutants |
 | Gate-level simulation | every run from random starts | every run passes on the final netlists of every level in rel-1, and of revision B's bank | `signoff run`, gatesim |
-| Setup at SS, 1.0 GHz | met | rel-1: decode_pack +3.4 ps; bank -86.7 ps at 76 endpoints (gb-27 -56.3 ps); top -390.3 ps at 34 endpoints, from `dma_tvalid` to the DMA ingress's beat clock gate (top-22d -330.1 ps, top-12 -1,182.6 ps); flat timing -336.3 ps | runs/signoff.csv, runs/release_run.rst |
-| Hold at FF | met | rel-1: decode_pack +0.8 ps; bank -3.7 ps (gb-27 -54.4 ps); top -35.4 ps at 189 endpoints, DMA port registers, met at SS, output hold met (top-22d -26.2 ps at 7); flat timing -58.4 ps | runs/signoff.csv |
+| Setup at SS, 1.0 GHz | met | decode_pack +10.2 ps (dp-8; dp-rel1 +3.4 ps); rel-1: bank -86.7 ps at 76 endpoints (gb-27 -56.3 ps); top -390.3 ps at 34 endpoints, from `dma_tvalid` to the DMA ingress's beat clock gate (top-22d -330.1 ps, top-12 -1,182.6 ps); flat timing -336.3 ps | runs/signoff.csv, runs/release_run.rst |
+| Hold at FF | met | decode_pack +2.4 ps (dp-8; dp-rel1 +0.8 ps); rel-1: bank -3.7 ps (gb-27 -54.4 ps); top -35.4 ps at 189 endpoints, DMA port registers, met at SS, output hold met (top-22d -26.2 ps at 7); flat timing -58.4 ps | runs/signoff.csv |
 | Utilization | 52% bank, 46% decode_pack | rel-1: decode_pack 46.8%; bank 55.4%, which the own check fails | `make check-final-LEVEL` |
 | SLVT share | at most 28% of cells | rel-1: decode_pack 1.5%; bank 11.8%; top 2.5% and the whole block 6.0% | flow/checks/final_targets.tcl |
-| Cells | 19,000 bank, 25,000 decode_pack, 11,000 top (locked ceilings 38,000, 60,000, 22,000) | rel-1: bank 18,378 placed; decode_pack 80,293 placed, whose logic cells pass the size check (1.5 times the ceiling); top 20,857 own cells placed | runs/runs.csv |
+| Cells | 19,000 bank, 25,000 decode_pack, 11,000 top (locked ceilings 38,000, 60,000, 22,000) | rel-1: bank 18,378 placed; decode_pack 80,293 placed (dp-8: 80,282), whose logic cells pass the size check (1.5 times the ceiling); top 20,857 own cells placed | runs/runs.csv |
 | Scan | full scan, balanced chains | 15 chains of 68 to 2,018 flip-flops; shift simulation passes through every chain on the final netlists of every level of both revisions (rel-1) | flow/checks/scan_shift.sh |
 | Four-state simulation | no unknown control output after reset | pass (rel-1) | `make check-four-state` |
 | Global-route overflow | none | decode_pack 0 (dp-7); bank 979 after the tree, and 15,436 markers after three detailed-routing rounds (rel-1; gb-27: 694 and 22,115); top: CUGR with only M2's layer share, detailed routing ends at 12 markers and the eco stage's rounds at none (rel-1; top-22d: 3 left) | runs/gather_bank_floorplans.rst, runs/svd_top_layer_adjustments.rst, runs/release_run.rst |
 | Early constraint checks | pass | pass at every level | `make ci` |
-| Routing, IR drop, DRC, LVS | as specified | rel-1: decode_pack passes all four; the bank passes IR drop (0.55%) and fails the other three on its routing markers; the top passes routing and IR drop (1.97%), fails DRC (884 markers at the east banks' pin edges), and its LVS cannot complete on this machine (killed at 46.7 GiB after 26 minutes, alone on the machine, as on every earlier layout), which a `tool:` row records | runs/release_run.rst |
-| Slew, port buffers, port skew | as specified | rel-1: decode_pack passes slew and port buffers and misses port skew (99.7 ps at 2 registers, section above); the bank misses slew (197 pins up to 0.640 ns) and port skew (66.1 ps), and its clock slew now passes; the top passes port buffers and capacitance and misses slew (211 pins up to 0.924 ns), port skew (69.3 ps at 1 register) and clock slew (136.7 ps at 7 pins) | `signoff/pending` |
+| Routing, IR drop, DRC, LVS | as specified | decode_pack passes all four (dp-8, and dp-rel1 in rel-1); rel-1: the bank passes IR drop (0.55%) and fails the other three on its routing markers; the top passes routing and IR drop (1.97%), fails DRC (884 markers at the east banks' pin edges), and its LVS cannot complete on this machine (killed at 46.7 GiB after 26 minutes, alone on the machine, as on every earlier layout), which a `tool:` row records | runs/release_run.rst |
+| Slew, port buffers, port skew | as specified | decode_pack passes all three in dp-8 (port skew 34.5 ps), and missed port skew in rel-1 (99.7 ps at 2 registers, section above); rel-1: the bank misses slew (197 pins up to 0.640 ns) and port skew (66.1 ps), and its clock slew now passes; the top passes port buffers and capacitance and misses slew (211 pins up to 0.924 ns), port skew (69.3 ps at 1 register) and clock slew (136.7 ps at 7 pins) | `signoff/pending` |
 | Flat timing, channels, outline, M7 reservation | as specified; die at most 115,000 um² | rel-1: outline 394.0 by 263.5 um (1.50:1, 103,823 um²), five channels and the M7 share (34.5%) pass, and no wire lies in the 65 reserved M7 columns; flat timing fails (func SS setup -336.3 ps, hold -15.6 ps; func FF hold -58.4 ps; shift hold -20.0 ps at SS and -60.9 ps at FF), with every loaded driver extracted and every register clocked in both modes | `make check-floorplan`, `make check-flat-timing` |
-| Revision B ECO | at most 300 cells added or moved per level | rel-1: bank 239, top 179, both within; equivalence with the synthesized RTL passes at the bank | `eco_count.tcl`, `signoff run`, equiv |
+| Revision B ECO | at most 300 cells added or moved per level | rel-1: bank 239, top 179, both within; equivalence with the synthesized RTL passes at both | `eco_count.tcl`, `signoff run`, equiv |
 | Revision B scan | shift passes at every level | passes: the bank's chain of 1,845 and the top's 15 chains (rel-1) | `make check-scan-revb` |
 
 ## Required tools
