@@ -293,18 +293,34 @@ SIGNOFF_NO_LVS    := lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,s
 SIGNOFF_ONLY_svd_top := $(subst $(eval) ,,$(SIGNOFF_NO_LVS))
 
 .PHONY: signoff signoff-run signoff-checks signoff-svd_top-lvs
+# Each sign-off run is judged by its verdict, the last SIGNOFF line of its
+# log. Only SIGNOFF PASS is signed off: OPEN and PARTIAL exit 0 from the
+# command, so the exit status alone does not tell. The top's main run leaves
+# lvs out and its lvs run takes lvs alone, so both are PARTIAL and the top
+# is not signed off while that split stands (signoff/pending).
+SIGNOFF_RUNS      := gather_bank decode_pack svd_top svd_top.lvs gather_bank.revb svd_top.revb
+signoff_verdict    = awk '/^SIGNOFF [A-Z]+/ {verdict = $$1 " " $$2} END {print verdict}' $(SIGNOFF_OUT)/$(1).log 2>/dev/null
 signoff:
 	start=$$(date +%s); status=0; \
-	rm -f $(foreach level,$(LEVELS),$(SIGNOFF_OUT)/$(level).status); \
+	rm -f $(foreach run,$(SIGNOFF_RUNS),$(SIGNOFF_OUT)/$(run).log); \
 	$(MAKE) --no-print-directory -k -j$(SIGNOFF_MAKE_JOBS) $(SIGNOFF_PLACEMENT) SIGNOFF_KEEP_GOING=1 \
 	  signoff-run || status=1; \
-	for level in $(LEVELS); do \
-	  test "$$(cat $(SIGNOFF_OUT)/$$level.status 2>/dev/null)" = 0 || \
-	    { echo "signoff: $$level's run did not pass"; status=1; }; \
-	done; \
 	echo "signoff: all but the top's lvs took $$(( ($$(date +%s) - start) / 60 )) min (status $$status)"; \
 	$(MAKE) --no-print-directory $(SIGNOFF_PLACEMENT) signoff-svd_top-lvs || status=1; \
 	echo "signoff: the whole took $$(( ($$(date +%s) - start) / 60 )) min (status $$status)"; \
+	missed=""; \
+	for run in $(SIGNOFF_RUNS); do \
+	  verdict=$$($(call signoff_verdict,$$run)); \
+	  echo "signoff: $$run: $${verdict:-no verdict (the run did not end)}"; \
+	  test "$$verdict" = "SIGNOFF PASS" || missed="$$missed $$run"; \
+	done; \
+	if [ -n "$$missed" ]; then \
+	  echo "signoff: NOT SIGNED OFF: no SIGNOFF PASS from$$missed"; status=1; \
+	elif [ $$status -ne 0 ]; then \
+	  echo "signoff: NOT SIGNED OFF: a step other than the sign-off runs failed"; \
+	else \
+	  echo "signoff: every run SIGNOFF PASS"; \
+	fi; \
 	exit $$status
 
 signoff-run: handoff $(foreach level,$(LEVELS),signoff-$(level)) signoff-revb check-scan \
@@ -315,9 +331,9 @@ signoff-checks: $(foreach level,$(LEVELS),$(call stamp,$(level),final))
 	$(MAKE) --no-print-directory -k check-four-state check-flat-timing check-final check-latency
 
 # The top's levels check reads the partitions' whole runs, so they come
-# first. Under make signoff (SIGNOFF_KEEP_GOING) a run that does not pass
-# leaves its exit status in LEVEL.status and lets the runs after it go on;
-# make signoff fails on it at the end.
+# first. Under make signoff (SIGNOFF_KEEP_GOING) a run that ends in SIGNOFF
+# FAIL lets the runs after it go on, and make signoff judges every run by
+# its verdict at the end.
 define signoff_rule
 .PHONY: signoff-$(1)
 signoff-$(1): $(call stamp,$(1),final) $(if $(filter svd_top,$(1)),$(addprefix signoff-,$(PARTITIONS)))
@@ -326,7 +342,7 @@ signoff-$(1): $(call stamp,$(1),final) $(if $(filter svd_top,$(1)),$(addprefix s
 	$$(signoff_pin) signoff run signoff/$(1).toml $(if $(SIGNOFF_ONLY_$(1)),--only $(SIGNOFF_ONLY_$(1))) \
 	  -j $$(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/$(1) 2>&1 | tee $(SIGNOFF_OUT)/$(1).log | tail -n 40; \
 	status=$$$$?; echo "signoff-$(1): $$$$(( ($$$$(date +%s) - start) / 60 )) min"; \
-	echo $$$$status > $(SIGNOFF_OUT)/$(1).status; $$(if $$(SIGNOFF_KEEP_GOING),true,exit $$$$status)
+	$$(if $$(SIGNOFF_KEEP_GOING),true,exit $$$$status)
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_rule,$(level))))
 

@@ -242,7 +242,13 @@ Each SDC is the committed constraint file of its mode, read on the final
 layout with the tree built and written out again by ``write_sdc``. It
 therefore needs none of the implementation's scripts, and names each port
 budget's reference register. The functional SDC holds ``scan_en`` and
-``scan_mode`` at 0, and the shift SDC holds them at 1.
+``scan_mode`` at 0. The shift SDC holds ``scan_mode`` at 1 at its port and
+``scan_en`` at 1 on the SE pin of every scan flip-flop (and, at the top, on
+each partition's ``scan_en`` pin), one command per pin. It leaves the clock
+gates' SE pins free and times ``scan_en`` into them as an input: a kit clock
+gate whose SE is held at 1 passes only the falling clock edge in its timing
+views, which would leave every register behind a gate unclocked in shift
+mode.
 
 8 Figures that rest on the macros' typical views
 ================================================

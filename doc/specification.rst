@@ -435,7 +435,11 @@ passes a pattern through each chain.
 Clock gates are ``svd_clock_gate`` instances of ``ICGx1_ASAP7_75t_L`` with SE
 on the level's ``scan_en``. They cover the base table rows, the bank queue
 entries, the DMA beat registers and the event counters. ``scan_en`` at 1 opens
-all gates, so all flip-flops shift in ``shift`` mode.
+all gates, so all flip-flops shift in ``shift`` mode. The shift SDC holds
+``scan_en`` at 1 on the flip-flops' SE pins rather than at the gates': with
+SE held at 1 the kit's gate passes the clock only on an arc characterised for
+the falling edge, so the registers behind it would be untimed. The gates'
+SE pins take ``scan_en`` as a timed input.
 
 7 Floorplan and physical plan
 =============================

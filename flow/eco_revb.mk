@@ -139,19 +139,28 @@ $(foreach level,$(ECO_REVB_LEVELS),$(eval $(call eco_revb_rules,$(level))))
 # Sign-off of revision B
 # ----------------------------------------------------------------------------
 # decode_pack is unchanged, so its revision A run serves. The top's run reads
-# the bank's revision B report.
+# the bank's revision B report, so it comes after it. As for revision A,
+# under make signoff (SIGNOFF_KEEP_GOING) a run that ends in SIGNOFF FAIL
+# lets the runs after it go on, and make signoff judges both by their
+# verdicts at the end.
 .PHONY: signoff-revb signoff-gather_bank.revb signoff-svd_top.revb
 signoff-revb: signoff-gather_bank.revb signoff-svd_top.revb check-scan-revb
 
 signoff-gather_bank.revb: $(call eco_revb_dir,gather_bank)/stamps/eco.$(eco_revb_key_gather_bank)
 	mkdir -p $(SIGNOFF_OUT)
+	start=$$(date +%s); \
 	$(signoff_pin) signoff run signoff/gather_bank.revb.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/gather_bank.revb \
-	  2>&1 | tee $(SIGNOFF_OUT)/gather_bank.revb.log | tail -n 40
+	  2>&1 | tee $(SIGNOFF_OUT)/gather_bank.revb.log | tail -n 40; \
+	status=$$?; echo "signoff-gather_bank.revb: $$(( ($$(date +%s) - start) / 60 )) min"; \
+	$(if $(SIGNOFF_KEEP_GOING),true,exit $$status)
 
 signoff-svd_top.revb: $(call eco_revb_dir,svd_top)/stamps/eco.$(eco_revb_key_svd_top) signoff-gather_bank.revb
 	mkdir -p $(SIGNOFF_OUT)
+	start=$$(date +%s); \
 	$(signoff_pin) signoff run signoff/svd_top.revb.toml --only $(SIGNOFF_ONLY_svd_top) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/svd_top.revb \
-	  2>&1 | tee $(SIGNOFF_OUT)/svd_top.revb.log | tail -n 40
+	  2>&1 | tee $(SIGNOFF_OUT)/svd_top.revb.log | tail -n 40; \
+	status=$$?; echo "signoff-svd_top.revb: $$(( ($$(date +%s) - start) / 60 )) min"; \
+	$(if $(SIGNOFF_KEEP_GOING),true,exit $$status)
 
 # ----------------------------------------------------------------------------
 # Scan shift of revision B

@@ -16,7 +16,7 @@ HANDOFF_LAYOUTS  ?= flow
 HANDOFF_CORNERS  := slow typical fast
 HANDOFF_MODES    := func shift
 handoff_inputs    = flow/handoff.mk flow/scripts/views.tcl flow/scripts/handoff_sdc.tcl \
-                    flow/scripts/abstract_m7.tcl
+                    flow/scripts/abstract_m7.tcl $(wildcard flow/sdc/*.sdc)
 handoff_files     = 6_final.odb 6_final.gds 6_final.v 6_final.spef 6_final.def scan_chains.txt
 
 handoff_source_A_gather_bank = $(call results,gather_bank)

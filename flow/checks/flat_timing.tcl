@@ -99,8 +99,10 @@ set_propagated_clock [all_clocks]
 # Clock gates held open by the scan enable
 # A constant 1 on SE makes the gate's conditional CLK to GCLK arc the only
 # one in force, and the ASAP7 gates characterise that arc for the falling
-# edge alone, so the rising clock stops at every gate in shift mode. SE is
-# left unknown there, which restores the unconditional arc with both edges.
+# edge alone, so the rising clock stops at every gate in shift mode. The
+# shift SDC leaves those pins unknown, which restores the unconditional arc
+# with both edges; any SE still at 1 here (from another SDC) is released the
+# same way, and one that stays constant fails.
 set open_gates {}
 foreach gate [get_cells -hierarchical * -filter "ref_name=~ICG*"] {
   set scan_enable [get_pins [get_full_name $gate]/SE]

@@ -15,9 +15,33 @@ set_clock_uncertainty -hold  8  [get_clocks {clk apb_clk}]
 # ----------------------------------------------------------------------------
 # Test controls
 # ----------------------------------------------------------------------------
-# Shift mode holds both scan controls high
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode holds scan_mode high
 set_case_analysis 1 [get_ports scan_mode]
+
+# scan_en is high throughout shift. It is held at the scan flip-flops' SE
+# pins and at the partitions' scan_en pins rather than at its port: an
+# ASAP7 clock gate whose SE is held at 1 passes the clock on its conditional
+# CLK to GCLK arc alone, which is characterised for the falling edge only,
+# so the registers behind every gate would take no rising clock. The top's
+# gates' SE pins stay free, so that every register is clocked and every
+# shift hop timed, and scan_en is timed into them as an input (port budgets
+# below). Each partition's own shift mode does the same inside it; where
+# the partitions are read as netlists (flat timing), their flip-flops are
+# among the scan flip-flops.
+set scan_flop_enables {}
+foreach flop [get_cells -hierarchical * -filter "ref_name=~SDF*"] {
+  lappend scan_flop_enables [get_pins [get_full_name $flop]/SE]
+}
+foreach partition [get_cells *] {
+  if {[get_property $partition ref_name] in {gather_bank decode_pack}
+      && ![get_property $partition is_hierarchical]} {
+    lappend scan_flop_enables [get_pins [get_full_name $partition]/scan_en]
+  }
+}
+if {[llength $scan_flop_enables]} {
+  # The scan flip-flops and the partitions shift: SE and scan_en at 1
+  set_case_analysis 1 $scan_flop_enables
+}
 
 # ----------------------------------------------------------------------------
 # Variation
@@ -50,13 +74,15 @@ set scan_out      [get_ports {scan_out[0] scan_out[1] scan_out[3] scan_out[4] sc
                               scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]
                               scan_out[12] scan_out[13] scan_out[14]}]
 set apb_scan_in   [get_ports {scan_in[2]}]
+set scan_enable   [get_ports scan_en]
 set apb_scan_out  [get_ports {scan_out[2]}]
 
 # ----------------------------------------------------------------------------
 # Port electrical
 # ----------------------------------------------------------------------------
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y \
-  [concat $clock_in $reset_in $view_in $dma_in $data_in $offs_in $apb_in $scan_in $apb_scan_in]
+  [concat $clock_in $reset_in $view_in $dma_in $data_in $offs_in $apb_in $scan_in $apb_scan_in \
+          $scan_enable]
 set_load 4 [concat $view_out $dma_out $data_out $offs_out $apb_out $scan_out $apb_scan_out]
 
 # ----------------------------------------------------------------------------
@@ -85,6 +111,11 @@ set_input_delay  {*}$outside -max 2000 $scan_in
 set_input_delay  {*}$outside -min 0    $scan_in
 set_output_delay {*}$outside -max 2000 $scan_out
 set_output_delay {*}$outside -min 0    $scan_out
+
+# The tester's scan enable, which reaches the top's clock gates, budgeted as
+# the chains' inputs
+set_input_delay  {*}$outside -max 2000 $scan_enable
+set_input_delay  {*}$outside -min 0    $scan_enable
 
 # ----------------------------------------------------------------------------
 # Port budgets, apb_clk

@@ -250,7 +250,7 @@ floorplan check with its deliberately wrong input.
 | `make early-LEVEL` | `signoff run --early` on the placed database |
 | `make cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `final-LEVEL` | clock tree with scan stitching, global and detailed routing, threshold swaps on the routed paths that miss setup, fill, final report and GDS |
 | `make handoff`, `handoff-A`, `handoff-B` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode of every level, for revision A and B; `HANDOFF_LAYOUTS=existing` takes the final databases as they stand |
-| `make signoff` | every level of both revisions to GDS and views, `signoff run` at every level, the project's own checks, and the top's `lvs` last and alone; levels run side by side on their own cores (`SIGNOFF_PLACEMENT`, set for this 15-core machine; give `SIGNOFF_PLACEMENT=` elsewhere); about 4 h 10 min to 4 h 35 min (estimate from rel-1, runs/release_run.rst; outside CI) |
+| `make signoff` | every level of both revisions to GDS and views, `signoff run` at every level, the project's own checks, and the top's `lvs` last and alone, then judges each of its six runs (both partitions, the top without and with only `lvs`, revision B's bank and top) by its last SIGNOFF line and fails, naming them, unless every one says SIGNOFF PASS; while the top's `lvs` stands as a `tool:` row its two runs are PARTIAL, so `make signoff` fails and the top is not signed off; levels run side by side on their own cores (`SIGNOFF_PLACEMENT`, set for this 15-core machine; give `SIGNOFF_PLACEMENT=` elsewhere); about 4 h 10 min to 4 h 35 min (estimate from rel-1, runs/release_run.rst; outside CI) |
 | `make check-scan`, `check-four-state`, `check-flat-timing`, `check-final`, `check-latency` | the project's own checks: scan shift through every chain, four-state simulation, flat timing in sta, final-layout targets, conflict-free line latency at RTL and on the final netlists |
 | `make revb-sources` | revision B's RTL and bench: the patches of eco/ applied to a copy under build/revb |
 | `make eco-revb-LEVEL` | revision B as an ECO on the level's routed database, from its recipe in eco/, with its count of added and moved cells |
