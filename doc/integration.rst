@@ -171,8 +171,12 @@ reference pin. The block's own timing assumes that each input is driven by
 a ``BUFx2_ASAP7_75t_R`` and that each output drives 4 fF. The Liberty views
 carry no driving cell, so the chip's own drivers time the inputs. The
 outside logic must stay within its share of each budget, including its
-routing to the block's pins. Every stream input is captured next to its pin
-and every stream output leaves from a register.
+routing to the block's pins. The stream data inputs go straight into
+registers, but ``view_tvalid``, ``view_tlast``, ``dma_tvalid`` and
+``dma_tlast`` pass up to 5 cells and ``offs_tready`` up to 6 before their
+first registers, and ``dma_tvalid`` drives the enable of the DMA beat clock
+gate; the ``data_*`` outputs leave through a 2:1 selection between two
+registers (the interface specification, section 1.2, lists each port).
 
 6 Scan
 ======

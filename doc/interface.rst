@@ -85,8 +85,27 @@ Ports                  Input       Output      Clock
 ``apb_p*``             5 ns        5 ns        ``apb_clk``
 =====================  ==========  ==========  =================================
 
-Every stream input is captured in a register next to its pin, and every stream
-output is driven from a register.
+``view_tdata`` and ``dma_tdata`` go straight into a register, and
+``view_tkeep`` through a 32-input AND. The handshake inputs pass logic
+before their first register (depth in cells of the synthesized netlists of
+the release run rel-2):
+
+- ``dma_tvalid`` and ``dma_tlast``: the acceptance (an AND with the
+  registered ``dma_tready``), the 11-bit beat count, the batch state, the
+  half pointer and the half-state select into the registered ``dma_tready``,
+  up to 5 cells; ``dma_tvalid`` also drives the enable of the DMA beat
+  registers' clock gate through the acceptance.
+- ``view_tvalid`` and ``view_tlast``: the acceptance, the view credit count
+  and its test for 0, the batch state, the half pointer and the half-state
+  select into the registered ``view_tready``, up to 5 cells.
+- ``offs_tready``: the load enable of the offset output registers and the
+  offset queue's read pointer and count, up to 6 cells.
+- ``data_tready``: its own register, and one gate into the register that
+  counts data beats (``DATA_COUNT``).
+
+``view_tready``, ``dma_tready`` and the ``offs_*`` outputs are driven from
+registers (bits 3:0 of ``offs_tkeep`` are tied to 1). The ``data_*`` outputs leave through a 2:1 selection between two
+beat registers, selected by the registered ``data_tready``.
 
 2 Data formats
 ==============
@@ -159,7 +178,8 @@ The staging memory holds two halves of 32 KB. Beat *n* of a DMA batch (from 0)
 writes staging bytes 32\ *n* to 32\ *n*\ +31 of its half, byte *k* of the beat
 to byte 32\ *n*\ +\ *k*. A DMA batch ends with the beat that has
 ``dma_tlast`` set. A batch of more than 1,024 beats writes its first 1,024
-beats and drops the rest, and sets ``STATUS.DMA_OVERFLOW``. Bytes that a batch
+beats and drops the rest. The first dropped beat sets
+``STATUS.DMA_OVERFLOW``. Bytes that a batch
 does not write keep their earlier contents. After reset the staging contents
 are undefined.
 
@@ -189,7 +209,8 @@ The transitions are the following.
 - A half in use becomes FREE once every view of its batch has been accepted
   and every staging read of the batch has been made. A batch with no long
   view releases its half too. Data and offset beats of the batch may still be
-  on their way out at that time.
+  on their way out at that time. A half becomes FREE no later than the
+  cycle in which the beat with ``data_tlast`` of its batch transfers.
 
 3.2 Ownership rules
 -------------------
@@ -228,12 +249,13 @@ rates below in steady state, within a batch.
 
 - Inline views: two views a cycle (2,000 views per 1,000 cycles), with
   ``view_tready`` at 1 in every cycle.
-- Long strings: 32 data bytes a cycle (32,000 bytes per 1,000 cycles) when
-  string lengths are drawn evenly from the multiples of 16 bytes from 64 to
-  1,024, the strings start
-  at any byte, none crosses an 8 KB boundary of the staging half,
-  consecutive strings lie in different 8 KB regions, and the regions are
-  drawn evenly, so that each gather bank serves about a quarter of the bytes.
+- Long strings: at least 31,700 data bytes per 1,000 cycles when string
+  lengths are drawn evenly from the multiples of 16 bytes from 64 to 1,024,
+  the strings start at any byte, none crosses an 8 KB boundary of the
+  staging half, consecutive strings lie in different 8 KB regions, and the
+  regions are drawn evenly, so that each gather bank serves about a quarter
+  of the bytes. The target of 32 bytes a cycle (32,000 bytes per 1,000
+  cycles) is missed.
 
 One bank serves one chunk a cycle. Traffic that loads one bank with much more
 than a quarter of the bytes runs below 32 bytes a cycle once that bank's
@@ -250,8 +272,8 @@ the first cycle in which a return credit of the request's slot parity is free.
 Requests for the line pair that the bank holds, which revision A prefers to
 every other request, then wait too. While return credits are free, strings
 that read one line pair can therefore delay the line of an older string of
-the same bank by at most 16 cycles, and by 16 more for each older request
-still queued in that bank, and the cycle that serves it. Two lines of one
+the same bank by at most 16 (*k* + 1) cycles, where *k* is the number of
+older requests still queued in that bank. Two lines of one
 view beat that reach the bank together are delayed by at most 16 and 32
 cycles. The delay is measured against the same views without the later
 strings of that line pair.
@@ -345,14 +367,16 @@ effect.
 The APB port follows APB3 with wait states. Every register but ``ID`` lies in
 the ``clk`` domain, so an access to it takes several ``apb_clk`` cycles, with
 ``apb_pready`` held at 0 until it completes. ``ID`` completes in the access
-phase, except in the first three ``apb_clk`` cycles after ``apb_rst_n`` rises,
-when the APB side is still leaving reset and an access may take wait states.
+phase. An ``ID`` access whose setup phase lies in the first three ``apb_clk``
+cycles after ``apb_rst_n`` rises, while the APB side is still leaving reset,
+may take wait states.
 ``apb_prdata`` is valid in the cycle with ``apb_pready`` = 1 of a read. It is
 0 for an access to an unlisted address, and undefined for an access refused
 during a core reset.
 
 ``STATUS`` and the counters show an event at the ports at most 8 ``clk``
-cycles after the beat that caused it has transferred.
+cycles after the beat that caused it has transferred: a read whose setup
+phase is sampled 8 or more ``clk`` cycles after the beat shows the event.
 
 A write to a ``clk``-domain register takes effect in the ``clk`` cycle in
 which a read with the same timing against ``apb_clk`` samples the register.
@@ -397,6 +421,9 @@ has left reset:
 - An APB access to any register but ``ID`` completes with ``apb_pslverr`` = 1
   and has no effect. ``ID`` reads normally.
 
+Beats that transfer before the streams stop are ordinary beats of their
+streams, and input beats taken then are lost with the reset.
+
 ``dma_tready`` rises at most 8 ``clk`` cycles after ``rst_n`` rises. A beat
 offered in the first cycle with ``dma_tready`` at 1 is accepted, and an APB
 access that starts in the first ``apb_clk`` cycle after either reset's release
@@ -424,4 +451,6 @@ gives. In functional mode both scan inputs are 0.
 
 While ``scan_mode`` is 1 each reset acts directly from its pin and bypasses
 its synchronizer. With ``scan_en`` at 0 the block otherwise works as in
-functional mode, and the reset bounds of section 6.2 still hold.
+functional mode, with both clocks at 100 MHz from the tester, and the reset
+bounds of section 6.2 still hold. This capture is not timed as a mode of its
+own.

@@ -872,7 +872,12 @@ estimated over ``decode_pack``. The clock follows the same plan (section
 8.5 Boundary timing budgets
 ---------------------------
 
-Every partition port is registered inside the partition, and its SDC gives
+Every partition port but ``offs_tready`` of ``decode_pack`` is registered
+inside the partition, behind at most one gate (the synchronous reset), and
+every output but the ``data_*`` outputs of ``decode_pack`` leaves from a
+register; ``offs_tready`` passes up to 6 cells to the offset output
+registers, and the ``data_*`` outputs a 2:1 selection between two registers
+(cells of the synthesized netlists of the release run rel-2). Each SDC gives
 600 ps of input and output delay. With 30 ps of setup uncertainty, the part of
 a port path inside the partition may take 370 ps. The top's ports have the
 budgets of the interface specification, section 1.2. The table gives what is
@@ -901,11 +906,17 @@ channel (estimate). The flat timing script sums each boundary path
 over the final layouts of all levels at both corners, and its result is
 recorded in runs/.
 
-The data and offset outputs leave ``decode_pack`` from its output registers
-and cross the south strip to the pins, so their 520 ps covers the partition's
-inside part and the strip route together. The same holds for ``data_tready``
-and ``offs_tready``, which go from the pins to the input registers of
-``decode_pack``.
+The data and offset outputs leave ``decode_pack`` from its output registers,
+the data outputs through their 2:1 selection, and cross the south strip to
+the pins, so their 520 ps covers the partition's inside part and the strip
+route together. ``data_tready`` goes from its pin to a register of
+``decode_pack`` and through one gate to the top's data beat counter, and
+``offs_tready`` through up to 6 cells of ``decode_pack`` to the load enable
+of the offset output registers, so its 520 ps holds that logic too. At the
+top's own inputs, ``view_tvalid``, ``view_tlast``, ``dma_tvalid`` and
+``dma_tlast`` pass up to 5 cells of the ingress control before their first
+registers and the DMA beat clock gate's enable (interface specification,
+section 1.2), inside the 570 ps and 420 ps of the table.
 
 8.6 IR drop shares
 ------------------
@@ -942,10 +953,10 @@ than 256 ahead of the release pointer, so no two chunks in flight share a
 slot, however long their string.
 
 The window is much wider than what the pipeline holds. The request credits
-bound the chunks between a lane and a bank's pick to 16 per bank, and the
-return credits bound those between the pick and the reorder write to 12 per
-bank, so at most 4 x (16 + 12) + 3 = 115 chunks are on their way. The other
-141 slots hold lines that wait behind a late one before the window stops
+bound the chunks between a lane and a bank's pick to 24 per bank
+(``BANK_QUEUE_DEPTH``), and the return credits bound those between the pick
+and the reorder write to 12 per bank, so at most 4 x (24 + 12) + 3 = 147
+chunks are on their way. The other 109 slots hold lines that wait behind a late one before the window stops
 issue. At full rate a conflict-free chunk needs about 24 slots (two chunks a
 cycle for 12 cycles).
 
@@ -970,8 +981,8 @@ their planned lengths.
 ==================  ===========  ==========  =============  ==================================
 Loop                Credits      Loop        Rate needed    Margin
 ==================  ===========  ==========  =============  ==================================
-view input          6            6 cycles    1 beat/cycle   none
-request, per bank   16           6 cycles    1 chunk/cycle  10 entries of queueing
+view input          8            6 cycles    1 beat/cycle   2 credits
+request, per bank   24           6 cycles    1 chunk/cycle  18 entries of queueing
 return, per bank    6 per        8 cycles    0.5 chunk per  2 credits, or a loop of 12 cycles
 and parity          parity                   cycle
 ==================  ===========  ==========  =============  ==================================
@@ -979,10 +990,11 @@ and parity          parity                   cycle
 The view loop runs from a beat's acceptance at the pin, through the pin
 register, the ingress output register, the ``decode_pack`` input register and
 the view buffer, to the credit pulse in ``decode_pack``'s output register,
-which the ingress counts into the registered ``view_tready``. Its six cycles
-match ``VIEW_BUFFER_DEPTH`` with nothing to spare. A stage added anywhere in
-this loop needs one more buffer entry, or the inline rate falls to 6/7 of two
-views a cycle.
+which the ingress counts into the registered ``view_tready``. The eight
+credits of ``VIEW_BUFFER_DEPTH`` cover its six cycles with two to spare, so
+the loop keeps one beat a cycle with up to two more stages; a ninth cycle
+needs a ninth buffer entry, or the inline rate falls to 8/9 of two views a
+cycle.
 
 The return loop runs from the bank's pick, which takes the credit, through
 the read pipeline, the return register, the ``decode_pack`` input register and
@@ -1019,9 +1031,13 @@ reorder write             one even and one odd line        equal to the long tar
 reorder release           two lines (32 bytes) a cycle     equal to the long target
 ========================  ===============================  ===============================
 
-The long-string target is met only when every chunk carries 16 bytes and no
-write slot is lost, which the interface specification's measurement
-conditions ensure. Two lanes would give 32 bytes a cycle of issue, with no
+The long-string target needs every chunk to carry 16 bytes and no write
+slot to be lost. The interface specification's measurement conditions do
+not ensure the second: the reorder write rate equals the output rate, so a
+write slot lost to a short imbalance between the banks is never made up.
+Under those conditions the block gives at least 31,700 bytes per 1,000
+cycles (the bench's workload run gives 32,000, 31,710 and 31,879 at seeds 1
+to 3), and the target of 32,000 is missed. Two lanes would give 32 bytes a cycle of issue, with no
 room for the cycle a lane spends taking its next string or for a lane held by
 a full bank. The third lane gives that room. Random lengths and offsets run
 below the ceiling. The bench prints ``long_random_bytes_per_kcycle`` beside
