@@ -19,18 +19,26 @@ set_clock_uncertainty -hold  8  [get_clocks {clk apb_clk}]
 set_case_analysis 1 [get_ports scan_mode]
 
 # scan_en is high throughout shift. It is held at the scan flip-flops' SE
-# pins and at the partitions' scan_en pins rather than at its port: an
-# ASAP7 clock gate whose SE is held at 1 passes the clock on its conditional
-# CLK to GCLK arc alone, which is characterised for the falling edge only,
-# so the registers behind every gate would take no rising clock. The top's
-# gates' SE pins stay free, so that every register is clocked and every
-# shift hop timed, and scan_en is timed into them as an input (port budgets
-# below). Each partition's own shift mode does the same inside it; where
-# the partitions are read as netlists (flat timing), their flip-flops are
-# among the scan flip-flops.
+# pins, the scan-out gates and the partitions' scan_en pins rather than at
+# its port: an ASAP7 clock gate whose SE is held at 1 passes the clock on its
+# conditional CLK to GCLK arc alone, which is characterised for the falling
+# edge only, so the registers behind every gate would take no rising clock.
+# The top's gates' SE pins stay free, so that every register is clocked and
+# every shift hop timed, and scan_en is timed into them as an input (port
+# budgets below). Each partition's own shift mode does the same inside it;
+# where the partitions are read as netlists (flat timing), their flip-flops
+# are among the scan flip-flops.
 set scan_flop_enables {}
 foreach flop [get_cells -hierarchical * -filter "ref_name=~SDF*"] {
   lappend scan_flop_enables [get_pins [get_full_name $flop]/SE]
+}
+# The scan-out gates pass each chain to its port while scan_en is 1. Chain
+# 2's port is timed against apb_clk, which a clk-referenced scan_en would
+# reach only under the handshake's 1 ns bound below.
+foreach pin [get_pins -quiet -of_objects [get_nets -quiet scan_en]] {
+  if {[string match scan_out_gate_* [get_full_name [get_cells -of_objects $pin]]]} {
+    lappend scan_flop_enables $pin
+  }
 }
 foreach partition [get_cells *] {
   if {[get_property $partition ref_name] in {gather_bank decode_pack}
@@ -39,7 +47,8 @@ foreach partition [get_cells *] {
   }
 }
 if {[llength $scan_flop_enables]} {
-  # The scan flip-flops and the partitions shift: SE and scan_en at 1
+  # The scan flip-flops, the scan-out gates and the partitions shift:
+  # scan_en at 1 on each
   set_case_analysis 1 $scan_flop_enables
 }
 
