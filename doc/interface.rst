@@ -104,8 +104,10 @@ the release run rel-2):
   counts data beats (``DATA_COUNT``).
 
 ``view_tready``, ``dma_tready`` and the ``offs_*`` outputs are driven from
-registers (bits 3:0 of ``offs_tkeep`` are tied to 1). The ``data_*`` outputs leave through a 2:1 selection between two
-beat registers, selected by the registered ``data_tready``.
+registers (bits 3:0 of ``offs_tkeep`` are tied to 1). The ``data_*`` outputs
+leave through a 2:1 selection between two beat registers, whose select is
+the registered ``data_tready`` and the shown beat's valid register, up to 6
+cells after the registers.
 
 2 Data formats
 ==============

@@ -872,12 +872,13 @@ estimated over ``decode_pack``. The clock follows the same plan (section
 8.5 Boundary timing budgets
 ---------------------------
 
-Every partition port but ``offs_tready`` of ``decode_pack`` is registered
-inside the partition, behind at most one gate (the synchronous reset), and
-every output but the ``data_*`` outputs of ``decode_pack`` leaves from a
-register; ``offs_tready`` passes up to 6 cells to the offset output
-registers, and the ``data_*`` outputs a 2:1 selection between two registers
-(cells of the synthesized netlists of the release run rel-2). Each SDC gives
+Every partition input but ``offs_tready`` of ``decode_pack`` reaches its
+register through at most one gate (the synchronous reset), and every output
+but the ``data_*`` outputs of ``decode_pack`` leaves a register through at
+most two (an inverter or a buffer). ``offs_tready`` passes up to 6 cells to
+the offset output registers, and the ``data_*`` outputs up to 6 cells of a
+2:1 selection between two registers (cells of the synthesized netlists of
+the release run rel-2). Each SDC gives
 600 ps of input and output delay. With 30 ps of setup uncertainty, the part of
 a port path inside the partition may take 370 ps. The top's ports have the
 budgets of the interface specification, section 1.2. The table gives what is

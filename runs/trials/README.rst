@@ -45,4 +45,16 @@ File                           Trial
                                ``WIRE_MAX`` in um (section 4 of the same)
 ``top21b_local_roots.patch``   top-21b: a local clock root among each stream's
                                port registers (svd_top_ingress_tree.rst)
+``port_depth.tcl``             cells between each port and its first or last
+                               register on a synthesized netlist, which the
+                               interface specification, section 1.2, quotes
+                               (release_run_2.rst, section 3)
+``half_free_probe.sv``         bound into the bench: each batch's half is FREE
+                               no later than its ``data_tlast`` beat
+``reset_window.patch``         the bench with its scoreboard reset 9 cycles
+                               after ``rst_n`` falls, so that the beats of
+                               that window are checked
+``icg_model.sv``               behavioural clock gate for those two probes
+``interface_probes.sh``        builds and runs both probes with Verilator
+                               (release_run_2.rst, section 3)
 =============================  ===================================================
