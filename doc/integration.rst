@@ -17,7 +17,11 @@ those of both top-22d's LEF, the layout of record before rel-1, and
 top-rel1's (``pin_spans.py`` gives the same table for both); the M7
 reservations were measured on top-22d, and top-rel1's abstract has the
 same 65 reservations with no wire inside them; the drop and clock figures
-are rel-1's. The LEF that ``make handoff-A`` writes gives the pins that count.
+are rel-1's. The latest release run, rel-2, rebuilt the bank unchanged
+(gb-rel2), ``decode_pack`` as dp-8 (dp-rel2) and the top on their views
+(top-rel2, which keeps the same 65 reservations free and the same IR drop,
+1.971%); its clock tables were not measured (runs/release_run_2.rst). The
+LEF that ``make handoff-A`` writes gives the pins that count.
 Both revisions are delivered. Revision A is the design at netlist freeze
 and revision B adds the two late changes (section 9); its top views are
 built on the top's revision B layout with the bank's revision B views.
@@ -158,8 +162,8 @@ longest clock path from the probe's table (903.1 ps at SS and 578.0 ps at
 FF for rel-1), not from the view.
 
 The DMA ingress's control registers are clocked apart from the reference
-of the port budgets, which the sign-off reports as a port skew of 69.3 ps
-(top-rel1; top-22d: 88.1 ps; signoff/pending).
+of the port budgets, which the sign-off reports as a port skew of 79.7 ps
+(top-rel2; top-rel1: 69.3 ps; signoff/pending).
 
 5 Port budgets and environment
 ==============================
@@ -175,8 +179,9 @@ routing to the block's pins. The stream data inputs go straight into
 registers, but ``view_tvalid``, ``view_tlast``, ``dma_tvalid`` and
 ``dma_tlast`` pass up to 5 cells and ``offs_tready`` up to 6 before their
 first registers, and ``dma_tvalid`` drives the enable of the DMA beat clock
-gate; the ``data_*`` outputs leave through a 2:1 selection between two
-registers (the interface specification, section 1.2, lists each port).
+gate; the ``data_*`` outputs leave through up to 6 cells of a 2:1
+selection between two registers (the interface specification, section 1.2,
+gives each port).
 
 6 Scan
 ======
@@ -328,7 +333,7 @@ beat before it, since only a FULL half admits views.
 
 The items below were not verified, or rest on estimates.
 
-- Neither revision is signed off at the top. The misses of the final
+- No level of either revision is signed off. The misses of the final
   layouts stand in the sign-off's pending list, and the README gives them.
 - Macro timing rests on the kit's typical-only macro views (section 8). The
   macro simulation models are the project's own.

@@ -115,3 +115,8 @@ top-rel1,svd_top,final (release run: make signoff from a clean clone of d122e98;
 gb-rel1-revb,gather_bank,revision B ECO (release run: the recipe ECO on gb-rel1),-235.8,-14130,-4.3,not run,18480 routing markers and 4355 shorts; 1543 DRC markers,2402.4,239 added (239 added or moved),not kept,not kept,release_run.rst
 top-rel1-revb,svd_top,revision B ECO (release run: the recipe ECO on top-rel1),-388.8,-4741,-35.1,as top-rel1,0 routing markers; 769 DRC markers,2983.9,179 added (179 added or moved),,not kept,release_run.rst
 dp-8,decode_pack,final (dp-rel1's placement built from the clock tree by the scripts of 134937d: port registers reach 25 um; SIGNOFF PASS),10.2,0.0,2.4,0,0 routing markers; 0 DRC markers,12373.5,80282,not measured,not measured,release_run.rst
+gb-rel2,gather_bank,final (release run: make signoff from a clean clone of 1a1891e after layouts of 965e835; gb-rel1 figure for figure),-86.7,-3317,-3.7,979,14797 routing markers and 3210 shorts; 1468 DRC markers,2369.3,18378,55.4,11.8,release_run_2.rst
+dp-rel2,decode_pack,final (release run of 1a1891e; dp-8 figure for figure; fails only on the scan_en port buffer),10.2,0.0,2.4,0,0 routing markers; 0 DRC markers,12373.5,80282,46.8,1.5,release_run_2.rst
+top-rel2,svd_top,final (release run of 1a1891e; on the views of gb-rel2 and dp-rel2; timing with the shift SDC of c5080a9),-398.0,-6475,-16.7,2643 wire overflow by CUGR's own count,6 routing markers (shorts with u_bank0); 841 DRC markers,2976.8,20887,,1.9,release_run_2.rst
+gb-rel2-revb,gather_bank,revision B ECO (release run of 1a1891e: the recipe ECO on gb-rel2),-245.7,-14690,-4.7,not run,18495 routing markers and 4391 shorts; 1548 DRC markers,2402.3,239 added (239 added or moved),not kept,not kept,release_run_2.rst
+top-rel2-revb,svd_top,revision B ECO (release run of 1a1891e: the recipe ECO on top-rel2; timing with the shift SDC of c5080a9),-397.3,-6275,-15.6,as top-rel2,6 routing markers (shorts with u_bank0); 904 DRC markers,2990.3,179 added (179 added or moved),,not kept,release_run_2.rst

@@ -18,7 +18,7 @@ decode_pack,period_ns,1
 decode_pack,power_mw,58.8808
 decode_pack,setup_slack_ns,0.01024
 decode_pack,synth_cells,76075
-decode_pack,timed_endpoints,66224
+decode_pack,timed_endpoints,66280
 decode_pack,wire_length_um,552460
 gather_bank,bench_cycles,11401
 gather_bank,bench_first_data_latency_cycles,24
@@ -39,7 +39,7 @@ gather_bank,period_ns,1
 gather_bank,power_mw,27.4141
 gather_bank,setup_slack_ns,-0.086712
 gather_bank,synth_cells,16115
-gather_bank,timed_endpoints,8687
+gather_bank,timed_endpoints,8712
 gather_bank,wire_length_um,232462
 gather_bank.revb,bench_cycles,11401
 gather_bank.revb,bench_first_data_latency_cycles,24
@@ -58,13 +58,13 @@ gather_bank.revb,die_area_um2,10408
 gather_bank.revb,eco_cells,239
 gather_bank.revb,excepted_endpoints,0
 gather_bank.revb,exceptions,4
-gather_bank.revb,hold_slack_ns,-0.004335
+gather_bank.revb,hold_slack_ns,-0.004684
 gather_bank.revb,period_ns,1
-gather_bank.revb,power_mw,27.5116
-gather_bank.revb,setup_slack_ns,-0.235764
+gather_bank.revb,power_mw,27.5128
+gather_bank.revb,setup_slack_ns,-0.245665
 gather_bank.revb,synth_cells,16289
-gather_bank.revb,timed_endpoints,8815
-gather_bank.revb,wire_length_um,251537
+gather_bank.revb,timed_endpoints,8840
+gather_bank.revb,wire_length_um,251923
 svd_top,bench_cycles,11401
 svd_top,bench_first_data_latency_cycles,24
 svd_top,bench_inline_views_per_kcycle,2000
@@ -74,19 +74,19 @@ svd_top,bench_long_unbalanced_bytes_per_kcycle,30125
 svd_top,bench_long_window_end_ns,6997
 svd_top,bench_long_window_start_ns,2507
 svd_top,bench_view_admit_cycles,3
-svd_top,cell_area_um2,2970.53
+svd_top,cell_area_um2,2976.83
 svd_top,core_area_um2,102407
 svd_top,die_area_um2,103823
-svd_top,excepted_endpoints,8694
+svd_top,excepted_endpoints,8696
 svd_top,exceptions,16
-svd_top,hold_slack_ns,-0.035382
+svd_top,hold_slack_ns,-0.016725
 svd_top,max_delays_ns,1
 svd_top,period_ns,1
-svd_top,power_mw,174.947
-svd_top,setup_slack_ns,-0.390332
+svd_top,power_mw,175.079
+svd_top,setup_slack_ns,-4.05581
 svd_top,synth_cells,17095
-svd_top,timed_endpoints,18383
-svd_top,wire_length_um,440936
+svd_top,timed_endpoints,18517
+svd_top,wire_length_um,440333
 svd_top.revb,bench_cycles,11401
 svd_top.revb,bench_first_data_latency_cycles,24
 svd_top.revb,bench_inline_views_per_kcycle,2000
@@ -98,17 +98,17 @@ svd_top.revb,bench_long_window_start_ns,2507
 svd_top.revb,bench_merge_stream_first_delay_cycles,3
 svd_top.revb,bench_merge_stream_second_delay_cycles,3
 svd_top.revb,bench_view_admit_cycles,3
-svd_top.revb,cell_area_um2,2983.94
+svd_top.revb,cell_area_um2,2990.26
 svd_top.revb,core_area_um2,102407
 svd_top.revb,die_area_um2,103823
 svd_top.revb,eco_cells,179
-svd_top.revb,excepted_endpoints,8700
+svd_top.revb,excepted_endpoints,8702
 svd_top.revb,exceptions,16
-svd_top.revb,hold_slack_ns,-0.035128
+svd_top.revb,hold_slack_ns,-0.015606
 svd_top.revb,max_delays_ns,1
 svd_top.revb,period_ns,1
-svd_top.revb,power_mw,175.355
-svd_top.revb,setup_slack_ns,-0.388773
+svd_top.revb,power_mw,175.49
+svd_top.revb,setup_slack_ns,-4.05745
 svd_top.revb,synth_cells,17169
-svd_top.revb,timed_endpoints,18328
-svd_top.revb,wire_length_um,445115
+svd_top.revb,timed_endpoints,18462
+svd_top.revb,wire_length_um,444516

@@ -19,46 +19,54 @@ Release 1.0 holds two revisions. Revision A is the RTL frozen at commit
 on revision A's routed databases. `make handoff` builds the views of both
 revisions (doc/integration.rst).
 
-`make signoff` was run once from a clean clone of commit d122e98 with
-`build/` empty (rel-1, runs/release_run.rst). In 197 minutes it built every
-level of revision A and revision B's bank with their views, ran `signoff
-run` at both partitions and at revision B's bank, ran the project's own
-checks, and ran the top's `lvs` check last and alone. It found two faults
-in make signoff itself, mended in 556ba65: the partitions' failed runs kept
-the top's run from starting, and revision B's top started its synthesis
-before `decode_pack`'s views existed. The steps that they had left out (the
-top's sign-off run, and revision B's top with its ECO, views and sign-off
-run) were run after it in the same clone at 556ba65, whose stage keys are
-d122e98's. With the faults mended, a whole run is estimated at about 4 h
-10 min to 4 h 35 min from its parts, within the 6 h goal; that has not been
-timed in one run. The table gives each level's verdict in that run and
-in dp-8, which rebuilt `decode_pack` from its clock tree with the fix of
-its port skew. `decode_pack` is signed off (dp-8); the bank and the top
-are not.
+The release run rel-2 (runs/release_run_2.rst) built every layout from a
+clean clone of 965e835 with `build/` empty and then ran `make signoff` at
+1a1891e, whose layout stage keys are 965e835's, in 193 minutes: revision
+B's ECOs, both hand-offs, the five sign-off runs, the project's own checks
+and the top's `lvs` last. The machine was shared and the layouts were
+interrupted once, so the run gives no time for a whole make signoff on a
+free machine (its parts add to about 7 h 20 min). make signoff ended
+"NOT SIGNED OFF: no SIGNOFF PASS from gather_bank decode_pack svd_top
+svd_top.lvs gather_bank.revb svd_top.revb" and exited with 2. **No level is
+signed off.**
+
+In rel-2 the shift SDCs time every register behind a clock gate (374e4f7).
+That exposed two misses that the constant `scan_en` had hidden: the
+`scan_en` port has no buffer ahead of the scan-out gates at any level
+(below), and the top's APB chain output took `scan_en` under the APB
+handshake's bound (-4.06 ns in shift mode), which the top's shift SDC of
+c5080a9 mends. The top's runs of both revisions were run again with that
+SDC for their timing, electrical and levels checks; the table gives those
+figures for the top and make signoff's for the rest.
 
 | Level | Revision A | Revision B |
 |---|---|---|
-| `decode_pack` | **SIGNOFF PASS** (dp-8, the committed scripts of 134937d, built from the clock tree on rel-1's placement): setup +10.2 ps, hold +2.4 ps, port skew 34.5 ps; in rel-1 (dp-rel1, d122e98) not signed off: port skew 99.7 ps at 2 of 1,591 port registers, every other check passing | unchanged; revision A's layout (in rel-1, dp-rel1's layout and views) |
-| `gather_bank` | not signed off (gb-rel1): routing (14,797 markers in the sign-off, 15,436 by the router after three rounds), DRC, LVS, setup -86.7 ps, hold -3.7 ps, port skew 66.1 ps, slew; its run said FAIL on a pending row with nothing left under it (clock slew) and on a miss without a row (output setup -0.5 ps), both since mended in signoff/pending | not signed off (gb-rel1-revb, 239 cells added): OPEN, every miss pending; equivalence, frozen and scan pass; setup -235.8 ps, hold -4.3 ps, routing, DRC, LVS, port skew, slew |
-| `svd_top` | not signed off (top-rel1): routing clean; setup -390.3 ps, hold -35.4 ps at FF (189 endpoints), DRC 884 markers, port skew 69.3 ps, clock slew 136.7 ps, slew; IR drop, equivalence, gate-level simulation and scan pass; LVS killed at 46.7 GiB after 26 minutes alone on the machine | not signed off (top-rel1-revb, top-rel1 with the recipe ECO): 179 cells added, count PASS; equivalence, frozen, IR drop, gate-level simulation and scan pass, routing clean; setup -388.8 ps, hold -35.1 ps at FF (185 endpoints), DRC 769 markers, port skew 69.5 ps, clock slew 136.8 ps, slew; its run said FAIL on two routing rows with nothing left under them and on the levels check (dp-rel1's FAIL), rows since mended; run without LVS |
+| `decode_pack` | not signed off (dp-rel2, which equals dp-8): SIGNOFF FAIL on the `scan_en` port buffer alone; setup +10.2 ps, hold +2.4 ps in both modes, port skew 34.5 ps, routing, DRC and LVS clean | unchanged; revision A's layout and views |
+| `gather_bank` | not signed off (gb-rel2, which equals gb-rel1): FAIL on the `scan_en` port buffer; open: routing (14,797 markers), DRC (1,468), LVS (294 shorts), setup -86.7 ps, hold -3.7 ps, port skew 66.1 ps, slew | not signed off (gb-rel2-revb, 239 cells added): OPEN, every miss under a row that names it; setup -245.7 ps, hold -4.7 ps, 18,495 routing markers, 1,548 DRC markers, 279 LVS shorts, port skew, slew, capacitance (the patch's cell and, in shift mode, a scan-enable buffer), the `scan_en` port buffer |
+| `svd_top` | not signed off (top-rel2, on gb-rel2's and dp-rel2's views): FAIL on the `scan_en` port buffer, 6 routing markers (shorts with `u_bank0`'s obstruction) and the levels check; open: setup -398.0 ps at 49 endpoints, hold -16.7 ps at FF (2), DRC 841 markers, port skew 79.7 ps, clock slew 111.3 ps, slew; IR drop 1.971%, equivalence, gate-level simulation and scan pass; LVS killed at 46.7 GiB after 33 minutes | not signed off (top-rel2-revb, 179 cells added): FAIL on the levels check; open: setup -397.3 ps, hold -15.6 ps, DRC 904, the routing shorts, port skew 80.0 ps, clock slew 111.4 ps, slew, the `scan_en` port buffer; equivalence, frozen, IR drop, gate-level simulation and scan pass; run without LVS |
 
-`decode_pack`'s port skew is a regression of the scripts: its port
-registers may take a clock leaf at most 20 um away since the limit was set
-for the bank, and two of them needed 21.8 and 22.2 um, as in dp-7, which
-was signed off before the limit. Commit 134937d gives `decode_pack` 25 um,
-and dp-8 signs off with it (runs/release_run.rst, section 4).
+While the top's `lvs` check stands as a `tool:` row, its two runs are
+PARTIAL at best, so `make signoff` fails and the top is not signed off
+even with every other check passing.
+
+The `scan_en` port buffer: `flow/scripts/scan_stitch.tcl` connects the
+scan-out gates, which hold each `scan_out` at 0 in functional mode, to the
+port's own net, beside the port buffer that feeds the rest. Mending it
+needs the gates behind the port buffer and every layout built again from
+the clock tree; that was not run.
 
 `signoff run --release` was run once at every level of revision A, with
 dp-7, gb-27 and top-12 as the layouts: `decode_pack` ended in SIGNOFF PASS
 (28 checks passed, in 42 minutes), `gather_bank` in SIGNOFF FAIL on
 routing, DRC, LVS, slack, clocks and electrical, and at `svd_top` the run
 was killed by the out-of-memory handler in its LVS check after 31 minutes,
-so it gave no verdict. It was not run again on rel-1's layouts.
+so it gave no verdict. It was not run again on later layouts.
 
-Every miss stands in `signoff/pending` with its figure from rel-1 and its
-cause. The runs of record before rel-1 (dp-7 of 260786b, gb-27 of 624dadf,
-top-22d of b9fe200, and their revision B) are kept in runs/ with their
-figures; the sections below give their history.
+Every miss stands in `signoff/pending` with its figure from rel-2 and its
+cause. rel-1 (d122e98, runs/release_run.rst) and the runs of record before
+it (dp-7 of 260786b, gb-27 of 624dadf, top-22d of b9fe200, and their
+revision B) are kept in runs/ with their figures; the sections below give
+their history.
 
 ### Revision B
 
@@ -99,8 +107,8 @@ that once survived (runs/revision_b_function.rst, section 5.2).
 
 ### Closure
 
-`decode_pack` is signed off (dp-8, and dp-7 before it); the release run's dp-rel1, from the scripts before 134937d, missed port skew alone (see above). The bank stands its four macros in a row with every port on
-its north edge. The committed scripts give gb-rel1 (runs/release_run.rst),
+`decode_pack` passes every check but the `scan_en` port buffer in rel-2 (dp-rel2, which equals dp-8); dp-7 and dp-8 ended in SIGNOFF PASS under the earlier shift SDC, which held `scan_en` constant, so that the check passed over the port, and rel-1's dp-rel1, from the scripts before 134937d, missed port skew alone. The bank stands its four macros in a row with every port on
+its north edge. The committed scripts give gb-rel1 and, figure for figure, gb-rel2 (runs/release_run.rst, runs/release_run_2.rst),
 with an overflow of 979 after the tree and 15,436 routing markers after
 three rounds; its layout of record before that, gb-27
 (runs/gather_bank_floorplans.rst), kept 694 and 22,115. Eight later trials
@@ -124,9 +132,10 @@ runs/gather_bank_floorplans.rst, section 11), as did CUGR with only M2's
 layer share, which cleared the top's detours: 36,929 markers after the
 first round (gb-39).
 
-The top's layout of the committed scripts is top-rel1, built in the
-release run on gb-rel1's and dp-rel1's views, which routes clean and whose
-figures stand in the tables above. Its layout of record before that was
+The top's layout of the committed scripts is top-rel2, built in rel-2 on
+gb-rel2's and dp-rel2's views, whose figures stand in the tables above; it
+keeps 6 routing markers, shorts with `u_bank0`'s obstruction, where
+top-rel1, on dp-rel1's views, routed clean. The layout of record before rel-1 was
 top-22d (runs/svd_top_layer_adjustments.rst),
 built by the committed scripts of b9fe200 from top-19's floorplan and
 placement (runs/svd_top_third_route.rst, section 7; the floorplan follows a
@@ -166,41 +175,41 @@ edge and in the west bank channel, about 260 um from its ports. A placement
 region for the DMA ingress stopped in global placement (RSZ-2008, top-23).
 Both revisions' hand-off views are rebuilt on top-22d
 (runs/handoff_views.rst).
-LVS cannot complete at the top on this machine. Run last and alone in the
-release run on top-rel1 (no routing marker), it was killed by the
-out-of-memory handler after 26 minutes at 46.7 GiB, in the sign-off's own
-process, as on top-20r (27 minutes 45 seconds, alone) and every earlier
+LVS cannot complete at the top on this machine. Run last in rel-2 on
+top-rel2, it was killed by the out-of-memory handler after 33 minutes at
+46.7 GiB, in the sign-off's own process; alone in rel-1 on top-rel1 (no
+routing marker), after 26 minutes, as on top-20r (27 minutes 45 seconds, alone) and every earlier
 layout; on top-12, with 88 GB of swap added, it had reached
 a virtual size of 153 GB (runs/svd_top_second_route.rst, section 4). It
 stands as a `tool:` row, with the partitions' LVS, the flat-timing check and
 the routing check's shorts standing in.
 
 The table gives the targets against what has been measured for revision A,
-from the release run (rel-1) where it gives the figure.
+from the release run rel-2 where it gives the figure.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Inline throughput | 2,000 views per 1,000 cycles | 2,000 | bench `test=workload` |
-| Long-string throughput | 32,000 bytes per 1,000 cycles | 32,000 (seed 1); seeds 2 and 3 give 31,710 and 31,879 | bench `test=workload`, runs/bench_throughput.rst |
-| Bench runs | all pass | every run passes at every level of both revisions (rel-1) | `signoff run`, bench |
-| Conflict-free line latency | at most 14 cycles | 11 at RTL and on the final netlists of every level (rel-1) | `make check-latency`, runs/bench_latency.rst |
-| Coverage | 90% of lines and branches | 100% and 100% at every level (rel-1) | runs/coverage.rst |
-| Mutants | 26 of 30 and 14 of 20 caught | rel-1: top 28 of 30 and 20 of 20; decode_pack 27 of 30 (one more proved equivalent) and 20 of 20; bank 29 of 30 and 18 of 20 (revision B 29 of 30 and 20 of 20) | `signoff run`, mutants |
-| Gate-level simulation | every run from random starts | every run passes on the final netlists of every level in rel-1, and of revision B's bank | `signoff run`, gatesim |
-| Setup at SS, 1.0 GHz | met | decode_pack +10.2 ps (dp-8; dp-rel1 +3.4 ps); rel-1: bank -86.7 ps at 76 endpoints (gb-27 -56.3 ps); top -390.3 ps at 34 endpoints, from `dma_tvalid` to the DMA ingress's beat clock gate (top-22d -330.1 ps, top-12 -1,182.6 ps); flat timing -336.3 ps | runs/signoff.csv, runs/release_run.rst |
-| Hold at FF | met | decode_pack +2.4 ps (dp-8; dp-rel1 +0.8 ps); rel-1: bank -3.7 ps (gb-27 -54.4 ps); top -35.4 ps at 189 endpoints, DMA port registers, met at SS, output hold met (top-22d -26.2 ps at 7); flat timing -58.4 ps | runs/signoff.csv |
-| Utilization | 52% bank, 46% decode_pack | rel-1: decode_pack 46.8%; bank 55.4%, which the own check fails | `make check-final-LEVEL` |
-| SLVT share | at most 28% of cells | rel-1: decode_pack 1.5%; bank 11.8%; top 2.5% and the whole block 6.0% | flow/checks/final_targets.tcl |
-| Cells | 19,000 bank, 25,000 decode_pack, 11,000 top (locked ceilings 38,000, 60,000, 22,000) | rel-1: bank 18,378 placed; decode_pack 80,293 placed (dp-8: 80,282), whose logic cells pass the size check (1.5 times the ceiling); top 20,857 own cells placed | runs/runs.csv |
-| Scan | full scan, balanced chains | 15 chains of 68 to 2,018 flip-flops; shift simulation passes through every chain on the final netlists of every level of both revisions (rel-1) | flow/checks/scan_shift.sh |
-| Four-state simulation | no unknown control output after reset | pass (rel-1) | `make check-four-state` |
-| Global-route overflow | none | decode_pack 0 (dp-7); bank 979 after the tree, and 15,436 markers after three detailed-routing rounds (rel-1; gb-27: 694 and 22,115); top: CUGR with only M2's layer share, detailed routing ends at 12 markers and the eco stage's rounds at none (rel-1; top-22d: 3 left) | runs/gather_bank_floorplans.rst, runs/svd_top_layer_adjustments.rst, runs/release_run.rst |
+| Long-string throughput | 32,000 bytes per 1,000 cycles | missed: 32,000 at seed 1, 31,710 and 31,879 at seeds 2 and 3; the interface specification states at least 31,700 | bench `test=workload`, runs/bench_throughput.rst |
+| Bench runs | all pass | every run passes at every level of both revisions (rel-2) | `signoff run`, bench |
+| Conflict-free line latency | at most 14 cycles | 11 at RTL and on the final netlists of every level (rel-2) | `make check-latency`, runs/bench_latency.rst |
+| Coverage | 90% of lines and branches | 100% and 100% at every level (rel-2) | runs/coverage.rst |
+| Mutants | 26 of 30 and 14 of 20 caught | rel-2: top 28 of 30 and 20 of 20 (revision B the same); decode_pack 27 of 30 (one more proved equivalent) and 20 of 20; bank 29 of 30 and 18 of 20 (revision B 29 of 30 and 20 of 20) | `signoff run`, mutants |
+| Gate-level simulation | every run from random starts | every run passes on the final netlists of every level of both revisions in rel-2 | `signoff run`, gatesim |
+| Setup at SS, 1.0 GHz | met | rel-2: decode_pack +10.2 ps; bank -86.7 ps at 76 endpoints (gb-27 -56.3 ps); top -398.0 ps at 49 endpoints, from `dma_tvalid` to the DMA ingress's beat clock gate (top-rel1 -390.3 ps, top-22d -330.1 ps); flat timing -415.2 ps; shift mode met at every level, every register behind a clock gate timed | runs/signoff.csv, runs/release_run_2.rst |
+| Hold at FF | met | rel-2, both modes: decode_pack +2.4 ps; bank -3.7 ps (gb-27 -54.4 ps); top -16.7 ps at 2 endpoints, DMA port registers, met at SS, output hold met (top-rel1 -35.4 ps at 189); flat timing -60.3 ps (-61.0 ps at SS) | runs/signoff.csv |
+| Utilization | 52% bank, 46% decode_pack | rel-2: decode_pack 46.8%; bank 55.4%, which the own check fails | `make check-final-LEVEL` |
+| SLVT share | at most 28% of cells | rel-2: decode_pack 1.5%; bank 11.8%; top 1.9% and the whole block 5.9% | flow/checks/final_targets.tcl |
+| Cells | 19,000 bank, 25,000 decode_pack, 11,000 top (locked ceilings 38,000, 60,000, 22,000) | rel-2: bank 18,378 placed; decode_pack 80,282 placed, whose logic cells pass the size check (1.5 times the ceiling); top 20,887 own cells placed | runs/runs.csv |
+| Scan | full scan, balanced chains | 15 chains of 68 to 2,018 flip-flops; shift simulation passes through every chain on the final netlists of every level of both revisions (rel-2) | flow/checks/scan_shift.sh |
+| Four-state simulation | no unknown control output after reset | pass (rel-2) | `make check-four-state` |
+| Global-route overflow | none | decode_pack 0 (dp-7); bank 979 after the tree, and 15,436 markers after three detailed-routing rounds (rel-2, as rel-1; gb-27: 694 and 22,115); top: CUGR with only M2's layer share, and the eco stage's rounds end at 6 markers (rel-2; rel-1: none, top-22d: 3) | runs/gather_bank_floorplans.rst, runs/svd_top_layer_adjustments.rst, runs/release_run_2.rst |
 | Early constraint checks | pass | pass at every level | `make ci` |
-| Routing, IR drop, DRC, LVS | as specified | decode_pack passes all four (dp-8, and dp-rel1 in rel-1); rel-1: the bank passes IR drop (0.55%) and fails the other three on its routing markers; the top passes routing and IR drop (1.97%), fails DRC (884 markers at the east banks' pin edges), and its LVS cannot complete on this machine (killed at 46.7 GiB after 26 minutes, alone on the machine, as on every earlier layout), which a `tool:` row records | runs/release_run.rst |
-| Slew, port buffers, port skew | as specified | decode_pack passes all three in dp-8 (port skew 34.5 ps), and missed port skew in rel-1 (99.7 ps at 2 registers, section above); rel-1: the bank misses slew (197 pins up to 0.640 ns) and port skew (66.1 ps), and its clock slew now passes; the top passes port buffers and capacitance and misses slew (211 pins up to 0.924 ns), port skew (69.3 ps at 1 register) and clock slew (136.7 ps at 7 pins) | `signoff/pending` |
-| Flat timing, channels, outline, M7 reservation | as specified; die at most 115,000 um² | rel-1: outline 394.0 by 263.5 um (1.50:1, 103,823 um²), five channels and the M7 share (34.5%) pass, and no wire lies in the 65 reserved M7 columns; flat timing fails (func SS setup -336.3 ps, hold -15.6 ps; func FF hold -58.4 ps; shift hold -20.0 ps at SS and -60.9 ps at FF), with every loaded driver extracted and every register clocked in both modes | `make check-floorplan`, `make check-flat-timing` |
-| Revision B ECO | at most 300 cells added or moved per level | rel-1: bank 239, top 179, both within; equivalence with the synthesized RTL passes at both | `eco_count.tcl`, `signoff run`, equiv |
-| Revision B scan | shift passes at every level | passes: the bank's chain of 1,845 and the top's 15 chains (rel-1) | `make check-scan-revb` |
+| Routing, IR drop, DRC, LVS | as specified | rel-2: decode_pack passes all four; the bank passes IR drop (0.55%) and fails the other three on its routing markers; the top passes IR drop (1.97%), fails routing (6 shorts with `u_bank0`'s obstruction) and DRC (841 markers at the east banks' pin edges), and its LVS cannot complete on this machine (killed at 46.7 GiB after 33 minutes, as on every earlier layout), which a `tool:` row records | runs/release_run_2.rst |
+| Slew, port buffers, port skew | as specified | rel-2: every level misses the `scan_en` port buffer (section above); decode_pack passes slew and port skew (34.5 ps); the bank misses slew (197 pins up to 0.640 ns) and port skew (66.1 ps); the top passes capacitance and misses slew (199 pins up to 0.960 ns), port skew (79.7 ps at 19 registers) and clock slew (111.3 ps at 7 pins) | `signoff/pending` |
+| Flat timing, channels, outline, M7 reservation | as specified; die at most 115,000 um² | rel-2: outline 394.0 by 263.5 um (1.50:1, 103,823 um²), five channels and the M7 share (34.5%) pass, and no wire lies in the 65 reserved M7 columns; flat timing fails (func SS setup -415.2 ps, hold -61.0 ps; func FF hold -60.3 ps; shift hold -61.0 ps at SS and -60.3 ps at FF, shift setup met), with every loaded driver extracted and every register clocked in both modes | `make check-floorplan`, `make check-flat-timing` |
+| Revision B ECO | at most 300 cells added or moved per level | rel-2: bank 239, top 179, both within; equivalence with the synthesized RTL passes at both | `eco_count.tcl`, `signoff run`, equiv |
+| Revision B scan | shift passes at every level | passes: the bank's chain of 1,845 and the top's 15 chains (rel-2) | `make check-scan-revb` |
 
 ## Required tools
 
@@ -250,7 +259,7 @@ floorplan check with its deliberately wrong input.
 | `make early-LEVEL` | `signoff run --early` on the placed database |
 | `make cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `final-LEVEL` | clock tree with scan stitching, global and detailed routing, threshold swaps on the routed paths that miss setup, fill, final report and GDS |
 | `make handoff`, `handoff-A`, `handoff-B` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode of every level, for revision A and B; `HANDOFF_LAYOUTS=existing` takes the final databases as they stand |
-| `make signoff` | every level of both revisions to GDS and views, `signoff run` at every level, the project's own checks, and the top's `lvs` last and alone, then judges each of its six runs (both partitions, the top without and with only `lvs`, revision B's bank and top) by its last SIGNOFF line and fails, naming them, unless every one says SIGNOFF PASS; while the top's `lvs` stands as a `tool:` row its two runs are PARTIAL, so `make signoff` fails and the top is not signed off; levels run side by side on their own cores (`SIGNOFF_PLACEMENT`, set for this 15-core machine; give `SIGNOFF_PLACEMENT=` elsewhere); about 4 h 10 min to 4 h 35 min (estimate from rel-1, runs/release_run.rst; outside CI) |
+| `make signoff` | every level of both revisions to GDS and views, `signoff run` at every level, the project's own checks, and the top's `lvs` last and alone, then judges each of its six runs (both partitions, the top without and with only `lvs`, revision B's bank and top) by its last SIGNOFF line and fails, naming them, unless every one says SIGNOFF PASS; while the top's `lvs` stands as a `tool:` row its two runs are PARTIAL, so `make signoff` fails and the top is not signed off; levels run side by side on their own cores (`SIGNOFF_PLACEMENT`, set for this 15-core machine; give `SIGNOFF_PLACEMENT=` elsewhere); rel-1's parts gave an estimate of 4 h 10 min to 4 h 35 min, and rel-2's added to about 7 h 20 min on a shared machine (runs/release_run_2.rst); not timed whole on a free machine; outside CI |
 | `make check-scan`, `check-four-state`, `check-flat-timing`, `check-final`, `check-latency` | the project's own checks: scan shift through every chain, four-state simulation, flat timing in sta, final-layout targets, conflict-free line latency at RTL and on the final netlists |
 | `make revb-sources` | revision B's RTL and bench: the patches of eco/ applied to a copy under build/revb |
 | `make eco-revb-LEVEL` | revision B as an ECO on the level's routed database, from its recipe in eco/, with its count of added and moved cells |
