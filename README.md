@@ -45,6 +45,11 @@ figures for the top and make signoff's for the rest.
 | `gather_bank` | not signed off (gb-rel2, which equals gb-rel1): FAIL on the `scan_en` port buffer; open: routing (14,797 markers), DRC (1,468), LVS (294 shorts), setup -86.7 ps, hold -3.7 ps, port skew 66.1 ps, slew | not signed off (gb-rel2-revb, 239 cells added): OPEN, every miss under a row that names it; setup -245.7 ps, hold -4.7 ps, 18,495 routing markers, 1,548 DRC markers, 279 LVS shorts, port skew, slew, capacitance (the patch's cell and, in shift mode, a scan-enable buffer), the `scan_en` port buffer |
 | `svd_top` | not signed off (top-rel2, on gb-rel2's and dp-rel2's views): FAIL on the `scan_en` port buffer, 6 routing markers (shorts with `u_bank0`'s obstruction) and the levels check; open: setup -398.0 ps at 49 endpoints, hold -16.7 ps at FF (2), DRC 841 markers, port skew 79.7 ps, clock slew 111.3 ps, slew; IR drop 1.971%, equivalence, gate-level simulation and scan pass; LVS killed at 46.7 GiB after 33 minutes | not signed off (top-rel2-revb, 179 cells added): FAIL on the levels check; open: setup -397.3 ps, hold -15.6 ps, DRC 904, the routing shorts, port skew 80.0 ps, clock slew 111.4 ps, slew, the `scan_en` port buffer; equivalence, frozen, IR drop, gate-level simulation and scan pass; run without LVS |
 
+The verdicts are those of rel-2's runs. signoff/pending has since gained a
+row for each miss that had none (the port buffer at every level, the top's
+routing shorts, `decode_pack` in the levels check), so the same layouts
+would now end OPEN where they ended FAIL, which is still not signed off.
+
 While the top's `lvs` check stands as a `tool:` row, its two runs are
 PARTIAL at best, so `make signoff` fails and the top is not signed off
 even with every other check passing.
