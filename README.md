@@ -48,7 +48,7 @@ figures for the top and make signoff's for the rest.
 The verdicts are those of rel-2's runs. signoff/pending has since gained a
 row for each miss that had none (the port buffer at every level, the top's
 routing shorts, `decode_pack` in the levels check), so the same layouts
-would now end OPEN where they ended FAIL, which is still not signed off.
+would now end OPEN (the top's runs PARTIAL) where they ended FAIL, which is still not signed off.
 
 While the top's `lvs` check stands as a `tool:` row, its two runs are
 PARTIAL at best, so `make signoff` fails and the top is not signed off
