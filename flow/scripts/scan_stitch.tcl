@@ -12,7 +12,21 @@
 
 set block [ord::get_db_block]
 set ::scan_units [$block getDbUnitsPerMicron]
+# The scan-out gates take scan_en behind its port buffer, since a port
+# drives its buffer alone. On the port net beside the buffer they broke
+# the sign-off's port-buffer rule at every level (rel-2).
 set scan_enable [[$block findBTerm scan_en] getNet]
+set scan_enable_buffer ""
+foreach iterm [$scan_enable getITerms] {
+  if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set scan_enable_buffer [$iterm getInst]
+  }
+}
+if {$scan_enable_buffer eq "" || [llength [$scan_enable getITerms]] != 1} {
+  error "scan_stitch.tcl: scan_en does not drive its port buffer alone"
+}
+set scan_enable [[$scan_enable_buffer findITerm Y] getNet]
+puts "scan_stitch: scan-out gates on [$scan_enable getName], behind [$scan_enable_buffer getName]"
 
 # Root port of a clock net, through buffers, inverters and clock gates
 proc clock_root {net} {
