@@ -180,7 +180,7 @@ The staging memory holds two halves of 32 KB. Beat *n* of a DMA batch (from 0)
 writes staging bytes 32\ *n* to 32\ *n*\ +31 of its half, byte *k* of the beat
 to byte 32\ *n*\ +\ *k*. A DMA batch ends with the beat that has
 ``dma_tlast`` set. A batch of more than 1,024 beats writes its first 1,024
-beats and drops the rest. The first dropped beat sets
+beats and drops the rest. Every dropped beat sets
 ``STATUS.DMA_OVERFLOW``. Bytes that a batch
 does not write keep their earlier contents. After reset the staging contents
 are undefined.
@@ -369,9 +369,9 @@ effect.
 The APB port follows APB3 with wait states. Every register but ``ID`` lies in
 the ``clk`` domain, so an access to it takes several ``apb_clk`` cycles, with
 ``apb_pready`` held at 0 until it completes. ``ID`` completes in the access
-phase. An ``ID`` access whose setup phase lies in the first three ``apb_clk``
-cycles after ``apb_rst_n`` rises, while the APB side is still leaving reset,
-may take wait states.
+phase. An ``ID`` access whose setup phase lies in the ``apb_clk`` cycle in
+which ``apb_rst_n`` rises, or in one of the three after it, may take wait
+states.
 ``apb_prdata`` is valid in the cycle with ``apb_pready`` = 1 of a read. It is
 0 for an access to an unlisted address, and undefined for an access refused
 during a core reset.
