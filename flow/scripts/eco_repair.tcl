@@ -202,18 +202,58 @@ foreach {var flag} {dbProcessNode -db_process_node VIA_IN_PIN_MIN_LAYER -via_in_
     lappend args $flag $::env($var)
   }
 }
-detailed_route {*}$args
-set markers 0
-if {[file exists $::env(REPORTS_DIR)/5_5_eco_repair_drc.rpt]} {
-  set file [open $::env(REPORTS_DIR)/5_5_eco_repair_drc.rpt]
-  while {[gets $file line] >= 0} {
-    if {[string match "violation type*" $line]} {
-      incr markers
+# Markers of the report, and the signal nets that they name
+proc marker_nets {report} {
+  set markers 0
+  set names {}
+  if {[file exists $report]} {
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+      if {[string match "violation type*" $line]} {
+        incr markers
+      } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        foreach source [split [string trim $sources]] {
+          if {[regsub {^net:} $source {} name]} {
+            lappend names [string map {\\ {}} $name]
+          }
+        }
+      }
+    }
+    close $file
+  }
+  set nets {}
+  foreach name [lsort -unique $names] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend nets $net
     }
   }
-  close $file
+  return [list $markers $nets]
 }
+
+detailed_route {*}$args
+lassign [marker_nets $::env(REPORTS_DIR)/5_5_eco_repair_drc.rpt] markers nets
 note "routing markers after the repair: $markers"
+
+# Markers that the rounds leave are routed again from new guides: the
+# wires of the nets that they name are destroyed, and those nets alone are
+# routed again. top-rel2's last round left 6 shorts of two nets with
+# u_bank0's obstruction.
+for {set retry 1} {$retry <= $::env(ECO_REPAIR_RETRIES) && $markers > 0} {incr retry} {
+  if {[llength $nets] == 0} break
+  global_route -start_incremental
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  note "retry $retry: [llength $nets] nets routed again: [join [lmap net $nets {$net getName}] { }]"
+  detailed_route {*}$args
+  lassign [marker_nets $::env(REPORTS_DIR)/5_5_eco_repair_drc.rpt] markers nets
+  note "routing markers after retry $retry: $markers"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
