@@ -17,7 +17,8 @@ ECO_REPAIR_LEVELS   := svd_top
 # such nets, among them the worst setup path, u_bank0/ret_data[5] at
 # -789.7 ps; runs/svd_top_layer_adjustments.rst).
 # Nets named by markers that the rounds leave are routed again from new
-# guides, up to twice (ECO_REPAIR_RETRIES).
+# guides once (ECO_REPAIR_RETRIES): each round is a detailed route of the
+# whole top, about 25 minutes on 8 threads.
 ECO_REPAIR_SETTINGS := ECO_REPAIR_HOLD_MARGIN=10 ECO_REPAIR_SETUP_MARGIN=40 ECO_REPAIR_DROUTE_ITER=6 \
-                       ECO_REPAIR_RETRIES=2 \
+                       ECO_REPAIR_RETRIES=1 \
                        ECO_DETOUR_UM=150 ECO_DETOUR_BUFFER=BUFx12f_ASAP7_75t_SL
