@@ -120,3 +120,6 @@ dp-rel2,decode_pack,final (release run of 1a1891e; dp-8 figure for figure; fails
 top-rel2,svd_top,final (release run of 1a1891e; on the views of gb-rel2 and dp-rel2; timing with the shift SDC of c5080a9),-398.0,-6475,-16.7,2643 wire overflow by CUGR's own count,6 routing markers (shorts with u_bank0); 841 DRC markers,2976.8,20887,,1.9,release_run_2.rst
 gb-rel2-revb,gather_bank,revision B ECO (release run of 1a1891e: the recipe ECO on gb-rel2),-245.7,-14690,-4.7,not run,18495 routing markers and 4391 shorts; 1548 DRC markers,2402.3,239 added (239 added or moved),not kept,not kept,release_run_2.rst
 top-rel2-revb,svd_top,revision B ECO (release run of 1a1891e: the recipe ECO on top-rel2; timing with the shift SDC of c5080a9),-397.3,-6275,-15.6,as top-rel2,6 routing markers (shorts with u_bank0); 904 DRC markers,2990.3,179 added (179 added or moved),,not kept,release_run_2.rst
+dp-rel3,decode_pack,final (run rel-3 of 26170b8 from dp-rel2's placement; scan-out gates behind the scan_en port buffer; SIGNOFF PASS),12.2,0.0,0.9,0,0 routing markers; 0 DRC markers,12373.4,not counted,not counted,not counted,release_run_3.rst
+gb-rel3,gather_bank,final (run rel-3 of 26170b8 from gb-rel2's placement; scan-out gates behind the scan_en port buffer),-119.7,-4201,-4.0,1072,15201 routing markers and 3214 shorts; 1336 DRC markers,2369.3,not counted,not counted,not counted,release_run_3.rst
+gb-rel3-revb,gather_bank,revision B ECO (run rel-3: the recipe ECO on gb-rel3),-209.6,-11960,-4.6,not run,18707 routing markers and 4351 shorts; 1465 DRC markers,2402.3,239 added,not kept,not kept,release_run_3.rst
