@@ -34,11 +34,10 @@ foreach flop [get_cells -hierarchical * -filter "ref_name=~SDF*"] {
 }
 # The scan-out gates pass each chain to its port while scan_en is 1. Chain
 # 2's port is timed against apb_clk, which a clk-referenced scan_en would
-# reach only under the handshake's 1 ns bound below.
-foreach pin [get_pins -quiet -of_objects [get_nets -quiet scan_en]] {
-  if {[string match scan_out_gate_* [get_full_name [get_cells -of_objects $pin]]]} {
-    lappend scan_flop_enables $pin
-  }
+# reach only under the handshake's 1 ns bound below. The gates take scan_en
+# on B, behind its port buffer.
+foreach pin [get_pins -quiet scan_out_gate_*/B] {
+  lappend scan_flop_enables $pin
 }
 foreach partition [get_cells *] {
   if {[get_property $partition ref_name] in {gather_bank decode_pack}
