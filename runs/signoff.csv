@@ -8,18 +8,18 @@ decode_pack,bench_long_unbalanced_bytes_per_kcycle,30125
 decode_pack,bench_long_window_end_ns,6997
 decode_pack,bench_long_window_start_ns,2507
 decode_pack,bench_view_admit_cycles,3
-decode_pack,cell_area_um2,12373.5
+decode_pack,cell_area_um2,12373.4
 decode_pack,core_area_um2,27766.2
 decode_pack,die_area_um2,28495.2
 decode_pack,excepted_endpoints,0
 decode_pack,exceptions,4
-decode_pack,hold_slack_ns,0.002412
+decode_pack,hold_slack_ns,0.000852
 decode_pack,period_ns,1
-decode_pack,power_mw,58.8808
-decode_pack,setup_slack_ns,0.01024
+decode_pack,power_mw,58.8791
+decode_pack,setup_slack_ns,0.012228
 decode_pack,synth_cells,76075
 decode_pack,timed_endpoints,66280
-decode_pack,wire_length_um,552460
+decode_pack,wire_length_um,552538
 gather_bank,bench_cycles,11401
 gather_bank,bench_first_data_latency_cycles,24
 gather_bank,bench_inline_views_per_kcycle,2000
@@ -34,13 +34,13 @@ gather_bank,core_area_um2,9970.85
 gather_bank,die_area_um2,10408
 gather_bank,excepted_endpoints,0
 gather_bank,exceptions,4
-gather_bank,hold_slack_ns,-0.003682
+gather_bank,hold_slack_ns,-0.004001
 gather_bank,period_ns,1
-gather_bank,power_mw,27.4141
-gather_bank,setup_slack_ns,-0.086712
+gather_bank,power_mw,27.401
+gather_bank,setup_slack_ns,-0.11974
 gather_bank,synth_cells,16115
 gather_bank,timed_endpoints,8712
-gather_bank,wire_length_um,232462
+gather_bank,wire_length_um,232563
 gather_bank.revb,bench_cycles,11401
 gather_bank.revb,bench_first_data_latency_cycles,24
 gather_bank.revb,bench_inline_views_per_kcycle,2000
@@ -52,19 +52,19 @@ gather_bank.revb,bench_long_window_start_ns,2507
 gather_bank.revb,bench_merge_stream_first_delay_cycles,3
 gather_bank.revb,bench_merge_stream_second_delay_cycles,3
 gather_bank.revb,bench_view_admit_cycles,3
-gather_bank.revb,cell_area_um2,2402.35
+gather_bank.revb,cell_area_um2,2402.33
 gather_bank.revb,core_area_um2,9970.85
 gather_bank.revb,die_area_um2,10408
 gather_bank.revb,eco_cells,239
 gather_bank.revb,excepted_endpoints,0
 gather_bank.revb,exceptions,4
-gather_bank.revb,hold_slack_ns,-0.004684
+gather_bank.revb,hold_slack_ns,-0.004636
 gather_bank.revb,period_ns,1
-gather_bank.revb,power_mw,27.5128
-gather_bank.revb,setup_slack_ns,-0.245665
+gather_bank.revb,power_mw,27.4982
+gather_bank.revb,setup_slack_ns,-0.209608
 gather_bank.revb,synth_cells,16289
 gather_bank.revb,timed_endpoints,8840
-gather_bank.revb,wire_length_um,251923
+gather_bank.revb,wire_length_um,251236
 svd_top,bench_cycles,11401
 svd_top,bench_first_data_latency_cycles,24
 svd_top,bench_inline_views_per_kcycle,2000
