@@ -77,6 +77,30 @@ Routing markers                     18,707                   18,495
   not examined further. The flow's own timing after the repair: setup
   -392.8 ps at the slow corner, hold -18.5 ps at the fast one (52
   endpoints).
+- **Revision B at the top** was not built: ``make eco-revb-svd_top`` on
+  top-rel3 stopped in its detailed route after about 17 minutes with
+  DRT-1231, ``Pin u_base_table0/g_row[10].entry[5]$_DFF_P_/D does not
+  have access point``, a cell that the ECO does not touch. So make signoff
+  would stop there too (signoff/pending, ``eco_revb_svd_top``), and the top's
+  revision B figures are still top-rel2-revb's.
+- **The top** (top-rel3): its first sign-off run, at ac4966f, failed output
+  setup in shift mode at ``scan_out[2]`` by -4.11 ns again: the shift SDC
+  found the scan-out gates among the loads of the ``scan_en`` port net,
+  where c7b45f9 no longer puts them. d0b3840 names the gates' B pins, and
+  a run of the timing, electrical and levels checks on top-rel3 with that
+  SDC (``--only lock,corners,parasitics,slack,clocks,electrical,exceptions,
+  constrained,sdc,levels``) left no output-setup miss: setup -397.1 ps at
+  SS (165 endpoints, ``dma_tvalid`` into the DMA beat clock gate), -226.7 ps
+  at TT and -134.6 ps at FF; hold -15.7 ps at FF (52 endpoints,
+  ``dma_tdata[104]``); port skew 71.9 ps at SS; clock slew 176.0 ps at TT
+  (``u_req_crossbar/req_addr[39]``); 203 slew pins at SS, the worst the
+  detour buffers' inputs at 1.026 ns; the port buffer passes. Its other
+  failures were the rows that ac4966f and the next commit removed. The
+  first run's other checks: routing 1 marker in the sign-off's count (the
+  short above), IR drop, equivalence, gate-level simulation, bench,
+  coverage, crossings, placement and IR drop (1.971%) pass; DRC 954
+  markers in 11 rules, most at the east banks' pin edges as before (401
+  M4.S.2, 176 M4.AUX.3; top-rel2: 841).
 - **The top's lvs**, tried again on top-rel3 with only the scan shift
   simulations beside it, was killed by the out-of-memory handler after 29
   minutes at 48,964,032 kB resident (46.7 GiB), as in every earlier try.

@@ -19,46 +19,28 @@ Release 1.0 holds two revisions. Revision A is the RTL frozen at commit
 on revision A's routed databases. `make handoff` builds the views of both
 revisions (doc/integration.rst).
 
-The release run rel-2 (runs/release_run_2.rst) built every layout from a
-clean clone of 965e835 with `build/` empty and then ran `make signoff` at
-1a1891e, whose layout stage keys are 965e835's, in 193 minutes: revision
-B's ECOs, both hand-offs, the five sign-off runs, the project's own checks
-and the top's `lvs` last. The machine was shared and the layouts were
-interrupted once, so the run gives no time for a whole make signoff on a
-free machine (its parts add to about 7 h 20 min). make signoff ended
-"NOT SIGNED OFF: no SIGNOFF PASS from gather_bank decode_pack svd_top
-svd_top.lvs gather_bank.revb svd_top.revb" and exited with 2. **No level is
-signed off.**
-
-In rel-2 the shift SDCs time every register behind a clock gate (374e4f7).
-That exposed two misses that the constant `scan_en` had hidden: the
-`scan_en` port has no buffer ahead of the scan-out gates at any level
-(below), and the top's APB chain output took `scan_en` under the APB
-handshake's bound (-4.06 ns in shift mode), which the top's shift SDC of
-c5080a9 mends. The top's runs of both revisions were run again with that
-SDC for their timing, electrical and levels checks; the table gives those
-figures for the top and make signoff's for the rest.
+The run rel-3 (runs/release_run_3.rst) rebuilt every layout at 26170b8
+from rel-2's placements (same stage keys) with the scan-out gates behind
+the `scan_en` port buffer (c7b45f9), and ran each level's sign-off with
+make signoff's commands one by one. **`decode_pack` is signed off: dp-rel3
+ends in SIGNOFF PASS.** The bank and the top are not: the bank's runs of
+both revisions end OPEN, every miss under a row of signoff/pending, and
+the top cannot pass while its `lvs` check is killed by the out-of-memory
+handler (tried again on top-rel3: killed after 29 minutes at 46.7 GiB).
 
 | Level | Revision A | Revision B |
 |---|---|---|
-| `decode_pack` | not signed off (dp-rel2, which equals dp-8): SIGNOFF FAIL on the `scan_en` port buffer alone; setup +10.2 ps, hold +2.4 ps in both modes, port skew 34.5 ps, routing, DRC and LVS clean | unchanged; revision A's layout and views |
-| `gather_bank` | not signed off (gb-rel2, which equals gb-rel1): FAIL on the `scan_en` port buffer; open: routing (14,797 markers), DRC (1,468), LVS (294 shorts), setup -86.7 ps, hold -3.7 ps, port skew 66.1 ps, slew | not signed off (gb-rel2-revb, 239 cells added): OPEN, every miss under a row that names it; setup -245.7 ps, hold -4.7 ps, 18,495 routing markers, 1,548 DRC markers, 279 LVS shorts, port skew, slew, capacitance (the patch's cell and, in shift mode, a scan-enable buffer), the `scan_en` port buffer |
-| `svd_top` | not signed off (top-rel2, on gb-rel2's and dp-rel2's views): FAIL on the `scan_en` port buffer, 6 routing markers (shorts with `u_bank0`'s obstruction) and the levels check; open: setup -398.0 ps at 49 endpoints, hold -16.7 ps at FF (2), DRC 841 markers, port skew 79.7 ps, clock slew 111.3 ps, slew; IR drop 1.971%, equivalence, gate-level simulation and scan pass; LVS killed at 46.7 GiB after 33 minutes | not signed off (top-rel2-revb, 179 cells added): FAIL on the levels check; open: setup -397.3 ps, hold -15.6 ps, DRC 904, the routing shorts, port skew 80.0 ps, clock slew 111.4 ps, slew, the `scan_en` port buffer; equivalence, frozen, IR drop, gate-level simulation and scan pass; run without LVS |
-
-The verdicts are those of rel-2's runs. signoff/pending has since gained a
-row for each miss that had none (the port buffer at every level, the top's
-routing shorts, `decode_pack` in the levels check), so the same layouts
-would now end OPEN (the top's runs PARTIAL) where they ended FAIL, which is still not signed off.
+| `decode_pack` | **SIGNOFF PASS** (dp-rel3): setup +12.2 ps, hold +0.9 ps at FF in both modes, port skew 36.0 ps, routing, DRC and LVS clean | unchanged; revision A's layout and views |
+| `gather_bank` | not signed off (gb-rel3): OPEN; routing (15,201 markers), DRC (1,336), LVS (312 shorts), setup -119.7 ps, hold -4.0 ps, port skew 59.5 ps, slew (256 pins) | not signed off (gb-rel3-revb, 239 cells added): OPEN; setup -209.6 ps, hold -4.6 ps, 18,707 routing markers, 1,465 DRC markers, 288 LVS shorts, port skew, slew, capacitance |
+| `svd_top` | not signed off (top-rel3, on gb-rel3's and dp-rel3's views): not signed off: its timing checks with the shift SDC of d0b3840 leave only misses under rows (setup -397.1 ps at SS at 165 endpoints, dma_tvalid into the DMA beat clock gate; hold -15.7 ps at FF at 52; port skew 71.9 ps; clock slew 176.0 ps at TT; slew at 203 pins); routing 1 marker (shorts of net5033 with `u_bank0`'s obstruction, which the retry did not mend); the port buffer, IR drop, equivalence, gate-level simulation, bench, coverage and scan shift pass; DRC 954 markers at the east banks' pin edges; IR drop 1.97%; LVS killed at 46.7 GiB after 29 minutes | not built in rel-3: the revision B ECO on top-rel3 stops in its detailed route with DRT-1231 (a pin without access point in a cell it does not touch), so make signoff stops there; rel-2's figures (top-rel2-revb) stand in signoff/pending |
 
 While the top's `lvs` check stands as a `tool:` row, its two runs are
 PARTIAL at best, so `make signoff` fails and the top is not signed off
 even with every other check passing.
 
-The `scan_en` port buffer: `flow/scripts/scan_stitch.tcl` connects the
-scan-out gates, which hold each `scan_out` at 0 in functional mode, to the
-port's own net, beside the port buffer that feeds the rest. Mending it
-needs the gates behind the port buffer and every layout built again from
-the clock tree; that was not run.
+rel-2 (runs/release_run_2.rst, make signoff at 1a1891e in 193 minutes)
+ended "NOT SIGNED OFF" with `decode_pack` failing only on the `scan_en`
+port buffer, which rel-3 mends.
 
 `signoff run --release` was run once at every level of revision A, with
 dp-7, gb-27 and top-12 as the layouts: `decode_pack` ended in SIGNOFF PASS
@@ -112,7 +94,7 @@ that once survived (runs/revision_b_function.rst, section 5.2).
 
 ### Closure
 
-`decode_pack` passes every check but the `scan_en` port buffer in rel-2 (dp-rel2, which equals dp-8); dp-7 and dp-8 ended in SIGNOFF PASS under the earlier shift SDC, which held `scan_en` constant, so that the check passed over the port, and rel-1's dp-rel1, from the scripts before 134937d, missed port skew alone. The bank stands its four macros in a row with every port on
+`decode_pack` ends in SIGNOFF PASS in rel-3 (dp-rel3), with the scan-out gates behind the `scan_en` port buffer; in rel-2 (dp-rel2, which equals dp-8) it failed on that port buffer alone; dp-7 and dp-8 ended in SIGNOFF PASS under the earlier shift SDC, which held `scan_en` constant, so that the check passed over the port, and rel-1's dp-rel1, from the scripts before 134937d, missed port skew alone. The bank stands its four macros in a row with every port on
 its north edge. The committed scripts give gb-rel1 and, figure for figure, gb-rel2 (runs/release_run.rst, runs/release_run_2.rst),
 with an overflow of 979 after the tree and 15,436 routing markers after
 three rounds; its layout of record before that, gb-27
@@ -137,10 +119,11 @@ runs/gather_bank_floorplans.rst, section 11), as did CUGR with only M2's
 layer share, which cleared the top's detours: 36,929 markers after the
 first round (gb-39).
 
-The top's layout of the committed scripts is top-rel2, built in rel-2 on
-gb-rel2's and dp-rel2's views, whose figures stand in the tables above; it
-keeps 6 routing markers, shorts with `u_bank0`'s obstruction, where
-top-rel1, on dp-rel1's views, routed clean. The layout of record before rel-1 was
+The top's layout of the committed scripts is top-rel3, built in rel-3 on
+gb-rel3's and dp-rel3's views, whose figures stand in the tables above; its
+hold repair's routing leaves shorts of one net with `u_bank0`'s
+obstruction near (110.3, 145.9) um, which a retry from new guides did not
+mend (top-rel2 kept 6 at the same place; top-rel1 routed clean). The layout of record before rel-1 was
 top-22d (runs/svd_top_layer_adjustments.rst),
 built by the committed scripts of b9fe200 from top-19's floorplan and
 placement (runs/svd_top_third_route.rst, section 7; the floorplan follows a
@@ -180,7 +163,9 @@ edge and in the west bank channel, about 260 um from its ports. A placement
 region for the DMA ingress stopped in global placement (RSZ-2008, top-23).
 Both revisions' hand-off views are rebuilt on top-22d
 (runs/handoff_views.rst).
-LVS cannot complete at the top on this machine. Run last in rel-2 on
+LVS cannot complete at the top on this machine. Tried again in rel-3 on
+top-rel3, with only the scan shift simulations beside it, it was killed
+after 29 minutes at 46.7 GiB (48,964,032 kB). Run last in rel-2 on
 top-rel2, it was killed by the out-of-memory handler after 33 minutes at
 46.7 GiB, in the sign-off's own process; alone in rel-1 on top-rel1 (no
 routing marker), after 26 minutes, as on top-20r (27 minutes 45 seconds, alone) and every earlier
@@ -206,12 +191,12 @@ from the release run rel-2 where it gives the figure.
 | Utilization | 52% bank, 46% decode_pack | rel-2: decode_pack 46.8%; bank 55.4%, which the own check fails | `make check-final-LEVEL` |
 | SLVT share | at most 28% of cells | rel-2: decode_pack 1.5%; bank 11.8%; top 1.9% and the whole block 5.9% | flow/checks/final_targets.tcl |
 | Cells | 19,000 bank, 25,000 decode_pack, 11,000 top (locked ceilings 38,000, 60,000, 22,000) | rel-2: bank 18,378 placed; decode_pack 80,282 placed, whose logic cells pass the size check (1.5 times the ceiling); top 20,887 own cells placed | runs/runs.csv |
-| Scan | full scan, balanced chains | 15 chains of 68 to 2,018 flip-flops; shift simulation passes through every chain on the final netlists of every level of both revisions (rel-2) | flow/checks/scan_shift.sh |
+| Scan | full scan, balanced chains | 15 chains of 68 to 2,018 flip-flops; shift simulation passes through every chain on the final netlists of every level of revision A (rel-3) and of both revisions (rel-2) | flow/checks/scan_shift.sh |
 | Four-state simulation | no unknown control output after reset | pass (rel-2) | `make check-four-state` |
 | Global-route overflow | none | decode_pack 0 (dp-7); bank 979 after the tree, and 15,436 markers after three detailed-routing rounds (rel-2, as rel-1; gb-27: 694 and 22,115); top: CUGR with only M2's layer share, and the eco stage's rounds end at 6 markers (rel-2; rel-1: none, top-22d: 3) | runs/gather_bank_floorplans.rst, runs/svd_top_layer_adjustments.rst, runs/release_run_2.rst |
 | Early constraint checks | pass | pass at every level | `make ci` |
 | Routing, IR drop, DRC, LVS | as specified | rel-2: decode_pack passes all four; the bank passes IR drop (0.55%) and fails the other three on its routing markers; the top passes IR drop (1.97%), fails routing (6 shorts with `u_bank0`'s obstruction) and DRC (841 markers at the east banks' pin edges), and its LVS cannot complete on this machine (killed at 46.7 GiB after 33 minutes, as on every earlier layout), which a `tool:` row records | runs/release_run_2.rst |
-| Slew, port buffers, port skew | as specified | rel-2: every level misses the `scan_en` port buffer (section above); decode_pack passes slew and port skew (34.5 ps); the bank misses slew (197 pins up to 0.640 ns) and port skew (66.1 ps); the top passes capacitance and misses slew (199 pins up to 0.960 ns), port skew (79.7 ps at 19 registers) and clock slew (111.3 ps at 7 pins) | `signoff/pending` |
+| Slew, port buffers, port skew | as specified | rel-3: the port buffers pass at both partitions; decode_pack passes slew and port skew (36.0 ps); the bank misses slew (256 pins up to 0.530 ns) and port skew (59.5 ps); rel-2: the top passes capacitance and misses slew (199 pins up to 0.960 ns), port skew (79.7 ps at 19 registers) and clock slew (111.3 ps at 7 pins) | `signoff/pending` |
 | Flat timing, channels, outline, M7 reservation | as specified; die at most 115,000 um² | rel-2: outline 394.0 by 263.5 um (1.50:1, 103,823 um²), five channels and the M7 share (34.5%) pass, and no wire lies in the 65 reserved M7 columns; flat timing fails (func SS setup -415.2 ps, hold -61.0 ps; func FF hold -60.3 ps; shift hold -61.0 ps at SS and -60.3 ps at FF, shift setup met), with every loaded driver extracted and every register clocked in both modes | `make check-floorplan`, `make check-flat-timing` |
 | Revision B ECO | at most 300 cells added or moved per level | rel-2: bank 239, top 179, both within; equivalence with the synthesized RTL passes at both | `eco_count.tcl`, `signoff run`, equiv |
 | Revision B scan | shift passes at every level | passes: the bank's chain of 1,845 and the top's 15 chains (rel-2) | `make check-scan-revb` |
