@@ -74,19 +74,19 @@ svd_top,bench_long_unbalanced_bytes_per_kcycle,30125
 svd_top,bench_long_window_end_ns,6997
 svd_top,bench_long_window_start_ns,2507
 svd_top,bench_view_admit_cycles,3
-svd_top,cell_area_um2,2976.83
+svd_top,cell_area_um2,2975.33
 svd_top,core_area_um2,102407
 svd_top,die_area_um2,103823
 svd_top,excepted_endpoints,8696
 svd_top,exceptions,16
-svd_top,hold_slack_ns,-0.016725
+svd_top,hold_slack_ns,-0.015697
 svd_top,max_delays_ns,1
 svd_top,period_ns,1
-svd_top,power_mw,175.079
-svd_top,setup_slack_ns,-4.05581
+svd_top,power_mw,175.094
+svd_top,setup_slack_ns,-4.11314
 svd_top,synth_cells,17095
 svd_top,timed_endpoints,18517
-svd_top,wire_length_um,440333
+svd_top,wire_length_um,440546
 svd_top.revb,bench_cycles,11401
 svd_top.revb,bench_first_data_latency_cycles,24
 svd_top.revb,bench_inline_views_per_kcycle,2000
