@@ -324,7 +324,7 @@ signoff:
 	exit $$status
 
 signoff-run: handoff $(foreach level,$(LEVELS),signoff-$(level)) signoff-revb check-scan \
-             signoff-checks check-fairness
+             signoff-checks signoff-drc-whole check-fairness
 
 # The checks that take the final layouts as they stand, once they are built
 signoff-checks: $(foreach level,$(LEVELS),$(call stamp,$(level),final))

@@ -109,3 +109,69 @@ check-final:
 	  $(MAKE) --no-print-directory check-final-$$level || status=1; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# The kit's rules over the whole die
+# ----------------------------------------------------------------------------
+# The sign-off's drc check reads a sample of 10 um windows of a large die,
+# and the flow's deck drops M1 to M3 spacing faults between long edges that
+# end at short ones. check-drc-whole runs the flow's deck and the project's
+# short-edge deck on each final GDS of both revisions, whole
+# (flow/checks/drc_whole.py); each writes its counts and places to
+# build/checks_layout/drc/NAME/summary.txt.
+DRC_WHOLE_GDS := gather_bank=$(call results,gather_bank)/6_final.gds \
+                 decode_pack=$(call results,decode_pack)/6_final.gds \
+                 svd_top=$(call results,svd_top)/6_final.gds \
+                 gather_bank.revb=$(call eco_revb_dir,gather_bank)/6_final.gds \
+                 svd_top.revb=$(call eco_revb_dir,svd_top)/6_final.gds
+DRC_WHOLE_TIMEOUT ?= 240
+drc_whole_names := $(foreach pair,$(DRC_WHOLE_GDS),$(firstword $(subst =, ,$(pair))))
+drc_whole_gds    = $(patsubst $(1)=%,%,$(filter $(1)=%,$(DRC_WHOLE_GDS)))
+
+.PHONY: check-drc-whole check-drc-whole-fails drc-stock-rules $(addprefix check-drc-whole-,$(drc_whole_names))
+define drc_whole_rule
+check-drc-whole-$(1):
+	$(PIN) python3 flow/checks/drc_whole.py --label $(1) --gds $(call drc_whole_gds,$(1)) \
+	  --out $(LAYOUT_CHECKS)/drc/$(1) --timeout $(DRC_WHOLE_TIMEOUT)
+endef
+$(foreach name,$(drc_whole_names),$(eval $(call drc_whole_rule,$(name))))
+
+check-drc-whole:
+	status=0; \
+	for name in $(drc_whole_names); do \
+	  $(MAKE) --no-print-directory check-drc-whole-$$name || status=1; \
+	done; \
+	exit $$status
+
+# The check must refuse a layout with an M1, an M2 and an M3 gap of 15 nm
+# between long sides (which the flow's deck does not mark) and an M6 bend,
+# and a GDS that is not there, and must pass the same shapes at 18 nm
+check-drc-whole-fails:
+	rm -rf $(LAYOUT_CHECKS)/drc_fails
+	mkdir -p $(LAYOUT_CHECKS)/drc_fails
+	klayout -b -r tests/cases/drc_cases.py -rd folder=$(LAYOUT_CHECKS)/drc_fails
+	test -s $(LAYOUT_CHECKS)/drc_fails/drc_bad.gds && test -s $(LAYOUT_CHECKS)/drc_fails/drc_good.gds
+	status=0; python3 flow/checks/drc_whole.py --label bad --gds $(LAYOUT_CHECKS)/drc_fails/drc_bad.gds \
+	  --out $(LAYOUT_CHECKS)/drc_fails/bad > $(LAYOUT_CHECKS)/drc_fails/bad.txt || status=$$?; \
+	cat $(LAYOUT_CHECKS)/drc_fails/bad.txt; \
+	test $$status -eq 1 || { echo "check-drc-whole-fails: the bad layout gave exit $$status, not 1"; exit 1; }
+	for rule in own/M1.S.1 own/M2.S.1 own/M3.S.1 M6.AUX.3; do \
+	  grep -q "judged: $$rule 1 markers" $(LAYOUT_CHECKS)/drc_fails/bad.txt || \
+	    { echo "check-drc-whole-fails: $$rule not marked once in the bad layout"; exit 1; }; \
+	done
+	status=0; python3 flow/checks/drc_whole.py --label missing --gds $(LAYOUT_CHECKS)/drc_fails/none.gds \
+	  --out $(LAYOUT_CHECKS)/drc_fails/missing || status=$$?; \
+	test $$status -eq 2 || { echo "check-drc-whole-fails: a missing GDS gave exit $$status, not 2"; exit 1; }
+	python3 flow/checks/drc_whole.py --label good --gds $(LAYOUT_CHECKS)/drc_fails/drc_good.gds \
+	  --out $(LAYOUT_CHECKS)/drc_fails/good
+	echo "check-drc-whole-fails: the bad layout and the missing GDS were refused and the good layout passed, as they must"
+
+# Under make signoff: every final GDS, once revision B's are written too
+.PHONY: signoff-drc-whole
+signoff-drc-whole: $(foreach level,$(LEVELS),$(call stamp,$(level),final)) \
+                   $(foreach level,$(ECO_REVB_LEVELS),$(call eco_revb_dir,$(level))/stamps/eco.$(eco_revb_key_$(level)))
+	$(MAKE) --no-print-directory -k check-drc-whole
+
+# Writes flow/checks/drc_stock_rules.txt from the flow's stock design gcd
+drc-stock-rules:
+	$(PIN) flow/checks/drc_stock_rules.sh $(BUILD)/drc_stock

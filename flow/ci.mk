@@ -7,7 +7,8 @@ CI_OUT         := build/signoff/ci
 
 .PHONY: ci ci-bench ci-bench-revb ci-mutants ci-early ci-floorplan synth-svd_top-ci
 
-ci: ci-bench ci-bench-revb ci-mutants ci-early ci-place ci-floorplan check-latency-rtl
+ci: ci-bench ci-bench-revb ci-mutants ci-early ci-place ci-floorplan check-latency-rtl \
+    check-drc-whole-fails
 
 # ----------------------------------------------------------------------------
 # Function
