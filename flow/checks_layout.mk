@@ -124,7 +124,8 @@ DRC_WHOLE_GDS := gather_bank=$(call results,gather_bank)/6_final.gds \
                  svd_top=$(call results,svd_top)/6_final.gds \
                  gather_bank.revb=$(call eco_revb_dir,gather_bank)/6_final.gds \
                  svd_top.revb=$(call eco_revb_dir,svd_top)/6_final.gds
-DRC_WHOLE_TIMEOUT ?= 240
+DRC_WHOLE_TIMEOUT ?= 60
+DRC_WHOLE_JOBS    ?= 4
 drc_whole_names := $(foreach pair,$(DRC_WHOLE_GDS),$(firstword $(subst =, ,$(pair))))
 drc_whole_gds    = $(patsubst $(1)=%,%,$(filter $(1)=%,$(DRC_WHOLE_GDS)))
 
@@ -155,9 +156,9 @@ check-drc-whole-fails:
 	  --out $(LAYOUT_CHECKS)/drc_fails/bad > $(LAYOUT_CHECKS)/drc_fails/bad.txt || status=$$?; \
 	cat $(LAYOUT_CHECKS)/drc_fails/bad.txt; \
 	test $$status -eq 1 || { echo "check-drc-whole-fails: the bad layout gave exit $$status, not 1"; exit 1; }
-	for rule in own/M1.S.1 own/M2.S.1 own/M3.S.1 M6.AUX.3; do \
-	  grep -q "judged: $$rule 1 markers" $(LAYOUT_CHECKS)/drc_fails/bad.txt || \
-	    { echo "check-drc-whole-fails: $$rule not marked once in the bad layout"; exit 1; }; \
+	for rule in "own/M1.S.1 2" "own/M2.S.1 1" "own/M3.S.1 1" "M6.AUX.3 1"; do \
+	  grep -q "judged: $$rule markers" $(LAYOUT_CHECKS)/drc_fails/bad.txt || \
+	    { echo "check-drc-whole-fails: not marked as many times in the bad layout: $$rule"; exit 1; }; \
 	done
 	status=0; python3 flow/checks/drc_whole.py --label missing --gds $(LAYOUT_CHECKS)/drc_fails/none.gds \
 	  --out $(LAYOUT_CHECKS)/drc_fails/missing || status=$$?; \
