@@ -30,6 +30,11 @@ what   = "unread_input"
 names  = ["scan_mode"]
 reason = "the common scan interface; decode_pack has no reset bypass or test mux that the test mode selects"
 
+# The flow's deck drops M1 to M3 spacing faults between long edges that end
+# at short ones; this deck measures them (items own/drc_short_edges/RULE)
+[decks]
+own = ["flow/checks/drc_short_edges.drc"]
+
 [files]
 synth = "build/flow/decode_pack/results/asap7/decode_pack/base/1_2_yosys.v"
 odb   = "build/flow/decode_pack/results/asap7/decode_pack/base/6_final.odb"

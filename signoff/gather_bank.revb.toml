@@ -36,6 +36,11 @@ files    = ["build/revb/tb/svd_tb_pkg.sv", "build/revb/tb/gb_staging_probe.sv",
             "build/revb/tb/gb_fairness_tb.sv"]
 plusargs = ["+seed=1", "+seed=2", "+seed=3"]
 
+# The flow's deck drops M1 to M3 spacing faults between long edges that end
+# at short ones; this deck measures them (items own/drc_short_edges/RULE)
+[decks]
+own = ["flow/checks/drc_short_edges.drc"]
+
 [files]
 synth = "build/flow/gather_bank/revb/1_2_yosys.v"
 odb   = "build/flow/gather_bank/revb/6_final.odb"

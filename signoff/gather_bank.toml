@@ -25,6 +25,11 @@ what   = "unread_input"
 names  = ["scan_mode"]
 reason = "the common scan interface; the bank's reset is synchronized outside it and it has no test mux that the test mode selects"
 
+# The flow's deck drops M1 to M3 spacing faults between long edges that end
+# at short ones; this deck measures them (items own/drc_short_edges/RULE)
+[decks]
+own = ["flow/checks/drc_short_edges.drc"]
+
 [files]
 synth = "build/flow/gather_bank/results/asap7/gather_bank/base/1_2_yosys.v"
 odb   = "build/flow/gather_bank/results/asap7/gather_bank/base/6_final.odb"

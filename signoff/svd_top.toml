@@ -886,6 +886,11 @@ sources.VSS = [
 # ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
+# The flow's deck drops M1 to M3 spacing faults between long edges that end
+# at short ones; this deck measures them (items own/drc_short_edges/RULE)
+[decks]
+own = ["flow/checks/drc_short_edges.drc"]
+
 [files]
 synth = "build/flow/svd_top/results/asap7/svd_top/base/1_2_yosys.v"
 odb   = "build/flow/svd_top/results/asap7/svd_top/base/6_final.odb"
