@@ -351,5 +351,12 @@ The items below were not verified, or rest on estimates.
   views are delivered but not timed.
 - The top's LVS does not complete on the build machine, and the partitions'
   LVS and the flat timing check stand in for it.
+- The sign-off's DRC runs the flow's deck on a sample of windows of a
+  large die, and that deck drops M1 to M3 gaps under 18 nm that end at a
+  short edge. The project's deck for those gaps runs on the whole GDS at
+  every level, and ``make check-drc-whole`` runs the flow's deck over
+  every window, but the latter did not finish on ``decode_pack`` and the
+  top in the run that measured it (runs/drc_whole_die.rst). The top's GDS
+  has 69 M3 gaps under 18 nm along ``decode_pack``'s north edge.
 - The use of the reserved M7 tracks by the chip's buses is not checked
   beyond the obstructions in the LEF.

@@ -31,8 +31,20 @@ handler (tried again on top-rel3: killed after 29 minutes at 46.7 GiB).
 | Level | Revision A | Revision B |
 |---|---|---|
 | `decode_pack` | **SIGNOFF PASS** (dp-rel3): setup +12.2 ps, hold +0.9 ps at FF in both modes, port skew 36.0 ps, routing, DRC and LVS clean | unchanged; revision A's layout and views |
-| `gather_bank` | not signed off (gb-rel3): OPEN; routing (15,201 markers), DRC (1,336), LVS (312 shorts), setup -119.7 ps, hold -4.0 ps, port skew 59.5 ps, slew (256 pins) | not signed off (gb-rel3-revb, 239 cells added): OPEN; setup -209.6 ps, hold -4.6 ps, 18,707 routing markers, 1,465 DRC markers, 288 LVS shorts, port skew, slew, capacitance |
+| `gather_bank` | not signed off (gb-rel3): OPEN; routing (15,201 markers), DRC (1,336 in the sign-off's sample of 36 of 110 windows; over the whole die 11,132 of the flow's deck and 1,807 M1 to M3 gaps under 18 nm, runs/drc_whole_die.rst), LVS (312 shorts), setup -119.7 ps, hold -4.0 ps, port skew 59.5 ps, slew (256 pins) | not signed off (gb-rel3-revb, 239 cells added): OPEN; setup -209.6 ps, hold -4.6 ps, 18,707 routing markers, 1,512 DRC markers in the sign-off's sample (over the whole die 12,592 of the flow's deck, 4 of them M6 bends where the ECO's wire overlaps a supply strap, and 1,965 M1 to M3 gaps under 18 nm), 288 LVS shorts, port skew, slew, capacitance |
 | `svd_top` | not signed off (top-rel3, on gb-rel3's and dp-rel3's views): not signed off: its timing checks with the shift SDC of d0b3840 leave only misses under rows (setup -397.1 ps at SS at 165 endpoints, dma_tvalid into the DMA beat clock gate; hold -15.7 ps at FF at 52; port skew 71.9 ps; clock slew 176.0 ps at TT; slew at 203 pins); routing 1 marker (shorts of net5033 with `u_bank0`'s obstruction, which the retry did not mend); the port buffer, IR drop, equivalence, gate-level simulation, bench, coverage and scan shift pass; DRC 954 markers at the east banks' pin edges; IR drop 1.97%; LVS killed at 46.7 GiB after 29 minutes | not built in rel-3: the revision B ECO on top-rel3 stops in its detailed route with DRT-1231 (a pin without access point in a cell it does not touch), so make signoff stops there; rel-2's figures (top-rel2-revb) stand in signoff/pending |
+
+The sign-off's `drc` check runs the flow's deck on a sample of windows
+of a large die, and that deck drops every M1 to M3 gap under 18 nm that
+ends at a short edge. Every sign-off configuration therefore adds the
+project's deck `flow/checks/drc_short_edges.drc` (`decks.own`), which
+marks those gaps over the whole GDS, and `make check-drc-whole` runs the
+flow's deck on every window of each final GDS (runs/drc_whole_die.rst).
+On the layouts rebuilt at 7ebd344 the new deck finds no gap in
+`decode_pack`, 1,807 in the bank (1,965 in revision B) and 1,948 in the
+top (the bank's and 69 places at `decode_pack`'s north edge), all listed
+in `signoff/pending`; `decode_pack`'s and the top's whole-die runs of the
+flow's deck did not finish within the session.
 
 While the top's `lvs` check stands as a `tool:` row, its two runs are
 PARTIAL at best, so `make signoff` fails and the top is not signed off
@@ -195,7 +207,7 @@ from the release run rel-2 where it gives the figure.
 | Four-state simulation | no unknown control output after reset | pass (rel-2) | `make check-four-state` |
 | Global-route overflow | none | decode_pack 0 (dp-7); bank 979 after the tree, and 15,436 markers after three detailed-routing rounds (rel-2, as rel-1; gb-27: 694 and 22,115); top: CUGR with only M2's layer share, and the eco stage's rounds end at 6 markers (rel-2; rel-1: none, top-22d: 3) | runs/gather_bank_floorplans.rst, runs/svd_top_layer_adjustments.rst, runs/release_run_2.rst |
 | Early constraint checks | pass | pass at every level | `make ci` |
-| Routing, IR drop, DRC, LVS | as specified | rel-2: decode_pack passes all four; the bank passes IR drop (0.55%) and fails the other three on its routing markers; the top passes IR drop (1.97%), fails routing (6 shorts with `u_bank0`'s obstruction) and DRC (841 markers at the east banks' pin edges), and its LVS cannot complete on this machine (killed at 46.7 GiB after 33 minutes, as on every earlier layout), which a `tool:` row records | runs/release_run_2.rst |
+| Routing, IR drop, DRC, LVS | as specified | DRC over the whole die (7ebd344's rebuild): the bank 11,132 markers of the flow's deck and 1,807 M1 to M3 gaps under 18 nm, revision B 12,592 and 1,965, decode_pack no gap, the top 1,948 gaps (runs/drc_whole_die.rst); rel-2: decode_pack passes all four; the bank passes IR drop (0.55%) and fails the other three on its routing markers; the top passes IR drop (1.97%), fails routing (6 shorts with `u_bank0`'s obstruction) and DRC (841 markers at the east banks' pin edges), and its LVS cannot complete on this machine (killed at 46.7 GiB after 33 minutes, as on every earlier layout), which a `tool:` row records | runs/release_run_2.rst |
 | Slew, port buffers, port skew | as specified | rel-3: the port buffers pass at both partitions; decode_pack passes slew and port skew (36.0 ps); the bank misses slew (256 pins up to 0.530 ns) and port skew (59.5 ps); rel-2: the top passes capacitance and misses slew (199 pins up to 0.960 ns), port skew (79.7 ps at 19 registers) and clock slew (111.3 ps at 7 pins) | `signoff/pending` |
 | Flat timing, channels, outline, M7 reservation | as specified; die at most 115,000 um² | rel-2: outline 394.0 by 263.5 um (1.50:1, 103,823 um²), five channels and the M7 share (34.5%) pass, and no wire lies in the 65 reserved M7 columns; flat timing fails (func SS setup -415.2 ps, hold -61.0 ps; func FF hold -60.3 ps; shift hold -61.0 ps at SS and -60.3 ps at FF, shift setup met), with every loaded driver extracted and every register clocked in both modes | `make check-floorplan`, `make check-flat-timing` |
 | Revision B ECO | at most 300 cells added or moved per level | rel-2: bank 239, top 179, both within; equivalence with the synthesized RTL passes at both | `eco_count.tcl`, `signoff run`, equiv |
@@ -206,7 +218,7 @@ from the release run rel-2 where it gives the figure.
 These are installed on the build machine and are not fetched by the project:
 the `signoff` command (the project's sign-off, which is the only judge of
 SIGNOFF PASS), OpenROAD-flow-scripts with OpenROAD and Yosys (with
-`read_slang`), Verilator, Icarus Verilog, Python 3 and GNU make. `make model`
+`read_slang`), KLayout, Verilator, Icarus Verilog, Python 3 and GNU make. `make model`
 also needs Debian's `rumur` package and a C compiler. The sign-off's
 `lvs` check needs more memory than the build machine has at the top (with
 signoff 1.6d it was killed at 46.7 GiB without swap on the final layout,
@@ -251,6 +263,7 @@ floorplan check with its deliberately wrong input.
 | `make handoff`, `handoff-A`, `handoff-B` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode of every level, for revision A and B; `HANDOFF_LAYOUTS=existing` takes the final databases as they stand |
 | `make signoff` | every level of both revisions to GDS and views, `signoff run` at every level, the project's own checks, and the top's `lvs` last and alone, then judges each of its six runs (both partitions, the top without and with only `lvs`, revision B's bank and top) by its last SIGNOFF line and fails, naming them, unless every one says SIGNOFF PASS; while the top's `lvs` stands as a `tool:` row its two runs are PARTIAL, so `make signoff` fails and the top is not signed off; levels run side by side on their own cores (`SIGNOFF_PLACEMENT`, set for this 15-core machine; give `SIGNOFF_PLACEMENT=` elsewhere); rel-1's parts gave an estimate of 4 h 10 min to 4 h 35 min, and rel-2's added to about 7 h 20 min on a shared machine (runs/release_run_2.rst); not timed whole on a free machine; outside CI |
 | `make check-scan`, `check-four-state`, `check-flat-timing`, `check-final`, `check-latency` | the project's own checks: scan shift through every chain, four-state simulation, flat timing in sta, final-layout targets, conflict-free line latency at RTL and on the final netlists |
+| `make check-drc-whole`, `check-drc-whole-LAYOUT`, `drc-stock-rules` | the flow's deck on every 20 um window and the short-edge deck on the whole die of each final GDS of both revisions; `drc-stock-rules` rewrites the list of rules that stock layouts break |
 | `make revb-sources` | revision B's RTL and bench: the patches of eco/ applied to a copy under build/revb |
 | `make eco-revb-LEVEL` | revision B as an ECO on the level's routed database, from its recipe in eco/, with its count of added and moved cells |
 | `make views-revb-gather_bank`, `check-scan-revb`, `signoff-revb` | the bank's revision B views, scan shift and `signoff run` of revision B (part of `make signoff`) |
