@@ -333,8 +333,15 @@ beat before it, since only a FULL half admits views.
 
 The items below were not verified, or rest on estimates.
 
-- No level of either revision is signed off. The misses of the final
-  layouts stand in the sign-off's pending list, and the README gives them.
+- Only ``decode_pack`` is signed off, in both revisions: its run dp-rel3
+  ended in SIGNOFF PASS under the sign-off configuration of ac4966f,
+  before the short-edge deck joined it (runs/release_run_3.rst); no whole
+  sign-off run under the present configuration exists. Its DRC rests on
+  the sign-off's check of a sample of 61 of its 304 windows (no marker)
+  and on the short-edge deck over the whole GDS (no gap); the flow's deck
+  over every window was not completed. The bank and the top of either
+  revision are not signed off; their misses stand in the sign-off's
+  pending list, and the README gives them.
 - Macro timing rests on the kit's typical-only macro views (section 8). The
   macro simulation models are the project's own.
 - Static IR drop is analysed at the workload's activity. Dynamic drop and
@@ -355,8 +362,8 @@ The items below were not verified, or rest on estimates.
   large die, and that deck drops M1 to M3 gaps under 18 nm that end at a
   short edge. The project's deck for those gaps runs on the whole GDS at
   every level, and ``make check-drc-whole`` runs the flow's deck over
-  every window, but the latter did not finish on ``decode_pack`` and the
-  top in the run that measured it (runs/drc_whole_die.rst). The top's GDS
-  has 69 M3 gaps under 18 nm along ``decode_pack``'s north edge.
+  every window; no whole-die figure of the flow's deck exists for
+  ``decode_pack`` or the top (runs/drc_whole_die.rst). The top's GDS has
+  69 M3 gaps under 18 nm along ``decode_pack``'s north edge.
 - The use of the reserved M7 tracks by the chip's buses is not checked
   beyond the obstructions in the LEF.

@@ -63,15 +63,29 @@ called gb-rel3 and gb-rel3-revb below, as in rel-3.
 4 Results
 =========
 
-============================  ==========================  =====================  ======================
-Layout                        Sign-off, ``--only drc``    Flow's deck, whole     Gaps under 18 nm
-                              (36 of 110 windows)         die, beyond stock      (M1, M2, M3)
-============================  ==========================  =====================  ======================
-gb-rel3                       1,336 in 17 rules           11,132 in 20 rules     1,807 (140, 295, 1,372)
-gb-rel3-revb                  1,512 in 16 rules           12,592 in 20 rules     1,965 (143, 369, 1,453)
-decode_pack (dp-rel3 keys)    not completed               not completed          0 (sign-off and deck)
-svd_top (top-rel3 keys)       not run                     not run                1,948 (deck alone)
-============================  ==========================  =====================  ======================
+==================  ==============================  ==============================  ==========================
+Layout              Sign-off, ``--only drc``,       Flow's deck over every window   Gaps under 18 nm
+                    windows of 10 um                of 20 um, beyond stock          (M1, M2, M3)
+==================  ==============================  ==============================  ==========================
+gb-rel3             1,336 in 17 rules (sample of    11,132 in 20 rules (all 30      1,807 (140, 295, 1,372)
+                    36 of 110 windows)              windows)
+gb-rel3-revb        1,512 in 16 rules (sample of    12,592 in 20 rules (all 30      1,965 (143, 369, 1,453)
+                    36 of 110 windows)              windows)
+decode_pack         stopped after 14 min with 13    stopped after 14 min with 10    0 (deck alone, and the
+(dp-rel3 keys)      of its 61 windows checked; no   of 80 windows checked: 326      sign-off's own-deck step)
+                    verdict                         markers in 4 rules there
+svd_top             stopped after 42 min with 69    not started                     1,948 (deck alone, and the
+(top-rel3 keys)     of its 216 windows checked; no                                  sign-off's own-deck step)
+                    verdict
+==================  ==============================  ==============================  ==========================
+
+A sample of the sign-off's ``drc`` check holds 36 windows or a fifth of
+the die's, whichever is more: 36 of the bank's 110, 61 of
+``decode_pack``'s 304 and 216 of the top's 1,080. "Beyond stock" leaves
+out the 16 rules of ``flow/checks/drc_stock_rules.txt``; the sign-off's
+own list of rules that stock blocks break is wider (among others M1.S.6
+and M4 to M7 S.3 to S.5), so a marker counted here may be one that the
+sign-off counts as stock and does not judge.
 
 The gap counts are the sign-off's; ``make check-drc-whole`` counts 1,810
 and 1,967 for the bank (M3 1,375 and 1,455), a difference whose cause was
@@ -95,25 +109,50 @@ M1 at (1.859, 91.458) and (80.666, 43.100) um, M3 at (6.921, 88.536),
   and (71.267, 58.888) um two signal vias of V5 and their M6 wire, which the
   ECO's two routing rounds left, overlap the M6 supply strap at y 58.600 to
   58.888 um by 8 nm: a bend of the merged M6 and a short with the supply.
-- ``decode_pack``: the short-edge deck finds no gap, both in the sign-off's
-  run and alone. The flow's deck over its whole die did not finish: after
-  88 minutes, 10 of its 80 windows were done with four at a time, and the
-  run was stopped, as was the sign-off's ``--only drc`` run (13 of 36
-  windows after 90 minutes on one core). Its dp-rel3 verdict (SIGNOFF
-  PASS, 0 DRC markers in its sample) stands unchanged by the new deck.
+- ``decode_pack``: the short-edge deck finds no gap, run alone and in
+  the own-deck step of a sign-off ``--only drc`` run. That sign-off run and
+  ``make check-drc-whole-decode_pack`` were started side by side at 18:43
+  UTC on 2026-12-29 and both stopped at 18:57, when the top's runs began,
+  so neither gave a verdict:
+
+  - The sign-off's run had cut its sample of 61 windows and checked 13 of
+    them, one at a time.
+  - The whole-die check had cut the die into 80 windows of 20 um and
+    checked 10 of them, four at a time: the south row, y 0 to 20 um. In
+    those 10 windows the flow's deck gives 326 markers of four rules beyond
+    the project's stock list: M4.S.5 (202), M1.S.6 (114), M4.S.3 (9) and
+    M4.S.4 (1). The sign-off counts all four rules as stock, so they do not
+    bear on its verdict; the project's check judges them, so it would fail
+    ``decode_pack`` on them.
+
+  ``decode_pack``'s verdict is dp-rel3's (runs/release_run_3.rst): SIGNOFF
+  PASS, with no DRC marker in its sample of 61 windows, under the sign-off
+  configuration of ac4966f, which did not yet run the short-edge deck
+  (ce24777 added it). No whole sign-off run of ``decode_pack`` under the
+  present configuration exists.
 - The top: the deck alone gives 1,948 gaps, 1,810 of them inside the
   banks' cell (the bank's own) and M3 gaps at 69 places along
   ``decode_pack``'s north edge (x 193.0 to 210.9 um at y 220.058 um, 18 nm
   inside the partition's edge), each given once in the top cell and once
   in ``decode_pack``'s: the top's M3 wires pass the partition's M3 at its
-  edge. The sign-off's run of the top and the flow's deck over its whole
-  die were not run.
+  edge. A sign-off ``--only drc`` run of the top was started at 19:14 UTC
+  on 2026-12-29; its own-deck step wrote the same 1,948 markers by 19:25,
+  it had cut its sample of 216 windows by 19:40, and it was stopped at
+  19:56, after 42 minutes, with 69 windows checked (seven at a time) and
+  seven under way. It gave no verdict, so the top's last sign-off DRC
+  figure remains top-rel3's: 954 markers in 11 rules
+  (runs/release_run_3.rst). ``make check-drc-whole-svd_top``, the flow's
+  deck over the top's whole die, was not started.
 
 Times on this machine, with other runs beside them: the short-edge deck
-takes about 30 s on the bank and 10 to 15 minutes on the top; the flow's
-deck takes about 3 minutes a 20 um window of the bank (17 minutes for its
-30 windows, four at a time), and ran over 20 minutes with 7 GB on one
-rule before it was stopped when given the bank's whole die at once.
+takes about 30 s on the bank, under 3 minutes on ``decode_pack`` and about
+11 minutes on the top; the flow's deck takes about 3 minutes a 20 um
+window of the bank (17 minutes for its 30 windows, four at a time) and
+1.6 to 5.5 minutes a 20 um window of ``decode_pack``'s south row (four
+at a time), and ran over 20 minutes with 7 GB on one rule before it was stopped
+when given the bank's whole die at once. The sign-off's drc check took
+about 45 s a 10 um window of ``decode_pack`` (one at a time) and about 100
+s a 10 um window of the top (seven at a time).
 
 5 Open
 ======
@@ -121,9 +160,18 @@ rule before it was stopped when given the bank's whole die at once.
 - The faults are listed as misses in signoff/pending with these figures;
   none is repaired. Mending them needs the bank's routing to finish, the
   long-standing miss of the bank.
-- ``make check-drc-whole`` is not fast enough for ``decode_pack`` and the
-  top on this machine within a session; their whole-die figures of the
-  flow's deck do not exist.
+- No whole-die figure of the flow's deck exists for ``decode_pack`` or the
+  top: ``decode_pack``'s run was stopped after 10 of its 80 windows and
+  the top's was not started. At the pace of the stopped run (10 windows
+  in 13 minutes), ``decode_pack``'s 80 windows would take about 1 h 45 min
+  four at a time (an estimate, not measured).
+- ``make check-drc-whole`` judges rules that the sign-off counts as stock
+  (M1.S.6, M4.S.3 to M4.S.5 among them); on ``decode_pack``'s south row it
+  marks 326 such markers, so ``make signoff``'s own check would fail
+  ``decode_pack`` where its sign-off passes. Whether the rest of its die
+  adds others is not known.
+- No sign-off run of ``decode_pack`` or the top with the short-edge deck
+  reached a verdict.
 - The top's M3 gaps at ``decode_pack``'s north edge are not examined
   further.
 - Rules that stock layouts break are not judged by the whole-die check;

@@ -22,17 +22,24 @@ revisions (doc/integration.rst).
 The run rel-3 (runs/release_run_3.rst) rebuilt every layout at 26170b8
 from rel-2's placements (same stage keys) with the scan-out gates behind
 the `scan_en` port buffer (c7b45f9), and ran each level's sign-off with
-make signoff's commands one by one. **`decode_pack` is signed off: dp-rel3
-ends in SIGNOFF PASS.** The bank and the top are not: the bank's runs of
-both revisions end OPEN, every miss under a row of signoff/pending, and
-the top cannot pass while its `lvs` check is killed by the out-of-memory
-handler (tried again on top-rel3: killed after 29 minutes at 46.7 GiB).
+make signoff's commands one by one. **`decode_pack` is signed off, in
+both revisions, by dp-rel3's SIGNOFF PASS**, a run under the sign-off
+configuration of ac4966f, before the short-edge deck joined it (ce24777);
+no whole sign-off run under the present configuration exists. Its DRC
+rests on the sign-off's check of a sample of 61 of its 304 windows (no
+marker) and on the short-edge deck over the whole GDS, rebuilt at 7ebd344
+with dp-rel3's stage keys (no gap); the flow's deck over every window was
+not completed. **The bank and the top of either revision are not signed
+off**: the bank's runs of both revisions end OPEN, every miss under a row
+of signoff/pending, and the top cannot pass while its `lvs` check is
+killed by the out-of-memory handler (tried again on top-rel3: killed
+after 29 minutes at 46.7 GiB).
 
 | Level | Revision A | Revision B |
 |---|---|---|
-| `decode_pack` | **SIGNOFF PASS** (dp-rel3): setup +12.2 ps, hold +0.9 ps at FF in both modes, port skew 36.0 ps, routing, DRC and LVS clean | unchanged; revision A's layout and views |
+| `decode_pack` | **SIGNOFF PASS** (dp-rel3, configuration of ac4966f): setup +12.2 ps, hold +0.9 ps at FF in both modes, port skew 36.0 ps, routing and LVS clean; DRC: no marker in the sign-off's sample of 61 of 304 windows, no M1 to M3 gap under 18 nm over the whole GDS, the flow's deck over every window not completed (runs/drc_whole_die.rst) | unchanged; revision A's layout and views |
 | `gather_bank` | not signed off (gb-rel3): OPEN; routing (15,201 markers), DRC (1,336 in the sign-off's sample of 36 of 110 windows; over the whole die 11,132 of the flow's deck and 1,807 M1 to M3 gaps under 18 nm, runs/drc_whole_die.rst), LVS (312 shorts), setup -119.7 ps, hold -4.0 ps, port skew 59.5 ps, slew (256 pins) | not signed off (gb-rel3-revb, 239 cells added): OPEN; setup -209.6 ps, hold -4.6 ps, 18,707 routing markers, 1,512 DRC markers in the sign-off's sample (over the whole die 12,592 of the flow's deck, 4 of them M6 bends where the ECO's wire overlaps a supply strap, and 1,965 M1 to M3 gaps under 18 nm), 288 LVS shorts, port skew, slew, capacitance |
-| `svd_top` | not signed off (top-rel3, on gb-rel3's and dp-rel3's views): not signed off: its timing checks with the shift SDC of d0b3840 leave only misses under rows (setup -397.1 ps at SS at 165 endpoints, dma_tvalid into the DMA beat clock gate; hold -15.7 ps at FF at 52; port skew 71.9 ps; clock slew 176.0 ps at TT; slew at 203 pins); routing 1 marker (shorts of net5033 with `u_bank0`'s obstruction, which the retry did not mend); the port buffer, IR drop, equivalence, gate-level simulation, bench, coverage and scan shift pass; DRC 954 markers at the east banks' pin edges; IR drop 1.97%; LVS killed at 46.7 GiB after 29 minutes | not built in rel-3: the revision B ECO on top-rel3 stops in its detailed route with DRT-1231 (a pin without access point in a cell it does not touch), so make signoff stops there; rel-2's figures (top-rel2-revb) stand in signoff/pending |
+| `svd_top` | not signed off (top-rel3, on gb-rel3's and dp-rel3's views): its timing checks with the shift SDC of d0b3840 leave only misses under rows (setup -397.1 ps at SS at 165 endpoints, dma_tvalid into the DMA beat clock gate; hold -15.7 ps at FF at 52; port skew 71.9 ps; clock slew 176.0 ps at TT; slew at 203 pins); routing 1 marker (shorts of net5033 with `u_bank0`'s obstruction, which the retry did not mend); the port buffer, IR drop, equivalence, gate-level simulation, bench, coverage and scan shift pass; DRC 954 markers at the east banks' pin edges; IR drop 1.97%; LVS killed at 46.7 GiB after 29 minutes | not built in rel-3: the revision B ECO on top-rel3 stops in its detailed route with DRT-1231 (a pin without access point in a cell it does not touch), so make signoff stops there; rel-2's figures (top-rel2-revb) stand in signoff/pending |
 
 The sign-off's `drc` check runs the flow's deck on a sample of windows
 of a large die, and that deck drops every M1 to M3 gap under 18 nm that
@@ -43,8 +50,12 @@ flow's deck on every window of each final GDS (runs/drc_whole_die.rst).
 On the layouts rebuilt at 7ebd344 the new deck finds no gap in
 `decode_pack`, 1,807 in the bank (1,965 in revision B) and 1,948 in the
 top (the bank's and 69 places at `decode_pack`'s north edge), all listed
-in `signoff/pending`; `decode_pack`'s and the top's whole-die runs of the
-flow's deck did not finish within the session.
+in `signoff/pending`. No whole-die figure of the flow's deck exists for
+`decode_pack` or the top, and no sign-off run of either with the new deck
+has reached a verdict. On the part of `decode_pack` that it covered,
+`make check-drc-whole` marks rules that the sign-off counts as stock
+(M1.S.6, M4.S.3 to M4.S.5), so that own check would fail `decode_pack`
+where its sign-off passes.
 
 While the top's `lvs` check stands as a `tool:` row, its two runs are
 PARTIAL at best, so `make signoff` fails and the top is not signed off
